@@ -1,0 +1,538 @@
+..
+   --------------------------------------------------------------------------
+   specification.rst : block plan, floorplan and clocking
+   --------------------------------------------------------------------------
+
+===========================
+Gadulka-CSE Specification
+===========================
+
+1. Design
+=========
+
+Gadulka-CSE (``gadulka_cse``) is the cell-sort and migration engine of one node
+tile of the molecular-dynamics accelerator. After each integration step it takes
+the updated atom records of its home box from the integrator, sorts the resident
+atoms by cell into a dense sorted store, streams the sorted box to the force
+pipeline with cell markers, and sends departing atoms to the six neighbour tiles
+through per-face FIFOs. It is implemented flat as one level on ASAP7 at 1.0 GHz
+(SS, 0.63 V, 100 C), with about 48,000 standard cells and nine SRAM macros.
+
+A step runs through four phases in order.
+
+* INTAKE accepts two records per cycle, classifies them, counts the residents
+  per cell and writes them to the staging store in arrival order. Departing
+  records go to the migration unit.
+* PREFIX turns the per-cell counts into start offsets in place.
+* SCATTER reads the staged records, recomputes their cell keys, and writes each
+  record into the sorted store at its cell's next offset.
+* DRAIN streams the sorted store to the force pipeline in cell order.
+
+The input stays closed from the last beat of a step until the drain has sent
+its last beat. Departing records leave on the egress at any time. What is seen
+at the ports and registers, including the record format, the cell key, the
+faces, the ordering rules and the reset behaviour, is defined in the Gadulka-CSE
+Interface Datasheet and is not repeated here.
+
+2. Records
+==========
+
+A record is the 128-bit word of the Gadulka-CSE Interface Datasheet, section 3.
+It is stored unchanged in the staging and sorted stores. A staging word holds
+the record alone, with no room for its cell key, so SCATTER recomputes the key
+through the two quantizer lanes, which are idle in that phase. The key is
+therefore the same in INTAKE and SCATTER only if the configuration does not
+change within a step, which the configuration transfer guarantees (section 3.7).
+
+A departing record is rebased in the migration unit and paired with the next
+record of the same face into a 256-bit FIFO word, lane 0 in the lower half. Each
+half carries a valid bit, so that a word flushed with one record at the end of a
+step is sent as one egress record.
+
+3. Units and pipeline
+=====================
+
+3.1 Modules
+-----------
+
+The block is built from the modules below, one module per file.
+
+.. table:: Modules
+
+   ========================= ==================================================================
+   Module                    Function
+   ========================= ==================================================================
+   ``gadulka_cse``           Top level. Instances and wiring only.
+   ``cse_quantizer``         One classification lane, instantiated twice. Subtracts the box
+                             origin, checks the bounds, multiplies by the reciprocal cell
+                             width, clamps each axis index to its last cell and forms the
+                             cell key. Four pipeline stages.
+   ``cse_counter_file``      ``NUM_CELLS`` counters of 11 bits in flops, with two lane
+                             updates per cycle and the merge of two lanes on one cell. Holds
+                             the counts in INTAKE, the offsets after PREFIX and the write
+                             pointers in SCATTER. Keeps a vector of non-empty cells.
+   ``cse_prefix_sum``        Exclusive scan over the counter file, two entries per cycle, in
+                             place.
+   ``cse_scatter``           Reads two staged records per cycle, takes their sorted addresses
+                             from the counter file, and writes them through a 2x4 crossbar
+                             into the sorted banks. Stalls lane 1 for one cycle on a bank
+                             conflict.
+   ``cse_drain``             Reads two consecutive sorted records per cycle, finds the next
+                             non-empty cell, adds the cell markers and drives the ``fp_``
+                             port through a two-entry output buffer.
+   ``cse_migrate``           Selects the face, rebases the crossed axis, pairs records per
+                             face, queues completed words for the FIFO macro, keeps the
+                             per-face credit and serves the egress.
+   ``cse_stage_store``       Four 256x128 banks in arrival order.
+   ``cse_sorted_store``      Four 256x128 banks in cell order.
+   ``cse_sequencer``         Phase control, overflow detection and the step's status.
+   ``cse_ahb_regs``          AHB-Lite slave, working, link and status registers.
+   ``cse_cdc``               Configuration and status transfers and the set request level.
+   ``cse_sram_256x128``      Wrapper of the 256x128 macro.
+   ``cse_sram_64x256``       Wrapper of the 64x256 macro.
+   ``cse_clock_gate``        Wrapper of the integrated clock gate cell.
+   ``cse_sync``              Wrapper of the two-flop synchronizer.
+   ========================= ==================================================================
+
+3.2 Pipeline registers
+----------------------
+
+The pipeline depths fixed by the design are listed below. Every SRAM read port is
+registered before any logic, because the macro's clock-to-output leaves little
+of the cycle (section 9.4).
+
+.. table:: Pipeline registers
+
+   ======================= ================================================================
+   Place                   Registers
+   ======================= ================================================================
+   Quantizer               Four stages per lane.
+   Lane swap               One registered 2x2 swap after the quantizers.
+   Counter file            Lane selects and same-cell merge registered one stage ahead of
+                           the entries.
+   Scatter                 Sorted addresses registered before the bank-conflict decision.
+                           One register stage in the crossbar, at the inner corner of the
+                           floorplan.
+   SRAM read data          One register on every read port.
+   Drain output            Two-entry output buffer, with ``fp_ready`` registered.
+   ======================= ================================================================
+
+3.3 Intake
+----------
+
+Both quantizer lanes classify one record each per cycle. After the quantizers, a
+registered 2x2 lane swap sends the resident with the even staging index to
+banks 0 and 2 and the odd one to banks 1 and 3. The swap is steered by the parity
+of the resident count, so a departure or an ``in_keep`` gap never breaks the bank
+order. The counter file counts the residents. Each entry increments itself by 0,
+1 or 2 from registered one-hot selects, so the 128-entry read multiplexer is not
+in the increment loop and back-to-back records to one cell never stall.
+Residents beyond 1,024 are dropped and counted by the sequencer.
+
+3.4 Prefix and scatter
+----------------------
+
+PREFIX converts the counts into exclusive start offsets, two entries per cycle.
+The first staging reads of SCATTER are issued during the last cycles of PREFIX,
+so that the first pointer read follows the last prefix write and the added
+quantizer latency stays hidden.
+
+SCATTER reads the staged records of indices 2j and 2j+1 in one cycle. Each lane
+reads its cell's pointer through the counter file's read multiplexer and the
+entry advances. Lane 0 carries the earlier record and gets the lower address, so
+the sort is stable. When both registered addresses fall in one sorted bank,
+lane 0 writes and lane 1 writes one cycle later.
+
+3.5 Drain
+---------
+
+The drain finds the next non-empty cell with a find-first-set over the occupancy
+vector and reads two consecutive sorted records (2k and 2k+1) per cycle, which
+always lie in different banks (section 4.2). The two-entry output buffer
+registers ``fp_ready``, so the force pipeline's ready never reaches an SRAM
+enable in the same cycle.
+
+3.6 Migration
+-------------
+
+A departing record has its face decided and its crossed axis rebased, and it
+then waits in its face's pairing register for the next record of the same face.
+A completed word enters a four-word write queue, which takes up to two words per
+cycle. The queue writes one word per cycle into the 64x256 macro. The macro
+performs one operation per cycle, and a write goes ahead of an egress read.
+After the last beat of a step, every half-filled word is flushed into the queue
+with one valid half. The egress serves the non-empty faces in turn.
+
+Space is counted per face in words. A word is reserved by credit when the face
+of a record is decided. The credit counts the words in the macro, the words in
+the write queue, the pairing registers and the records still in the pipeline.
+``in_ready`` falls from the registered credit counts while the records in flight
+could exceed the free space of any face.
+
+The queue depth follows from the worst burst. A pairing register holds at most
+one record per face. With one unpaired record on each of the six faces, three
+beats with departures on faces 0 and 1, 2 and 3, and 4 and 5 complete six words
+in three cycles, while the macro writes three. The excess of three words is held
+in the queue, and the queue's occupancy is part of the credit, so no accepted
+record is lost.
+
+3.7 Configuration and status
+----------------------------
+
+Software writes the working registers and then COMMIT, which copies them and the
+commit count into a hold register and opens a four-phase transfer to the core.
+The core keeps the received set as pending and loads it at the next step start.
+The AHB response to a COMMIT is decided in the address phase. A COMMIT while a
+transfer is open receives an ERROR response, and ``hreadyout`` is never held low
+while waiting for the core.
+
+At the end of every step the core adds the step to its status accumulators. The
+overflow flag is ORed, and the dropped count and the step count are added. The
+commit count and the resident and departing counts are replaced by those of the
+latest step. The accumulators are sent to the fabric under a second four-phase
+transfer and cleared in the core when the transfer takes them, so a step never
+waits for the fabric. On the fabric side ``ERRORS`` is ORed and ``DROPPED`` and
+``STEP_COUNT`` are added from each status bundle until software clears them,
+while ``LAST_COMMIT`` and ``LAST_COUNTS`` are overwritten.
+
+4. Memories
+===========
+
+4.1 Macros
+----------
+
+The nine macros are those of the ASAP7 platform, each used through a wrapper.
+
+.. table:: SRAM macros
+
+   ========================================= ===================== ============= =============
+   Instances                                 Macro                 Size (um)     Use
+   ========================================= ===================== ============= =============
+   ``u_stage.bank0`` to ``u_stage.bank3``    ``fakeram_256x128``   16.72 x 84.0  Staging store
+   ``u_sorted.bank0`` to ``u_sorted.bank3``  ``fakeram_256x128``   16.72 x 84.0  Sorted store
+   ``u_migrate.fifo_ram``                    ``fakeram7_64x256``   33.25 x 46.8  Face FIFOs
+   ========================================= ===================== ============= =============
+
+Both macros have one port, with their signal pins on M4 along the west edge and
+their supply pins as M4 stripes across the macro. They come with a typical
+timing view only (0.7 V, 25 C) and with no GDS. Every timing, power and layout
+figure that rests on them is therefore an estimate. The platform ships no
+simulation model of the 64x256 macro, so the project writes one for the
+testbench.
+
+4.2 Address maps
+----------------
+
+Records are addressed by a 10-bit index n, which is the resident's arrival index
+in the staging store and its sorted position in the sorted store. The FIFO macro
+is addressed by face.
+
+.. table:: Address maps
+
+   ============ ============================================ =============
+   Store        Bank                                         Word
+   ============ ============================================ =============
+   Staging      n[1:0]                                       n[9:2]
+   Sorted       n[1:0] ^ n[3:2] ^ n[5:4] ^ n[7:6] ^ n[9:8]   n[9:2]
+   Face FIFOs   single macro                                 10f to 10f+9
+   ============ ============================================ =============
+
+The staging map places consecutive arrivals in consecutive banks, so each
+SCATTER read of indices 2j and 2j+1 finds them in different banks.
+
+The sorted map folds all five bit pairs of the index into the bank. A uniform
+box puts 8 residents in each cell, so every start offset is a multiple of 8, and
+a bank taken from n[1:0] alone would repeat with the rank inside the cell. The
+fold removes every conflict for arrival in lattice order with x, y or z
+innermost and for arrival in the previous step's sorted order. The pair 2k and
+2k+1 differs only in bit 0, so the drain's two reads always fall in different
+banks. The conflict counts of random orders are given in section 9.1.
+
+Face f (``eg_face``) uses the ten words 10f to 10f+9 of the 64x256 macro as a
+circular buffer. Words 60 to 63 are not used.
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks and modes
+--------------------
+
+The block has two clocks. ``clk`` runs the core and ``fclk`` the AHB-Lite slave
+and its registers. Their functional frequencies are those of the Gadulka-CSE
+Interface Datasheet, section 2. The two clocks have no phase relation.
+
+.. table:: Clocks
+
+   ======== ================ ================== =================
+   Clock    Scan shift (ns)  Setup uncertainty  Hold uncertainty
+   ======== ================ ================== =================
+   ``clk``  10               30 ps              10 ps
+   ``fclk`` 10               75 ps              10 ps
+   ======== ================ ================== =================
+
+The block has two modes. In ``func``, ``scan_en`` is held at 0 by case analysis.
+In ``shift``, both clocks run from their own ports at the shift period and
+``scan_en`` is left free, timed as an input, so that its buffer tree to every
+scan multiplexer and clock-gate test enable is timed in one of the modes.
+
+5.2 Scan
+--------
+
+Every register is a scan register (ASAP7 SDFH, with an inverting output only).
+Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``fclk`` registers,
+so no chain crosses a clock domain and no lockup latch is needed. The two stages
+of every synchronizer are adjacent in their chain, and no chain ends on a first
+stage. The flow writes the chain order.
+
+5.3 Resets
+----------
+
+No register has an asynchronous reset, because no ASAP7 scan flop has one.
+Datapath registers carry no reset.
+
+``rst_n`` is asynchronous to both clocks. It enters a two-flop synchronizer in
+the core domain next to its pin and is then distributed through a registered
+reset tree. The synchronizer and tree give the reset latency stated in the
+Gadulka-CSE Interface Datasheet, section 7, which also gives the outputs held
+during reset.
+
+``hresetn`` can be asserted asynchronously and is deasserted synchronously to
+``fclk``. It is used directly as the synchronous reset of the fabric registers,
+so the slave serves an address phase in the first ``fclk`` cycle after reset.
+
+5.4 Clock-domain crossings
+--------------------------
+
+Three groups of signals cross between the domains, as listed below.
+
+.. table:: Crossings
+
+   ================== =========== ==========================================================
+   Crossing           Direction   Method
+   ================== =========== ==========================================================
+   Configuration set  fclk to clk Held bundle under a four-phase request and acknowledge.
+   Status bundle      clk to fclk Held bundle under a four-phase request and acknowledge.
+   Set request        clk to fclk Level through a two-flop synchronizer.
+   ================== =========== ==========================================================
+
+Each bundle is sent from a hold register without reset. The configuration hold
+register loads on the same edge that raises the request, when COMMIT is accepted
+with the request and the synchronized acknowledge both at 0. Its load enable has
+no ``hresetn`` term. A request that escapes an asynchronous ``hresetn``
+assertion therefore always carries a complete set, and a request that does not
+escape leaves the core with its old set. Synchronizer flops have no reset. After
+its own reset a sender raises a request only when its synchronized acknowledge
+reads 0, so a transfer that a reset interrupts never delivers a mixed set.
+
+After a core reset the core holds no set and ``in_ready`` stays 0. The core
+raises the set request level while it holds no set. When the fabric side holds
+a committed set (``HELD`` = 1) and no transfer is open, it sends the set from its
+hold register again, without software action. Before the first COMMIT after both
+resets there is no set to send, and ``in_ready`` stays 0.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The outline is an L around the integrator, which occupies a notch in the
+northeast corner of the bounding box, one third of the width and 40% of the
+height. The L area is therefore 0.8667 W H for a W x H bounding box. The outline
+is sized for a starting utilization of 52% over the L area, counting both cells
+and macros. The cell area is an estimate for 48,000 cells and is replaced by
+the figure of the first placed netlist.
+
+.. table:: First outline
+
+   ============================================== ===================
+   Quantity                                       Value
+   ============================================== ===================
+   Macro area, 8 x 16.72 x 84.0 + 33.25 x 46.8    12,792 um2
+   Cell area, estimate                            6,300 um2
+   L area, (cell area + macro area) / 0.52        36,715 um2
+   Bounding box, W = H                            about 206 x 206 um
+   Notch, W/3 x 0.4 H                             about 69 x 82 um
+   ============================================== ===================
+
+The outline is set again from the first placed netlist and frozen at RTL freeze.
+The die is drawn as the L polygon where the tools accept it, and otherwise as the
+bounding box with hard placement and routing blockages over the notch on every
+layer.
+
+6.2 Regions
+-----------
+
+The macros and logic are placed where the data flow leads, as listed below. The
+inner corner is the southwest corner of the notch.
+
+.. table:: Regions
+
+   ===================================== ===============================================================
+   Region                                Contents
+   ===================================== ===============================================================
+   Inner corner, next to both notch      Input registers, both quantizer lanes, lane swap, counter
+   edges                                 file, prefix sum, sequencer, crossbar register stage, reset
+                                         synchronizer.
+   Northwest leg, under the north edge   Staging banks 0 and 2, written by lane 0.
+   Southeast leg, against the east edge  Staging banks 1 and 3, written by lane 1.
+   West edge, two columns of two         Sorted banks 0 to 3, with the drain east of them.
+   South edge, middle                    FIFO macro, migration logic, AHB-Lite slave, configuration
+                                         and status crossings.
+   ===================================== ===============================================================
+
+Every macro faces its pin edge to the logic that drives it, with a channel of at
+least 10 um along that edge. The scatter crossbar crosses the inner corner once,
+through its register stage, and the drain stays inside the west leg.
+
+6.3 Pin sides
+-------------
+
+Each interface sits on the edge next to its logic. The sides are listed below.
+
+.. table:: Pin sides
+
+   ================================================ ================================
+   Ports                                            Edge
+   ================================================ ================================
+   ``in_data[127:0]`` (lane 0)                      Notch west edge
+   ``in_data[255:128]`` (lane 1)                    Notch south edge
+   ``in_valid``, ``in_ready``, ``in_keep``,         Notch edges, at the inner corner
+   ``in_last``
+   ``clk``, ``rst_n``                               Notch edges, at the inner corner
+   ``fp_`` ports                                    West edge
+   ``eg_`` ports, AHB-Lite ports, ``fclk``          South edge
+   ``scan_en``, ``scan_in``, ``scan_out``           South edge
+   ================================================ ================================
+
+Signals are routed on M1 to M7. M8 and M9 carry power only.
+
+7. Power grid
+=============
+
+The grid is built from the layers below.
+
+.. table:: Power grid layers
+
+   ========== ===================================================================
+   Layers     Use
+   ========== ===================================================================
+   M1, M2     Standard cell rails.
+   M5, M6     Straps over the whole L, also over the macros, where they reach
+              the macros' M4 supply stripes.
+   M8, M9     Mesh, power only. The block is fed on its M9 straps.
+   ========== ===================================================================
+
+The static drop limit is 2% of the supply on each rail. The analysis assumes
+4 mW for each 256x128 macro and 3 mW for the 64x256 macro at 1 GHz, and the
+standard cells' power from the activity of the sustained workload run. The block
+is fed on its M9 straps at the tile's bump sites, which are assumed to be 50 um
+apart for each rail. In a hierarchy the drops of the levels add, so the 2% of
+this block is its share of the tile's limit. The Gadulka-CSE Integration Notes
+state both assumptions for the tile.
+
+8. Clock structure
+==================
+
+``clk`` and ``fclk`` each have a buffered tree built for their registers. The
+nine SRAM clock pins are joined to the ``clk`` tree after it is built, so that
+they are balanced against the registers that read the macros. The ``fclk`` tree
+stays in the south region with the slave.
+
+Clock gates are ASAP7 integrated clock gate cells behind the ``cse_clock_gate``
+wrapper. Their test enable is driven by ``scan_en``, so every gated register
+shifts in ``shift`` mode.
+
+9. Sizes, margins and cycle budget
+==================================
+
+9.1 Step budget
+---------------
+
+The specification's limit on ``sort_cycles`` is defined in the Gadulka-CSE
+Interface Datasheet, section 4.5, for a full box of 1,024 residents, 8 to a
+cell. The budget below uses the bank conflicts of the sorted map over 2,000
+random orders of such a box (``python3 model/bank_conflicts.py 1``). It gives a
+mean of 126.8 conflicts in 512 pairs, a 99th percentile of 150 and a maximum of
+156, against 138.9, 162 and 176 for a bank of n[1:0] ^ n[3:2] alone, which also
+conflicts on all 512 pairs for lattice order with y or z innermost.
+
+.. table:: Step budget, full box in random order
+
+   =================================================== ============ =================
+   Phase                                               Cycles, mean Cycles, 99th pct.
+   =================================================== ============ =================
+   INTAKE, 512 beats and the pipeline                  520          520
+   PREFIX, 128 entries at two per cycle                66           66
+   SCATTER, 512 pairs, conflicts and 3                 642          665
+   Drain start to first ``fp_valid``                   4            4
+   Total                                               1,232        1,255
+   =================================================== ============ =================
+
+Arrival in lattice order or in the previous step's sorted order gives no
+conflict, so those steps take 1,105 cycles.
+
+9.2 Storage sizes
+-----------------
+
+A home box holds at most 1,024 kept residents. Each store therefore has four
+banks of 256 words of 128 bits, and each counter has 11 bits so that it can hold
+a count or an offset of 1,024. The six face FIFOs take 20 records each, which
+is 60 words of two records in the 64x256 macro. The write queue has four words
+(section 3.6), and the drain's output buffer two entries, so that ``fp_ready``
+can be registered without a lost beat.
+
+9.3 Counter file and cell count
+-------------------------------
+
+The counter file is the block's largest flop array and the loop that sets its
+pace. Each entry reads its own value, adds 0, 1 or 2 from the registered selects
+and the registered same-cell merge, and writes the sum back in one cycle. The
+128-entry read multiplexer only supplies the SCATTER pointers and is outside
+the loop. The loop's hand estimate is in the Gadulka-CSE Design Review,
+section 2.
+
+``NUM_CELLS`` sets the number of counter-file entries and the z extent of the
+cell grid, and it moves the cell count more than any other choice. It is
+planned at 128 and may take any value in the range of the Gadulka-CSE Interface
+Datasheet, section 1. After the first synthesis it is set once, to the value
+whose cell count lies nearest 48,000.
+
+.. note::
+
+   Cell count of the first synthesis at ``NUM_CELLS`` = 128: to be entered
+   from the first synthesis run.
+
+9.4 Timing risks and margins
+----------------------------
+
+The paths that set the clock, and the design's answer to each, are listed below.
+
+.. table:: Timing risks
+
+   ======================================== ================================================
+   Path                                     Design
+   ======================================== ================================================
+   Counter read-increment-write             Local increment per entry, selects and merge
+                                            registered one stage earlier.
+   Scatter bank-conflict decision           Taken from registered addresses. Lane 1 held
+                                            one cycle.
+   Crossbar across the inner corner         One register stage at the corner, placed by
+                                            region.
+   SRAM clock-to-output                     218 ps in the macro's typical view, derated by
+                                            10% in the constraints. Read data registered
+                                            before any logic.
+   ``fp_ready`` to the sorted bank enables  ``fp_ready`` registered in the output buffer.
+   Slow corner with the SLVT cap            RVT and LVT cells in synthesis, SLVT cells only
+                                            in repair.
+   ======================================== ================================================
+
+SLVT cells are limited to 25% of the cell count, which leaves little to buy back
+slack at the slow corner. Synthesis therefore maps to RVT and LVT cells, repair
+may use SLVT cells, and a script of the flow measures the share.
+
+The setup margins for placement, clock tree and global route are derived from
+correlation runs of the routed block against sign-off extraction, with each
+margin chosen so that fewer than 2% of endpoints lose more slack between that
+stage and sign-off. They are entered in the kit set-up's margin table when those
+runs have been made, and no margin value is set before then.
