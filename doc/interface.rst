@@ -247,7 +247,7 @@ OKAY response.
    Address Name             Access Reset        Fields
    ======= ================ ====== ============ ==========================================
    0x000   ``ID``           RO     0x4353_4531  Block identifier
-   0x004   ``PARAMS``       RO     see text     [7:0] ``NUM_CELLS``, [11:8] z cells - 1
+   0x004   ``PARAMS``       RO     fixed        [7:0] ``NUM_CELLS``, [11:8] z cells - 1
    0x010   ``ORIGIN_X``     RW     0            [19:0] box origin x, signed
    0x014   ``ORIGIN_Y``     RW     0            [19:0] box origin y, signed
    0x018   ``ORIGIN_Z``     RW     0            [19:0] box origin z, signed
@@ -265,9 +265,10 @@ OKAY response.
    0x058   ``LAST_COUNTS``  RO     0            [10:0] residents kept, [27:16] departing
                                                 records, of the last completed step
    0x060   ``ERRORS``       W1C    0            [0] OVERFLOW
-   0x064   ``DROPPED``      RC/W   0            [15:0] dropped residents, saturating
+   0x064   ``DROPPED``      W0C    0            [15:0] dropped residents, saturating
    ======= ================ ====== ============ ==========================================
 
+``PARAMS`` is fixed by the ``NUM_CELLS`` parameter (0x0000_0780 for 128).
 The origin, length and reciprocal registers are working registers. They have no
 effect until COMMIT sends them. A reciprocal is normally the number of cells on
 its axis divided by the box length, times 2^24, rounded to nearest. The
@@ -282,7 +283,7 @@ reset.
 a completed step arrives from the core. ``ERRORS`` and ``DROPPED`` accumulate:
 each status update ORs its flags into ``ERRORS`` and adds its count to
 ``DROPPED``, until software clears them. Writing 1 to an ``ERRORS`` bit clears it,
-and any write to ``DROPPED`` clears it. A status update that arrives on the same
+and any write to ``DROPPED`` clears it (access W0C, write to clear). A status update that arrives on the same
 edge as the clearing write is kept, so that no error is lost. A step's status
 reaches the registers within 40 ``fclk`` cycles of the step's end, unless a core
 or fabric reset intervenes.
@@ -327,9 +328,10 @@ software action. Before the first COMMIT after both resets, ``in_ready`` stays 0
 6.3 Status
 ----------
 
-At the end of each step (the ``fp_last`` transfer) the core adds the step to its
-own status accumulators: steps completed, the step's commit count, residents and
-departing records, the overflow flag and the dropped count. The accumulators are
+At the end of each step (the ``fp_last`` transfer) the core updates its own status
+accumulators. It adds one to the steps completed, ORs in the overflow flag and
+adds the dropped count, and replaces the commit count, residents and departing
+records with those of the step. The accumulators are
 sent to the fabric side under a four-phase transfer and cleared in the core when
 the transfer takes them, so a step never waits for the fabric and nothing is
 counted twice.
@@ -350,7 +352,8 @@ The two resets act independently.
                  ``eg_valid`` are 0. The reset ends the step, empties the face
                  FIFOs, clears the core's configuration and status accumulators,
                  and keeps every AHB register.
-   ``hresetn``   Synchronous to ``fclk``. While it is 0, ``hreadyout`` is 1,
+   ``hresetn``   May assert at any time, deasserts synchronously to ``fclk``.
+                 While it is 0, ``hreadyout`` is 1,
                  ``hresp`` is OKAY and no register is written. The registers
                  return to their reset values. A running step is not disturbed and
                  keeps its set. The first ``fclk`` cycle after ``hresetn`` rises
