@@ -265,7 +265,7 @@ OKAY response.
    0x058   ``LAST_COUNTS``  RO     0            [10:0] residents kept, [27:16] departing
                                                 records, of the last completed step
    0x060   ``ERRORS``       W1C    0            [0] OVERFLOW
-   0x064   ``DROPPED``      W0C    0            [15:0] dropped residents, saturating
+   0x064   ``DROPPED``      WC     0            [15:0] dropped residents, saturating
    ======= ================ ====== ============ ==========================================
 
 ``PARAMS`` is fixed by the ``NUM_CELLS`` parameter (0x0000_0780 for 128).
@@ -283,7 +283,7 @@ reset.
 a completed step arrives from the core. ``ERRORS`` and ``DROPPED`` accumulate:
 each status update ORs its flags into ``ERRORS`` and adds its count to
 ``DROPPED``, until software clears them. Writing 1 to an ``ERRORS`` bit clears it,
-and any write to ``DROPPED`` clears it (access W0C, write to clear). A status update that arrives on the same
+and any write to ``DROPPED`` clears it (access WC). A status update that arrives on the same
 edge as the clearing write is kept, so that no error is lost. A step's status
 reaches the registers within 40 ``fclk`` cycles of the step's end, unless a core
 or fabric reset intervenes.
