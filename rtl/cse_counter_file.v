@@ -1,0 +1,154 @@
+// ---------------------------------------------------------------------------
+// cse_counter_file.v : per-cell counters, occupancy and scatter pointers
+// ---------------------------------------------------------------------------
+
+module cse_counter_file #(
+    parameter NUM_CELLS = 128
+) (
+    input  wire                   clk,
+    input  wire                   reset,
+    input  wire                   clear,
+    input  wire                   hold,
+
+    // lane updates from the quantizer output
+    input  wire [1:0]             update_valid,
+    input  wire [7:0]             update_key0,
+    input  wire [7:0]             update_key1,
+
+    // prefix sum, one pair of entries per cycle
+    input  wire [NUM_CELLS/2-1:0] prefix_pair,
+    input  wire [10:0]            prefix_even_value,
+    input  wire [10:0]            prefix_odd_value,
+
+    // drain cell lookup on read port 0
+    input  wire                   drain_read,
+    input  wire [7:0]             drain_cell,
+
+    output wire [10:0]            read0,
+    output wire [10:0]            read1,
+    output reg  [9:0]             pointer0,
+    output reg  [9:0]             pointer1,
+    output wire [NUM_CELLS-1:0]   occupied
+);
+
+    localparam WIDTH = 11;
+
+    // -----------------------------------------------------------------------
+    // Registered one-hot selects
+    // -----------------------------------------------------------------------
+
+    reg  [NUM_CELLS-1:0] select0;
+    reg  [NUM_CELLS-1:0] select1;
+    reg                  same_cell;
+    wire [NUM_CELLS-1:0] decode0;
+    wire [NUM_CELLS-1:0] decode1;
+    wire [NUM_CELLS-1:0] drain_select;
+    wire [NUM_CELLS-1:0] prefix_even_select;
+    wire [NUM_CELLS-1:0] prefix_odd_select;
+    wire [NUM_CELLS-1:0] port0_select;
+    wire [NUM_CELLS-1:0] port1_select;
+    wire [NUM_CELLS*WIDTH-1:0] counts;
+
+    genvar i;
+    genvar b;
+
+    generate
+        for (i = 0; i < NUM_CELLS; i = i + 1) begin : key_decode
+            assign decode0[i] = update_valid[0] & (update_key0 == i);
+            assign decode1[i] = update_valid[1] & (update_key1 == i);
+            assign drain_select[i] = drain_read & (drain_cell == i);
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (reset) begin
+            select0 <= {NUM_CELLS{1'b0}};
+            select1 <= {NUM_CELLS{1'b0}};
+            same_cell <= 1'b0;
+        end else if (!hold) begin
+            select0 <= decode0;
+            select1 <= decode1;
+            same_cell <= (&update_valid) & (update_key0 == update_key1);
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Counter entries
+    // -----------------------------------------------------------------------
+
+    // Each entry adds its own selects, so the read multiplexer below stays
+    // outside the read-increment-write loop.
+    generate
+        for (i = 0; i < NUM_CELLS; i = i + 1) begin : entry
+            reg  [WIDTH-1:0] value;
+            reg              filled;
+            wire             prefix_write;
+            wire [WIDTH-1:0] prefix_value;
+            wire [1:0]       step;
+
+            assign prefix_write = prefix_pair[i/2];
+            if (i % 2 == 0) begin : even_entry
+                assign prefix_value = prefix_even_value;
+                assign prefix_even_select[i] = prefix_pair[i/2];
+                assign prefix_odd_select[i] = 1'b0;
+            end else begin : odd_entry
+                assign prefix_value = prefix_odd_value;
+                assign prefix_even_select[i] = 1'b0;
+                assign prefix_odd_select[i] = prefix_pair[i/2];
+            end
+            assign step = {select0[i] & select1[i], select0[i] ^ select1[i]};
+
+            always @(posedge clk) begin
+                if (clear) begin
+                    value <= {WIDTH{1'b0}};
+                end else if (prefix_write) begin
+                    value <= prefix_value;
+                end else if (!hold && (select0[i] || select1[i])) begin
+                    value <= value + {{(WIDTH-2){1'b0}}, step};
+                end
+            end
+
+            always @(posedge clk) begin
+                if (clear) begin
+                    filled <= 1'b0;
+                end else if (!hold && (select0[i] || select1[i])) begin
+                    filled <= 1'b1;
+                end
+            end
+
+            assign counts[i*WIDTH +: WIDTH] = value;
+            assign occupied[i] = filled;
+        end
+    endgenerate
+
+    // -----------------------------------------------------------------------
+    // Read ports
+    // -----------------------------------------------------------------------
+
+    assign port0_select = select0 | prefix_even_select | drain_select;
+    assign port1_select = select1 | prefix_odd_select;
+
+    generate
+        for (b = 0; b < WIDTH; b = b + 1) begin : bit_column
+            wire [NUM_CELLS-1:0] column;
+            for (i = 0; i < NUM_CELLS; i = i + 1) begin : column_bit
+                assign column[i] = counts[i*WIDTH+b];
+            end
+            assign read0[b] = |(column & port0_select);
+            assign read1[b] = |(column & port1_select);
+        end
+    endgenerate
+
+    // -----------------------------------------------------------------------
+    // Scatter pointers
+    // -----------------------------------------------------------------------
+
+    // Lane 1 follows lane 0 in its cell when both carry one key.
+    always @(posedge clk) begin
+        if (!hold) begin
+            pointer0 <= read0[9:0];
+            pointer1 <= read1[9:0] + {9'd0, same_cell};
+        end
+    end
+
+endmodule
