@@ -1,0 +1,40 @@
+# ---------------------------------------------------------------------------
+# kit.mk : technology set-up generated from the installed platform
+# ---------------------------------------------------------------------------
+
+KIT          ?= asap7
+KIT_HOME     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+KIT_SCRIPTS  := $(KIT_HOME)/$(KIT)
+FLOW_HOME    ?= /opt/orfs/flow
+KIT_PLATFORM ?= $(FLOW_HOME)/platforms/$(KIT)
+KIT_OUT      ?= build/kit/$(KIT)
+
+KIT_SLVT_LIMIT ?= 25
+KIT_SLVT_CAP   := tclsh $(KIT_SCRIPTS)/slvt_cap.tcl
+
+KIT_FILES := $(KIT_OUT)/cells.mk $(KIT_OUT)/liberty.mk $(KIT_OUT)/layer_rc.tcl $(KIT_OUT)/margins.mk
+
+.PHONY: kit kit-clean
+kit: $(KIT_FILES)
+
+kit-clean:
+	rm -rf $(KIT_OUT)
+
+# ---------------------------------------------------------------------------
+# Generated files
+# ---------------------------------------------------------------------------
+
+$(KIT_OUT)/cells.mk: $(KIT_SCRIPTS)/cells.tcl
+	tclsh $< $(KIT_PLATFORM) $(KIT_OUT)
+
+$(KIT_OUT)/liberty.mk: $(KIT_SCRIPTS)/liberty.tcl
+	tclsh $< $(KIT_PLATFORM) $(KIT_OUT)
+
+$(KIT_OUT)/layer_rc.tcl: $(KIT_SCRIPTS)/layer_rc.tcl
+	tclsh $< $(KIT_PLATFORM) $(KIT_OUT)
+
+$(KIT_OUT)/margins.mk: $(KIT_SCRIPTS)/margins.tcl
+	tclsh $< $(KIT_OUT)
+
+# Make variables of the set-up: KIT_CELLS_*, KIT_LIB_*, KIT_SETUP_MARGIN_*
+-include $(KIT_OUT)/cells.mk $(KIT_OUT)/liberty.mk $(KIT_OUT)/margins.mk
