@@ -39,7 +39,7 @@ proc json_list {file key} {
             regexp -start $at {"((?:[^"\\]|\\.)*)"} $text whole word
             set after [expr {$at + [string length $whole]}]
             if {$depth == 1 && $word eq $key
-                    && [regexp -start $after {^\s*:\s*\[([^\]]*)\]} [string range $text $after end] -> body]} {
+                    && [regexp {^\s*:\s*\[([^\]]*)\]} [string range $text $after end] -> body]} {
                 return [lmap {- item} [regexp -all -inline {"([^"]*)"} $body] {set item}]
             }
             set at $after
@@ -55,12 +55,13 @@ proc json_list {file key} {
     return {}
 }
 
+set files    $argv
+set includes {}
+set macros   {fakeram_256x128 fakeram7_64x256}
 if {[file exists design.json]} {
     set files    [json_list design.json files]
     set includes [json_list design.json inc]
-} else {
-    set files    $argv
-    set includes {}
+    set macros   [json_list design.json macros]
 }
 if {![llength $files]} {
     error "synth.tcl: no RTL files, neither in design.json nor on the command line"
@@ -77,9 +78,7 @@ source $kit/cells.tcl
 foreach file [concat $kit_liberty(SS,RVT) $kit_liberty(SS,LVT)] {
     read_liberty $file
 }
-set macro_libs [setting MACRO_LIBS [list \
-    $kit_macro_dir/fakeram_256x128.lib \
-    $kit_macro_dir/fakeram7_64x256.lib]]
+set macro_libs [setting MACRO_LIBS [lmap macro $macros {string cat $kit_macro_dir/$macro.lib}]]
 foreach file $macro_libs {
     read_liberty $file
 }
@@ -143,7 +142,7 @@ close $channel
 
 set counts [dict create total 0 buffers 0 ties 0 inverters 0 flops 0 clock_gates 0 macros 0]
 foreach {- master} [regexp -all -inline -line {^\s*([A-Za-z]\w*)\s+\\?\S+\s*\(} $netlist] {
-    if {[string match fakeram* $master]} {
+    if {$master in $macros} {
         dict incr counts macros
         continue
     }
