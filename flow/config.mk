@@ -1,0 +1,114 @@
+# ---------------------------------------------------------------------------
+# config.mk : flow settings for gadulka_cse on asap7
+# ---------------------------------------------------------------------------
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+REPO_DIR := $(abspath $(FLOW_DIR)/..)
+
+# ---------------------------------------------------------------------------
+# Design and platform
+# ---------------------------------------------------------------------------
+
+export DESIGN_NAME     = gadulka_cse
+export DESIGN_NICKNAME = gadulka_cse
+export PLATFORM        = asap7
+
+# Synthesis runs outside this flow, so the flow takes its netlist as given.
+# flow.mk overrides both paths when it runs the flow on another netlist.
+export SYNTH_NETLIST_FILES ?= $(REPO_DIR)/build/synth/gadulka_cse.synth.v
+export SDC_FILE            ?= $(REPO_DIR)/constraints/gadulka_cse.func.sdc
+
+# RVT and LVT come from synthesis, SLVT only from repair. The first one named
+# gives the flops, the clock buffers, the taps and the fill.
+export ASAP7_USE_VT = RVT LVT SLVT
+
+export NUM_CORES = 8
+
+# ---------------------------------------------------------------------------
+# Libraries and corners
+# ---------------------------------------------------------------------------
+
+# Liberty lists, LEFs and layer RC come from the kit set-up.
+KIT_OUT ?= $(REPO_DIR)/build/kit/asap7
+include $(KIT_OUT)/liberty.mk
+
+MACRO_LEFS = $(KIT_MACRO_LEF_DIR)/fakeram_256x128.lef \
+             $(KIT_MACRO_LEF_DIR)/fakeram7_64x256.lef
+MACRO_LIBS = $(KIT_MACRO_LIB_DIR)/fakeram_256x128.lib \
+             $(KIT_MACRO_LIB_DIR)/fakeram7_64x256.lib
+
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+# The platform defaults to the fast corner. Both corners are loaded, so
+# repair sees setup at SS and hold at FF. The macros have one typical view,
+# which goes into both lists.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB_SS_RVT) $(KIT_LIB_SS_LVT) $(KIT_LIB_SS_SLVT) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(KIT_LIB_FF_RVT) $(KIT_LIB_FF_LVT) $(KIT_LIB_FF_SLVT) $(MACRO_LIBS)
+
+# The kit's values replace the platform's fit, and they give M8 and M9 a
+# resistance, without which the flow's drop analysis stops.
+export LAYER_PARASITICS_FILE = $(KIT_OUT)/layer_rc.tcl
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# The L outline is derived from the netlist's area by the hook, which sets
+# DIE_AREA and CORE_AREA before the floorplan is initialized.
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export OUTLINE_UTILIZATION = 52
+export NOTCH_WIDTH_SHARE   = 0.3333
+export NOTCH_HEIGHT_SHARE  = 0.4
+
+# Flops become scan flops before any placement, so that the placer and
+# repair see their final size.
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+
+# Macros are placed and fixed by the hook. The stock macro placer that runs
+# after it finds nothing left to place.
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_CHANNEL       = 12
+export MACRO_PLACE_HALO    = 2 2
+
+# Rows stop 2 um short of a macro, which leaves 8 um of rows in each 12 um
+# channel for the buffers of the macro's pins.
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+export PDN_TCL      = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pins.tcl
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+# All pins are fixed by the floorplan, so the stock step without pins does
+# nothing. Its hook runs a short placement of its own and stitches there.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+
+# Register names of the two stages inside the synchronizer wrapper
+export SYNC_FIRST_STAGE  = stage1
+export SYNC_SECOND_STAGE = stage2
+
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Cells fill about a third of the free core. A density of 0.60 keeps the
+# logic of each unit together without crowding the macro channels.
+export PLACE_DENSITY = 0.60
+
+# ---------------------------------------------------------------------------
+# Clock tree and routing
+# ---------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# Repairs keep 10 ps of hold in hand at FF, for the wires still to come.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0

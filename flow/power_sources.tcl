@@ -1,0 +1,90 @@
+# ---------------------------------------------------------------------------
+# power_sources.tcl : bump feed points on the M9 straps
+# ---------------------------------------------------------------------------
+
+read_db $::env(RESULTS_DIR)/2_floorplan.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc outline_value {block name} {
+    set property [odb::dbDoubleProperty_find $block $name]
+    if {$property eq "NULL"} {
+        utl::error FLW 40 "the outline has no $name; floorplan.tcl did not run"
+    }
+    return [$property getValue]
+}
+
+set width   [outline_value $block outline_width]
+set height  [outline_value $block outline_height]
+set notch_x [outline_value $block notch_x]
+set notch_y [outline_value $block notch_y]
+
+# ---------------------------------------------------------------------------
+# Bump sites
+# ---------------------------------------------------------------------------
+
+# Each rail has a bump every 50 um in both directions, VSS half a pitch
+# off VDD. A site counts if its 16 um pad lies wholly on the L.
+set pitch 50.0
+set pad   16.0
+set sites {VDD {12.5 12.5} VSS {37.5 37.5}}
+
+proc pad_on_l {x y half width height notch_x notch_y} {
+    if {$x - $half < 0 || $y - $half < 0 || $x + $half > $width || $y + $half > $height} {
+        return 0
+    }
+    expr {!($x + $half > $notch_x && $y + $half > $notch_y)}
+}
+
+# ---------------------------------------------------------------------------
+# Feed points
+# ---------------------------------------------------------------------------
+
+# Three points along every M9 strap of the rail under the pad.
+set lines {}
+set total 0
+foreach {net_name origin} $sites {
+    set net    [$block findNet $net_name]
+    set straps {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                                     [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+            }
+        }
+    }
+    set points {}
+    lassign $origin x0 y0
+    for {set x $x0} {$x < $width} {set x [expr {$x + $pitch}]} {
+        for {set y $y0} {$y < $height} {set y [expr {$y + $pitch}]} {
+            if {![pad_on_l $x $y [expr {$pad / 2}] $width $height $notch_x $notch_y]} {
+                continue
+            }
+            set under 0
+            foreach strap $straps {
+                lassign $strap center low high
+                if {abs($center - $x) > $pad / 2 || $y - 6 < $low || $y + 6 > $high} {
+                    continue
+                }
+                foreach offset {-6 0 6} {
+                    lappend points [format {["M9", %.3f, %.3f]} $center [expr {$y + $offset}]]
+                }
+                incr under
+            }
+            if {$under == 0} {
+                utl::error FLW 41 "$net_name bump at ($x, $y) has no M9 strap under its pad"
+            }
+        }
+    }
+    incr total [llength $points]
+    lappend lines "sources.$net_name = \[\n  [join $points ",\n  "],\n\]"
+}
+
+set path $::env(POWER_SOURCES_FILE)
+set file [open $path w]
+puts $file "# Feed points at the tile's bumps, 50 um apart for each rail\n\[power\]"
+puts $file [join $lines "\n"]
+close $file
+puts "power: $total feed points written to $path"
