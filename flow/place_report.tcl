@@ -35,6 +35,28 @@ with_output_to_variable paths {
     report_checks -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 -format end
 }
 puts $out $paths
+# Worst setup slack of each unit, by the first level of the hierarchy
+with_output_to_variable endpoints {
+    report_checks -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 -format end
+}
+set worst_by_unit {}
+foreach line [split $endpoints "\n"] {
+    if {[regexp {^\s*(\S+) \(output\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> endpoint slack]} {
+        set unit outputs
+    } elseif {[regexp {^\s*(\S+)/\S+ \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> endpoint slack]} {
+        set unit [lindex [split [string map {\\ ""} $endpoint] ./\[] 0]
+    }
+    if {[info exists unit]} {
+        if {![dict exists $worst_by_unit $unit] || $slack < [dict get $worst_by_unit $unit]} {
+            dict set worst_by_unit $unit $slack
+        }
+        unset unit
+    }
+}
+foreach {unit slack} [lsort -stride 2 -index 1 -real $worst_by_unit] {
+    note $out [format "unit: %-12s worst setup slack %7.1f ps" $unit $slack]
+}
+
 with_output_to_variable worst {
     report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout cap slew} -digits 1
 }
