@@ -247,4 +247,16 @@ dict for {chain members} $chains {
 }
 close $order
 
+# ---------------------------------------------------------------------------
+# Scan enable port buffer
+# ---------------------------------------------------------------------------
+
+# The port buffering of the flow passes over scan_en, which is held by case
+# analysis in the functional mode, yet the pin switches in shift. It gets
+# its own buffer, kept through the removal of buffers before placement;
+# repair builds the tree behind it.
+set port_buffer [insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R \
+                     -buffer_name scan_en_port_buffer -net_name scan_en_buffered]
+set_dont_touch $port_buffer
+
 puts "scan: [llength $flops] flops in $chain_count chains, [dict size $partner] synchronizer pairs"
