@@ -114,9 +114,10 @@ proc in_notch {box} {
 # Utilization at the start of placement
 # ---------------------------------------------------------------------------
 
-# Cells and macros over the L, taps left out. The outline's sides and notch
-# are rounded to two sites and two rows, which moves utilization by under
-# 0.2 points; 0.5 points more means the outline no longer fits the netlist.
+# Cells and macros over the L, taps left out. Rounding the sides and the
+# notch to two sites and two rows moves utilization by under 0.2 points,
+# and the floorplan's first sizing pass by about 0.1; a miss of over 0.5
+# points means the outline no longer fits the netlist.
 set tolerance 0.5
 set target    [dict get $settings OUTLINE_UTILIZATION]
 
