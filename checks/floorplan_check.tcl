@@ -315,9 +315,8 @@ result [expr {[llength $wrong] == 0}] pin_sides "$count ports, [llength $wrong] 
 # Routing layers
 # ---------------------------------------------------------------------------
 
-# Signal pins and special wires on the flow's routing layers only, supply
-# pins on M8 or M9 only. Signal wires are held to the same layers by the
-# router's own limit, which the flow sets from MAX_ROUTING_LAYER.
+# Signal pins, special wires and routed wires on the flow's routing layers
+# only, supply pins on M8 or M9 only.
 set low  [[$tech findLayer [dict get $settings MIN_ROUTING_LAYER]] getRoutingLevel]
 set high [[$tech findLayer [dict get $settings MAX_ROUTING_LAYER]] getRoutingLevel]
 result [expr {[dict get $settings MAX_ROUTING_LAYER] eq "M7"}] max_layer "signals up to [dict get $settings MAX_ROUTING_LAYER]"
@@ -344,7 +343,30 @@ foreach net [$block getNets] {
         }
     }
 }
-result [expr {[llength $bad] == 0}] layers "[llength $bad] signal shapes above [dict get $settings MAX_ROUTING_LAYER] or supply pins below M8 [lrange $bad 0 4]"
+# Routed signal segments in the DEF's NETS section, for routed layouts
+set allowed {}
+foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level >= 1 && $level <= $high} {
+        lappend allowed [$layer getName]
+    }
+}
+set channel [open $::env(CHECK_PLACED_DEF)]
+set inside 0
+while {[gets $channel line] >= 0} {
+    if {[regexp {^NETS\s} $line]} { set inside 1; continue }
+    if {[regexp {^END NETS} $line]} { break }
+    if {$inside} {
+        foreach {- layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} $line] {
+            if {$layer ni $allowed} {
+                lappend bad "signal wire on $layer"
+            }
+        }
+    }
+}
+close $channel
+
+result [expr {[llength $bad] == 0}] layers "[llength $bad] signal shapes or wires above [dict get $settings MAX_ROUTING_LAYER] or supply pins below M8 [lrange $bad 0 4]"
 
 # ---------------------------------------------------------------------------
 # Scan chains
