@@ -68,26 +68,35 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_MAKE) do-1_synth do-floorplan
-	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=2_5_write_def \
-	    ODB_FILE=$(FLOW_RESULTS)/2_floorplan.odb DEF_FILE=$(FLOW_BUILD)/gadulka_cse.floorplan.def
-	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SOURCE)/power_sources.tcl RUN_LOG_NAME_STEM=2_6_power_sources \
-	    POWER_SOURCES_FILE=$(FLOW_BUILD)/power_sources.toml
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.sha | $(FLOW_RESULTS)/2_floorplan.odb
 	$(FLOW_MAKE) do-place
 
+# Outputs are written under a temporary name and moved last, so that a
+# failed step leaves no output that looks finished.
+$(FLOW_BUILD)/power_sources.toml: $(FLOW_STAMPS)/floorplan.sha | $(FLOW_RESULTS)/2_floorplan.odb
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SOURCE)/power_sources.tcl RUN_LOG_NAME_STEM=2_6_power_sources \
+	    POWER_SOURCES_FILE=$@.new
+	mv $@.new $@
+
 # Layouts leave the engine as DEF, which the viewer and the check read.
+$(FLOW_BUILD)/gadulka_cse.floorplan.def: $(FLOW_STAMPS)/floorplan.sha | $(FLOW_RESULTS)/2_floorplan.odb
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=2_5_write_def \
+	    ODB_FILE=$(FLOW_RESULTS)/2_floorplan.odb DEF_FILE=$@.new
+	mv $@.new $@
+
 $(FLOW_BUILD)/gadulka_cse.placed.def: $(FLOW_STAMPS)/report.sha | $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SOURCE)/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report \
-	    PLACED_DEF=$@
+	    PLACED_DEF=$@.new
 	cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_BUILD)/gadulka_cse.scan_chains.txt
-	cd $(FLOW_BUILD) && LAYOUT_LEFS="$(FLOW_LEFS)" LAYOUT_DEF=$@ LAYOUT_IMAGE=$(FLOW_BUILD)/gadulka_cse.placed.png \
+	cd $(FLOW_BUILD) && LAYOUT_LEFS="$(FLOW_LEFS)" LAYOUT_DEF=$@.new LAYOUT_IMAGE=$(FLOW_BUILD)/gadulka_cse.placed.png \
 	    QT_QPA_PLATFORM=offscreen $(FLOW_VIEWER) -exit -no_splash -no_init $(FLOW_REPO)/scripts/layout_image.tcl \
 	    > $(FLOW_LOGS)/3_7_layout_image.log 2>&1 || { tail -20 $(FLOW_LOGS)/3_7_layout_image.log; exit 1; }
+	mv $@.new $@
 
 .PHONY: flow-floorplan flow-place flow-check flow-check-case
-flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
-flow-place: $(FLOW_BUILD)/gadulka_cse.placed.def
+flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_BUILD)/gadulka_cse.floorplan.def $(FLOW_BUILD)/power_sources.toml
+flow-place: flow-floorplan $(FLOW_BUILD)/gadulka_cse.placed.def
 
 # Floorplan and scan targets on the placed layout
 FLOW_CHECK_ENV = CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG=$(FLOW_SOURCE)/config.mk \
@@ -95,12 +104,12 @@ FLOW_CHECK_ENV = CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG=$(FLOW_SOURCE)/config.mk
                  CHECK_FLOORPLAN_DEF=$(FLOW_BUILD)/gadulka_cse.floorplan.def \
                  CHECK_CHAINS=$(FLOW_BUILD)/gadulka_cse.scan_chains.txt
 
-flow-check: $(FLOW_BUILD)/gadulka_cse.placed.def
+flow-check: flow-place
 	cd $(FLOW_BUILD) && $(FLOW_CHECK_ENV) $(FLOW_VIEWER) -exit -no_splash -no_init $(FLOW_REPO)/checks/floorplan_check.tcl
 
 # The check must fail on a layout with one SRAM turned away from its logic.
-flow-check-case: $(FLOW_BUILD)/gadulka_cse.placed.def
-	$(FLOW_REPO)/tests/cases/floorplan_flipped_macro.sh $< $(FLOW_BUILD)/flipped_macro.def
+flow-check-case: flow-place
+	$(FLOW_REPO)/tests/cases/floorplan_flipped_macro.sh $(FLOW_BUILD)/gadulka_cse.placed.def $(FLOW_BUILD)/flipped_macro.def
 	cd $(FLOW_BUILD) && $(FLOW_CHECK_ENV) CHECK_PLACED_DEF=$(FLOW_BUILD)/flipped_macro.def \
 	    $(FLOW_VIEWER) -exit -no_splash -no_init $(FLOW_REPO)/checks/floorplan_check.tcl > flipped_macro.log 2>&1; \
 	    status=$$?; grep '^FAIL\|passed' flipped_macro.log; \
