@@ -6,42 +6,42 @@
 # SYNTH, SYNTH_SCRIPT, SYNTH_REF, PNR_EXE, PNR: synthesis and layout
 # SIM, SIM_VERILATE, EQUIV, EQUIV_JOB: simulation and equivalence
 
-THREADS   ?= 4
-TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+THREADS       ?= 4
+TOOLS_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
 
-SYNTH_BIN    ?= gatesyn
-SYNTH        := env THREADS=$(THREADS) $(SYNTH_BIN)
-SYNTH_SCRIPT := $(TOOLS_DIR)/synth.tcl
-SYNTH_REF    := $(SYNTH_BIN) ref --threads $(THREADS)
+SYNTH_BIN     ?= gatesyn
+SYNTH         =  env THREADS=$(THREADS) $(SYNTH_BIN)
+SYNTH_SCRIPT  := $(TOOLS_DIR)/synth.tcl
+SYNTH_REF     =  $(SYNTH_BIN) ref --threads $(THREADS)
 
 # ---------------------------------------------------------------------------
 # Place and route
 # ---------------------------------------------------------------------------
 
 # The flow takes PNR_EXE as its OPENROAD_EXE, and NUM_CORES as threads.
-PNR_EXE      ?= /usr/local/bin/laypnr
-PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
-PNR          := $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
+PNR_EXE       ?= /usr/local/bin/laypnr
+PNR_FLOW_VARS =  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+PNR           =  $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 
 # ---------------------------------------------------------------------------
 # Simulation
 # ---------------------------------------------------------------------------
 
-SIM_BIN      ?= poppy
-SIM          := $(SIM_BIN) sim --threads $(THREADS)
-SIM_VERILATE := $(SIM_BIN) verilate -j $(THREADS)
+SIM_BIN       ?= poppy
+SIM           =  $(SIM_BIN) sim --threads $(THREADS)
+SIM_VERILATE  =  $(SIM_BIN) verilate -j $(THREADS)
 
 # ---------------------------------------------------------------------------
 # Equivalence
 # ---------------------------------------------------------------------------
 
-EQUIV_BIN    ?= eqcheck
-EQUIV        := $(EQUIV_BIN)
-EQUIV_JOB    := $(TOOLS_DIR)/equiv.yaml.in
+EQUIV_BIN     ?= eqcheck
+EQUIV         =  $(EQUIV_BIN)
+EQUIV_JOB     := $(TOOLS_DIR)/equiv.yaml.in
 
 # $(call equiv_job,TEMPLATE,OUT,TOP,REFERENCE,NETLIST,STAGES,LIBERTY)
 equiv_job = sed -e 's|@TOP@|$(3)|g' -e 's|@REFERENCE@|$(4)|g' -e 's|@NETLIST@|$(5)|g' \
