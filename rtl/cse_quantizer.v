@@ -10,12 +10,19 @@ module cse_quantizer #(
     input  wire         test_enable,
     input  wire         hold,
 
-    input  wire         in_valid,
-    input  wire [127:0] in_record,
+    // configuration, copied while no step runs
+    input  wire         cfg_load,
+    input  wire [59:0]  cfg_origin,
+    input  wire [59:0]  cfg_length,
+    input  wire [71:0]  cfg_recip,
 
-    input  wire [59:0]  origin,
-    input  wire [59:0]  length,
-    input  wire [71:0]  recip,
+    input  wire         in_valid,
+    input  wire         select_intake,
+    input  wire         select_lower,
+    input  wire         select_upper,
+    input  wire [127:0] intake_record,
+    input  wire [127:0] lower_record,
+    input  wire [127:0] upper_record,
 
     output reg          out_valid,
     output reg  [127:0] out_record,
@@ -26,6 +33,104 @@ module cse_quantizer #(
 
     localparam integer LAST_CELL_Z = NUM_CELLS / 16 - 1;
     localparam [3:0]   LAST_Z = LAST_CELL_Z[3:0];
+
+    // Rows of the 20x24 product in each 3:2 compressor level: 13, 9, 6, 4,
+    // 3, 2.
+    localparam integer DIGITS = 13;
+    localparam integer LEVELS = 5;
+
+    function integer level_rows;
+        input integer level;
+        integer n;
+        integer k;
+        begin
+            n = DIGITS;
+            for (k = 0; k < level; k = k + 1) begin
+                n = (n / 3) * 2 + n % 3;
+            end
+            level_rows = n;
+        end
+    endfunction
+
+    function integer level_base;
+        input integer level;
+        integer k;
+        begin
+            level_base = 0;
+            for (k = 0; k < level; k = k + 1) begin
+                level_base = level_base + level_rows(k);
+            end
+        end
+    endfunction
+
+    localparam integer ALL_ROWS = level_base(LEVELS + 1);
+
+    // Sum of the sign corrections of the digit rows, -(2^21 + 2^23 + ...
+    // + 2^43) modulo 2^44. Each row carries the inverted sign bit instead
+    // of a sign extension, and this constant restores the value.
+    function [43:0] correction;
+        input integer unused;
+        integer k;
+        begin
+            correction = 44'd0;
+            for (k = 0; 21 + 2 * k < 44; k = k + 1) begin
+                correction = correction - (44'd1 << (21 + 2 * k));
+            end
+        end
+    endfunction
+
+    localparam [43:0] CORRECTION = correction(0);
+    localparam [43:0] CORRECTION_UP = CORRECTION + (44'd1 << 21);
+
+    genvar a;
+    genvar j;
+    genvar level;
+    genvar r;
+
+    // -----------------------------------------------------------------------
+    // Active configuration
+    // -----------------------------------------------------------------------
+
+    // Each lane keeps its own copy, with the radix-4 digits of each
+    // reciprocal formed once per step.
+    reg  [59:0] origin;
+    reg  [59:0] length;
+    reg  [38:0] digit_one;
+    reg  [38:0] digit_two;
+    reg  [38:0] digit_negative;
+    wire [38:0] next_one;
+    wire [38:0] next_two;
+    wire [38:0] next_negative;
+    wire        cfg_clk;
+
+    generate
+        for (a = 0; a < 3; a = a + 1) begin : recode
+            wire [26:0] bits = {2'b00, cfg_recip[24*a +: 24], 1'b0};
+            for (j = 0; j < DIGITS; j = j + 1) begin : digit
+                wire low = bits[2*j];
+                wire middle = bits[2*j+1];
+                wire high = bits[2*j+2];
+                assign next_one[DIGITS*a+j] = middle ^ low;
+                assign next_two[DIGITS*a+j] = (high & ~middle & ~low) | (~high & middle & low);
+                assign next_negative[DIGITS*a+j] = high & ~(middle & low);
+            end
+        end
+    endgenerate
+
+    cse_clock_gate cfg_gate (
+        .clk         (clk),
+        .enable      (cfg_load),
+        .test_enable (test_enable),
+        .gated_clk   (cfg_clk)
+    );
+
+    always @(posedge cfg_clk) begin
+        origin <= cfg_origin;
+        length <= cfg_length;
+        digit_one <= next_one;
+        digit_two <= next_two;
+        digit_negative <= next_negative;
+    end
 
     // -----------------------------------------------------------------------
     // Stage valids and clock gates
@@ -85,100 +190,153 @@ module cse_quantizer #(
     // Stage 1: offsets from the origin
     // -----------------------------------------------------------------------
 
+    // Each source (the input register and the read registers of the two
+    // staging bank pairs) has its own subtractors, and each select is a
+    // register of its own, so that the source select is not in series with
+    // the arithmetic.
+    wire [62:0] intake_terms;
+    wire [62:0] lower_terms;
+    wire [62:0] upper_terms;
+
+    generate
+        for (a = 0; a < 3; a = a + 1) begin : offsets
+            wire [20:0] base = {origin[20*a+19], origin[20*a +: 20]};
+            wire [20:0] intake_offset = {intake_record[20*a+19], intake_record[20*a +: 20]} - base;
+            wire [20:0] lower_offset = {lower_record[20*a+19], lower_record[20*a +: 20]} - base;
+            wire [20:0] upper_offset = {upper_record[20*a+19], upper_record[20*a +: 20]} - base;
+
+            assign intake_terms[21*a +: 21] = intake_offset;
+            assign lower_terms[21*a +: 21] = lower_offset;
+            assign upper_terms[21*a +: 21] = upper_offset;
+        end
+    endgenerate
+
     reg [127:0] record1;
-    reg [20:0]  offset_x;
-    reg [20:0]  offset_y;
-    reg [20:0]  offset_z;
+    reg [62:0]  offset1;
 
     always @(posedge clk1) begin
-        record1 <= in_record;
-        offset_x <= {in_record[19], in_record[19:0]} - {origin[19], origin[19:0]};
-        offset_y <= {in_record[39], in_record[39:20]} - {origin[39], origin[39:20]};
-        offset_z <= {in_record[59], in_record[59:40]} - {origin[59], origin[59:40]};
+        record1 <= (intake_record & {128{select_intake}}) | (lower_record & {128{select_lower}}) | (upper_record & {128{select_upper}});
+        offset1 <= (intake_terms & {63{select_intake}}) | (lower_terms & {63{select_lower}}) | (upper_terms & {63{select_upper}});
     end
 
     // -----------------------------------------------------------------------
-    // Stage 2: bounds, face, rebase and partial products
+    // Stage 2: bounds, face and product in carry-save form
     // -----------------------------------------------------------------------
 
-    wire below_x = offset_x[20];
-    wire below_y = offset_y[20];
-    wire below_z = offset_z[20];
-    wire above_x = ~below_x & (offset_x[19:0] >= length[19:0]);
-    wire above_y = ~below_y & (offset_y[19:0] >= length[39:20]);
-    wire above_z = ~below_z & (offset_z[19:0] >= length[59:40]);
+    wire [2:0] below;
+    wire [2:0] above;
 
-    wire [19:0] rebased_x = below_x ? record1[19:0] + length[19:0] : record1[19:0] - length[19:0];
-    wire [19:0] rebased_y = below_y ? record1[39:20] + length[39:20] : record1[39:20] - length[39:20];
-    wire [19:0] rebased_z = below_z ? record1[59:40] + length[59:40] : record1[59:40] - length[59:40];
+    generate
+        for (a = 0; a < 3; a = a + 1) begin : bounds
+            assign below[a] = offset1[21*a+20];
+            assign above[a] = ~offset1[21*a+20] & (offset1[21*a +: 20] >= length[20*a +: 20]);
+        end
+    endgenerate
 
-    reg  [2:0]  face;
-    reg  [19:0] rebased;
+    reg [2:0]  face;
 
     // x before y before z
     always @(*) begin
-        if (below_x) begin
+        if (below[0]) begin
             face = 3'd0;
-        end else if (above_x) begin
+        end else if (above[0]) begin
             face = 3'd1;
-        end else if (below_y) begin
+        end else if (below[1]) begin
             face = 3'd2;
-        end else if (above_y) begin
+        end else if (above[1]) begin
             face = 3'd3;
-        end else if (below_z) begin
+        end else if (below[2]) begin
             face = 3'd4;
         end else begin
             face = 3'd5;
         end
     end
 
-    always @(*) begin
-        case (face[2:1])
-            2'd0:    rebased = rebased_x;
-            2'd1:    rebased = rebased_y;
-            default: rebased = rebased_z;
-        endcase
-    end
+    // Each radix-4 digit adds 0, 1 or 2 times the offset, negated where the
+    // digit is negative. The +1 of a negation goes into the next row, whose
+    // low bits are free, and the free upper bits of row 0 carry the sign
+    // correction. The sum modulo 2^44 is exact, because the product is below
+    // 2^44.
+    wire [263:0] product_words;
+
+    generate
+        for (a = 0; a < 3; a = a + 1) begin : multiply
+            wire [19:0]            offset = offset1[21*a +: 20];
+            wire [44*ALL_ROWS-1:0] rows;
+
+            for (j = 0; j < DIGITS; j = j + 1) begin : partial
+                wire        one = digit_one[DIGITS*a+j];
+                wire        two = digit_two[DIGITS*a+j];
+                wire        negative = digit_negative[DIGITS*a+j];
+                wire [20:0] magnitude = ({1'b0, offset} & {21{one}}) | ({offset, 1'b0} & {21{two}});
+                wire [20:0] field = magnitude ^ {21{negative}};
+                if (j == 0) begin : first
+                    wire [22:0] upper = negative ? CORRECTION[43:21] : CORRECTION_UP[43:21];
+                    assign rows[43:0] = {upper, field};
+                end else begin : later
+                    wire [43:0] signed_row = {22'd0, ~negative, field} << (2 * j);
+                    wire [43:0] carry_in = {43'd0, digit_negative[DIGITS*a+j-1]} << (2 * j - 2);
+                    assign rows[44*j +: 44] = signed_row | carry_in;
+                end
+            end
+
+            for (level = 1; level <= LEVELS; level = level + 1) begin : reduce
+                localparam integer IN = level_rows(level - 1);
+                localparam integer IN_BASE = level_base(level - 1);
+                localparam integer OUT_BASE = level_base(level);
+                localparam integer GROUPS = IN / 3;
+
+                for (r = 0; r < GROUPS; r = r + 1) begin : group
+                    wire [43:0] x = rows[44*(IN_BASE+3*r) +: 44];
+                    wire [43:0] y = rows[44*(IN_BASE+3*r+1) +: 44];
+                    wire [43:0] z = rows[44*(IN_BASE+3*r+2) +: 44];
+                    wire [42:0] majority = (x[42:0] & y[42:0]) | (x[42:0] & z[42:0]) | (y[42:0] & z[42:0]);
+                    assign rows[44*(OUT_BASE+2*r) +: 44] = x ^ y ^ z;
+                    assign rows[44*(OUT_BASE+2*r+1) +: 44] = {majority, 1'b0};
+                end
+
+                for (r = 0; r < IN % 3; r = r + 1) begin : pass
+                    assign rows[44*(OUT_BASE+2*GROUPS+r) +: 44] = rows[44*(IN_BASE+3*GROUPS+r) +: 44];
+                end
+            end
+
+            assign product_words[88*a +: 88] = rows[44*level_base(LEVELS) +: 88];
+        end
+    endgenerate
 
     reg [127:0] record2;
     reg         depart2;
     reg [2:0]   face2;
-    reg [19:0]  rebased2;
-    reg [27:0]  product_x0;
-    reg [27:0]  product_x1;
-    reg [27:0]  product_x2;
-    reg [27:0]  product_y0;
-    reg [27:0]  product_y1;
-    reg [27:0]  product_y2;
-    reg [27:0]  product_z0;
-    reg [27:0]  product_z1;
-    reg [27:0]  product_z2;
+    reg [2:0]   below2;
+    reg [263:0] product2;
 
     always @(posedge clk2) begin
         record2 <= record1;
-        depart2 <= below_x | above_x | below_y | above_y | below_z | above_z;
+        depart2 <= (|below) | (|above);
         face2 <= face;
-        rebased2 <= rebased;
-        product_x0 <= offset_x[19:0] * recip[7:0];
-        product_x1 <= offset_x[19:0] * recip[15:8];
-        product_x2 <= offset_x[19:0] * recip[23:16];
-        product_y0 <= offset_y[19:0] * recip[31:24];
-        product_y1 <= offset_y[19:0] * recip[39:32];
-        product_y2 <= offset_y[19:0] * recip[47:40];
-        product_z0 <= offset_z[19:0] * recip[55:48];
-        product_z1 <= offset_z[19:0] * recip[63:56];
-        product_z2 <= offset_z[19:0] * recip[71:64];
+        below2 <= below;
+        product2 <= product_words;
     end
 
     // -----------------------------------------------------------------------
     // Stage 3: axis indices and the rebased record
     // -----------------------------------------------------------------------
 
+    wire [59:0] rebased_axis;
+
+    generate
+        for (a = 0; a < 3; a = a + 1) begin : rebase
+            wire [19:0] position = record2[20*a +: 20];
+            wire [19:0] span = length[20*a +: 20];
+            assign rebased_axis[20*a +: 20] = below2[a] ? position + span : position - span;
+        end
+    endgenerate
+
     // The low bits of the sums only carry into the index.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [43:0] sum_x = {16'd0, product_x0} + {8'd0, product_x1, 8'd0} + {product_x2, 16'd0};
-    wire [43:0] sum_y = {16'd0, product_y0} + {8'd0, product_y1, 8'd0} + {product_y2, 16'd0};
-    wire [43:0] sum_z = {16'd0, product_z0} + {8'd0, product_z1, 8'd0} + {product_z2, 16'd0};
+    wire [43:0] sum_x = product2[43:0] + product2[87:44];
+    wire [43:0] sum_y = product2[131:88] + product2[175:132];
+    wire [43:0] sum_z = product2[219:176] + product2[263:220];
     /* verilator lint_on UNUSEDSIGNAL */
 
     reg [127:0] moved;
@@ -187,9 +345,9 @@ module cse_quantizer #(
         moved = record2;
         if (depart2) begin
             case (face2[2:1])
-                2'd0:    moved[19:0] = rebased2;
-                2'd1:    moved[39:20] = rebased2;
-                default: moved[59:40] = rebased2;
+                2'd0:    moved[19:0] = rebased_axis[19:0];
+                2'd1:    moved[39:20] = rebased_axis[39:20];
+                default: moved[59:40] = rebased_axis[59:40];
             endcase
         end
     end
