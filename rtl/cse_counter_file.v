@@ -16,18 +16,17 @@ module cse_counter_file #(
     input  wire [7:0]             update_key1,
 
     // prefix sum, one pair of entries per cycle
-    input  wire [NUM_CELLS/2-1:0] prefix_pair,
+    input  wire [NUM_CELLS/2-1:0] prefix_read_pair,
+    input  wire [NUM_CELLS/2-1:0] prefix_write_pair,
     input  wire [10:0]            prefix_even_value,
     input  wire [10:0]            prefix_odd_value,
 
-    // drain cell lookup on read port 0
-    input  wire                   drain_read,
-    input  wire [7:0]             drain_cell,
+    // drain cell lookup on read port 0, one-hot
+    input  wire [NUM_CELLS-1:0]   drain_select,
 
     output wire [10:0]            read0,
     output wire [10:0]            read1,
-    output reg  [9:0]             pointer0,
-    output reg  [9:0]             pointer1,
+    output reg                    same_cell,
     output wire [NUM_CELLS-1:0]   occupied
 );
 
@@ -39,10 +38,8 @@ module cse_counter_file #(
 
     reg  [NUM_CELLS-1:0] select0;
     reg  [NUM_CELLS-1:0] select1;
-    reg                  same_cell;
     wire [NUM_CELLS-1:0] decode0;
     wire [NUM_CELLS-1:0] decode1;
-    wire [NUM_CELLS-1:0] drain_select;
     wire [NUM_CELLS-1:0] prefix_even_select;
     wire [NUM_CELLS-1:0] prefix_odd_select;
     wire [NUM_CELLS-1:0] port0_select;
@@ -56,7 +53,6 @@ module cse_counter_file #(
         for (i = 0; i < NUM_CELLS; i = i + 1) begin : key_decode
             assign decode0[i] = update_valid[0] & (update_key0 == i);
             assign decode1[i] = update_valid[1] & (update_key1 == i);
-            assign drain_select[i] = drain_read & (drain_cell == i);
         end
     endgenerate
 
@@ -77,26 +73,28 @@ module cse_counter_file #(
     // -----------------------------------------------------------------------
 
     // Each entry adds its own selects, so the read multiplexer below stays
-    // outside the read-increment-write loop.
+    // outside the read-increment-write loop. The upper seven bits are
+    // incremented beside the lower four and chosen by their carry.
     generate
         for (i = 0; i < NUM_CELLS; i = i + 1) begin : entry
             reg  [WIDTH-1:0] value;
             reg              filled;
             wire             prefix_write;
             wire [WIDTH-1:0] prefix_value;
-            wire [1:0]       step;
+            wire [4:0]       low_sum = {1'b0, value[3:0]} + {3'd0, select0[i] & select1[i], select0[i] ^ select1[i]};
+            wire [WIDTH-5:0] high_plus = value[WIDTH-1:4] + {{(WIDTH-5){1'b0}}, 1'b1};
+            wire [WIDTH-1:0] bumped = {low_sum[4] ? high_plus : value[WIDTH-1:4], low_sum[3:0]};
 
-            assign prefix_write = prefix_pair[i/2];
+            assign prefix_write = prefix_write_pair[i/2];
             if (i % 2 == 0) begin : even_entry
                 assign prefix_value = prefix_even_value;
-                assign prefix_even_select[i] = prefix_pair[i/2];
+                assign prefix_even_select[i] = prefix_read_pair[i/2];
                 assign prefix_odd_select[i] = 1'b0;
             end else begin : odd_entry
                 assign prefix_value = prefix_odd_value;
                 assign prefix_even_select[i] = 1'b0;
-                assign prefix_odd_select[i] = prefix_pair[i/2];
+                assign prefix_odd_select[i] = prefix_read_pair[i/2];
             end
-            assign step = {select0[i] & select1[i], select0[i] ^ select1[i]};
 
             always @(posedge clk) begin
                 if (clear) begin
@@ -104,7 +102,7 @@ module cse_counter_file #(
                 end else if (prefix_write) begin
                     value <= prefix_value;
                 end else if (!hold && (select0[i] || select1[i])) begin
-                    value <= value + {{(WIDTH-2){1'b0}}, step};
+                    value <= bumped;
                 end
             end
 
@@ -138,17 +136,5 @@ module cse_counter_file #(
             assign read1[b] = |(column & port1_select);
         end
     endgenerate
-
-    // -----------------------------------------------------------------------
-    // Scatter pointers
-    // -----------------------------------------------------------------------
-
-    // Lane 1 follows lane 0 in its cell when both carry one key.
-    always @(posedge clk) begin
-        if (!hold) begin
-            pointer0 <= read0[9:0];
-            pointer1 <= read1[9:0] + {9'd0, same_cell};
-        end
-    end
 
 endmodule
