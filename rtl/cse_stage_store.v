@@ -24,9 +24,7 @@ module cse_stage_store (
     input  wire         read_issue,
     input  wire [8:0]   read_pair,
     input  wire         read_second,
-    input  wire         read_select,
-    output wire [127:0] read_even,
-    output wire [127:0] read_odd
+    output wire [511:0] read_data
 );
 
     // -----------------------------------------------------------------------
@@ -87,10 +85,6 @@ module cse_stage_store (
     wire       read_upper = read_issue & read_pair[0];
     wire [7:0] even_address = intake_mode ? even_word : read_pair[8:1];
     wire [7:0] odd_address = intake_mode ? odd_word : read_pair[8:1];
-    wire [127:0] data0;
-    wire [127:0] data1;
-    wire [127:0] data2;
-    wire [127:0] data3;
 
     cse_sram_256x128 bank0 (
         .clk         (clk),
@@ -99,7 +93,7 @@ module cse_stage_store (
         .we          (intake_mode),
         .addr        (even_address),
         .wdata       (even_record),
-        .rdata       (data0)
+        .rdata       (read_data[127:0])
     );
 
     cse_sram_256x128 bank1 (
@@ -109,7 +103,7 @@ module cse_stage_store (
         .we          (intake_mode),
         .addr        (odd_address),
         .wdata       (odd_record),
-        .rdata       (data1)
+        .rdata       (read_data[255:128])
     );
 
     cse_sram_256x128 bank2 (
@@ -119,7 +113,7 @@ module cse_stage_store (
         .we          (intake_mode),
         .addr        (even_address),
         .wdata       (even_record),
-        .rdata       (data2)
+        .rdata       (read_data[383:256])
     );
 
     cse_sram_256x128 bank3 (
@@ -129,10 +123,7 @@ module cse_stage_store (
         .we          (intake_mode),
         .addr        (odd_address),
         .wdata       (odd_record),
-        .rdata       (data3)
+        .rdata       (read_data[511:384])
     );
-
-    assign read_even = read_select ? data2 : data0;
-    assign read_odd = read_select ? data3 : data1;
 
 endmodule
