@@ -18,8 +18,7 @@ module cse_drain #(
     input  wire [10:0]          record_count,
 
     // cell end lookup in the counter file
-    output wire                 cell_read,
-    output reg  [7:0]           cell_index,
+    output wire [NUM_CELLS-1:0] cell_select,
     input  wire [10:0]          cell_end,
 
     // sorted store
@@ -42,28 +41,65 @@ module cse_drain #(
     // Cell walk
     // -----------------------------------------------------------------------
 
-    // The non-empty cells are taken in key order, one per cycle, and their
-    // end offsets are read from the counter file into a three-entry queue.
+    // The non-empty cells are taken in key order, one per cycle. The lowest
+    // one is held one-hot, which selects its end offset in the counter file
+    // without a decoder, and is encoded while that offset is read.
     reg  [NUM_CELLS-1:0] remaining;
     reg                  lookup_valid;
+    reg  [NUM_CELLS-1:0] lookup;
     reg  [1:0]           queue_count;
     reg  [7:0]           queue_cell [0:2];
     reg  [10:0]          queue_end [0:2];
-    reg  [7:0]           lowest_index;
-    wire [NUM_CELLS-1:0] lowest = remaining & (~remaining + {{(NUM_CELLS-1){1'b0}}, 1'b1});
+    reg  [7:0]           cell_index;
+    wire [NUM_CELLS-1:0] lower_set;
+    wire [NUM_CELLS-1:0] lowest = remaining & ~lower_set;
+    wire                 cell_read;
     wire                 walk;
     integer              n;
 
+    // Whether a lower cell is still set, from groups of eight, so that the
+    // walk needs no carry chain across all cells.
+    localparam GROUPS = NUM_CELLS / 8;
+
+    wire [GROUPS-2:0] group_set;
+
+    genvar g;
+    genvar k;
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : group
+            wire lower_group;
+            if (g < GROUPS - 1) begin : summary
+                assign group_set[g] = |remaining[8*g +: 8];
+            end
+            if (g == 0) begin : first
+                assign lower_group = 1'b0;
+            end else begin : later
+                assign lower_group = |group_set[g-1:0];
+            end
+            for (k = 0; k < 8; k = k + 1) begin : member
+                if (k == 0) begin : first
+                    assign lower_set[8*g+k] = lower_group;
+                end else begin : later
+                    assign lower_set[8*g+k] = lower_group | (|remaining[8*g +: k]);
+                end
+            end
+        end
+    endgenerate
+
     always @(*) begin
-        lowest_index = 8'd0;
+        cell_index = 8'd0;
         for (n = 0; n < NUM_CELLS; n = n + 1) begin
-            if (lowest[n]) begin
-                lowest_index = lowest_index | n[7:0];
+            if (lookup[n]) begin
+                cell_index = cell_index | n[7:0];
             end
         end
     end
 
+    // The lookup reads whenever a cell waits, and its result is taken only
+    // when the queue has room, so that the read select comes from registers
+    // alone.
     assign cell_read = lookup_valid & counts_final & (queue_count != 2'd3);
+    assign cell_select = lookup & {NUM_CELLS{lookup_valid & counts_final}};
     assign walk = (|remaining) & (~lookup_valid | cell_read);
 
     always @(posedge clk) begin
@@ -74,7 +110,7 @@ module cse_drain #(
             if (load) begin
                 remaining <= occupied;
             end else if (walk) begin
-                remaining <= remaining & ~lowest;
+                remaining <= remaining & lower_set;
             end
             if (walk) begin
                 lookup_valid <= 1'b1;
@@ -86,7 +122,7 @@ module cse_drain #(
 
     always @(posedge clk) begin
         if (walk) begin
-            cell_index <= lowest_index;
+            lookup <= lowest;
         end
     end
 
@@ -96,14 +132,20 @@ module cse_drain #(
 
     reg  [10:0] record;
     reg  [10:0] record_plus2;
+    reg  [10:0] left;
+    reg         second;
+    reg         final_beat;
+    reg         started;
+    reg         empty_box;
     reg         cell_fresh;
     reg         issue_done;
     reg  [2:0]  outstanding;
     reg         departed;
 
+    // The count of records not yet issued, and whether the next beat holds
+    // two of them or is the last, are kept in registers, so that the issue
+    // decision compares nothing against the resident count.
     wire [10:0] record_plus1 = {record[10:1], 1'b1};
-    wire        empty_box = (record_count == 11'd0);
-    wire        second = record_plus1 < record_count;
     wire        a_ends_plus1 = (queue_end[0] == record_plus1);
     wire        a_ends_plus2 = (queue_end[0] == record_plus2);
     wire        b_ends_plus2 = (queue_end[1] == record_plus2);
@@ -132,11 +174,27 @@ module cse_drain #(
             record_plus2 <= 11'd2;
             cell_fresh <= 1'b1;
             issue_done <= 1'b0;
+            started <= 1'b0;
         end else if (issue) begin
             record <= record_plus2;
             record_plus2 <= record_plus2 + 11'd2;
             cell_fresh <= a_ends_plus2 | (a_ends_plus1 & b_ends_plus2);
-            issue_done <= (record_plus2 >= record_count);
+            issue_done <= final_beat;
+            started <= 1'b1;
+        end
+    end
+
+    // The resident count is final long before the first issue.
+    always @(posedge clk) begin
+        empty_box <= (record_count == 11'd0);
+        if (issue) begin
+            left <= left - 11'd2;
+            second <= (left >= 11'd4);
+            final_beat <= (left <= 11'd4);
+        end else if (!started) begin
+            left <= record_count;
+            second <= (record_count >= 11'd2);
+            final_beat <= (record_count <= 11'd2);
         end
     end
 
@@ -250,7 +308,7 @@ module cse_drain #(
             marked_first <= {need_b, cell_fresh & ~empty_box};
             marked_cell[7:0] <= empty_box ? 8'd0 : queue_cell[0];
             marked_cell[15:8] <= ~second ? 8'd0 : (need_b ? queue_cell[1] : queue_cell[0]);
-            marked_last <= (record_plus2 >= record_count);
+            marked_last <= final_beat;
             marked_bank <= bank;
         end
         if (marked_valid) begin
@@ -308,6 +366,9 @@ module cse_drain #(
     wire         clk1;
     wire         clk2;
 
+    // An entry behind a valid one can only be loaded from that one, so the
+    // data selects follow the valid bits and fp_ready reaches only the
+    // clock gates and the valid bits.
     assign incoming = landed_valid & (~valid2 | depart);
     assign load0 = depart ? (valid1 | incoming) : (~fp_valid & incoming);
     assign load1 = depart ? (valid2 | (valid1 & incoming)) : (~valid1 & fp_valid & incoming);
@@ -331,26 +392,28 @@ module cse_drain #(
         end
     end
 
-    always @(posedge clk) begin
+    cse_clock_gate entry0_gate (
+        .clk         (clk),
+        .enable      (load0 | reset),
+        .test_enable (test_enable),
+        .gated_clk   (clk0)
+    );
+
+    // The markers of the output entry are reset through its clock gate, so
+    // that no output is unknown after reset.
+    always @(posedge clk0) begin
         if (reset) begin
             fp_keep <= 2'b00;
             fp_first <= 2'b00;
             fp_cell <= 16'd0;
             fp_last <= 1'b0;
-        end else if (load0) begin
-            fp_keep <= (depart & valid1) ? keep1 : landed_keep;
-            fp_first <= (depart & valid1) ? first1 : landed_first;
-            fp_cell <= (depart & valid1) ? cell1 : landed_cell;
-            fp_last <= (depart & valid1) ? last1 : landed_last;
+        end else begin
+            fp_keep <= valid1 ? keep1 : landed_keep;
+            fp_first <= valid1 ? first1 : landed_first;
+            fp_cell <= valid1 ? cell1 : landed_cell;
+            fp_last <= valid1 ? last1 : landed_last;
         end
     end
-
-    cse_clock_gate entry0_gate (
-        .clk         (clk),
-        .enable      (load0),
-        .test_enable (test_enable),
-        .gated_clk   (clk0)
-    );
 
     cse_clock_gate entry1_gate (
         .clk         (clk),
@@ -367,15 +430,15 @@ module cse_drain #(
     );
 
     always @(posedge clk0) begin
-        data0 <= (depart & valid1) ? data1 : landed_data;
+        data0 <= valid1 ? data1 : landed_data;
     end
 
     always @(posedge clk1) begin
-        data1 <= (depart & valid2) ? data2 : landed_data;
-        keep1 <= (depart & valid2) ? keep2 : landed_keep;
-        first1 <= (depart & valid2) ? first2 : landed_first;
-        cell1 <= (depart & valid2) ? cell2 : landed_cell;
-        last1 <= (depart & valid2) ? last2 : landed_last;
+        data1 <= valid2 ? data2 : landed_data;
+        keep1 <= valid2 ? keep2 : landed_keep;
+        first1 <= valid2 ? first2 : landed_first;
+        cell1 <= valid2 ? cell2 : landed_cell;
+        last1 <= valid2 ? last2 : landed_last;
     end
 
     always @(posedge clk2) begin
