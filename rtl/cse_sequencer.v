@@ -16,9 +16,8 @@ module cse_sequencer (
 
     // configuration
     input  wire         cfg_valid,
-    input  wire [191:0] cfg_set,
     input  wire [15:0]  cfg_commit_id,
-    output reg  [191:0] active_set,
+    output wire         cfg_load,
 
     // quantizer output
     input  wire [1:0]   lane_valid,
@@ -28,6 +27,7 @@ module cse_sequencer (
     output wire         class_last,
     output reg  [10:0]  resident_count,
     output reg          intake_mode,
+    output reg  [1:0]   select_intake,
 
     // phase hand-over
     output wire         prefix_start,
@@ -84,8 +84,9 @@ module cse_sequencer (
     // Phases
     // -----------------------------------------------------------------------
 
-    // The beat with in_last reaches the counter update five cycles after it
-    // is taken, and the prefix sum starts in the cycle after that update.
+    // The beat with in_last leaves the quantizers four cycles after the
+    // input register and reaches the counter update one cycle later. The
+    // prefix sum reads from the cycle after that update.
     always @(posedge clk) begin
         if (reset) begin
             last_beat <= 6'd0;
@@ -131,11 +132,17 @@ module cse_sequencer (
         end
     end
 
+    wire next_intake = (phase == IDLE) | ((phase == INTAKE) & ~last_beat[5]);
+
+    // One input select for each quantizer lane, so that each drives one
+    // lane's input register only.
     always @(posedge clk) begin
         if (reset) begin
             intake_mode <= 1'b1;
+            select_intake <= 2'b11;
         end else begin
-            intake_mode <= (phase == IDLE) ? 1'b1 : (phase == INTAKE) & ~last_beat[5];
+            intake_mode <= next_intake;
+            select_intake <= {2{next_intake}};
         end
     end
 
@@ -157,19 +164,21 @@ module cse_sequencer (
     // -----------------------------------------------------------------------
 
     // The pending set is copied in every cycle without a running step, so a
-    // step keeps the set that was pending at its first input transfer.
+    // step keeps the set that was pending at its first input transfer. The
+    // quantizer lanes hold their own copies of the geometry.
     reg  [15:0] active_commit;
     wire        set_clk;
 
+    assign cfg_load = (phase == IDLE);
+
     cse_clock_gate set_gate (
         .clk         (clk),
-        .enable      (phase == IDLE),
+        .enable      (cfg_load),
         .test_enable (test_enable),
         .gated_clk   (set_clk)
     );
 
     always @(posedge set_clk) begin
-        active_set <= cfg_set;
         active_commit <= cfg_commit_id;
     end
 
@@ -183,8 +192,10 @@ module cse_sequencer (
     wire       keep0 = resident[0] & ~resident_count[10];
     wire       keep1 = resident[1] & (keep0 ? room_two : ~resident_count[10]);
     wire [1:0] dropped = resident & ~{keep1, keep0};
-    wire [16:0] dropped_sum = {1'b0, step_dropped} + {15'd0, dropped[1]} + {15'd0, dropped[0]};
-    wire [12:0] departure_sum = {1'b0, step_departures} + {12'd0, departing[1]} + {12'd0, departing[0]};
+    reg  [1:0] new_dropped;
+    reg  [1:0] new_departing;
+    wire [16:0] dropped_sum = {1'b0, step_dropped} + {15'd0, new_dropped[1]} + {15'd0, new_dropped[0]};
+    wire [12:0] departure_sum = {1'b0, step_departures} + {12'd0, new_departing[1]} + {12'd0, new_departing[0]};
 
     assign update_valid = intake_mode ? {keep1, keep0} : lane_valid;
     assign class_valid = lane_valid & {2{intake_mode}};
@@ -193,10 +204,21 @@ module cse_sequencer (
     always @(posedge clk) begin
         if (clear) begin
             resident_count <= 11'd0;
+        end else begin
+            resident_count <= resident_count + {10'd0, keep1} + {10'd0, keep0};
+        end
+    end
+
+    // The counts trail the lanes by a cycle, which the step end never sees.
+    always @(posedge clk) begin
+        if (clear) begin
+            new_dropped <= 2'b00;
+            new_departing <= 2'b00;
             step_departures <= 12'd0;
             step_dropped <= 16'd0;
         end else begin
-            resident_count <= resident_count + {10'd0, keep1} + {10'd0, keep0};
+            new_dropped <= dropped;
+            new_departing <= departing;
             step_departures <= departure_sum[12] ? 12'hfff : departure_sum[11:0];
             step_dropped <= dropped_sum[16] ? 16'hffff : dropped_sum[15:0];
         end

@@ -111,13 +111,20 @@ module gadulka_cse #(
     // Quantizer lanes
     // -----------------------------------------------------------------------
 
-    wire [191:0] active_set;
+    wire         cfg_valid;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [203:0] cfg_set;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [15:0]  cfg_commit_id;
+    wire         cfg_load;
+    wire [1:0]   select_intake;
     wire         intake_mode;
     wire         hold;
     wire         consume;
     wire         consume_second;
-    wire [127:0] staged_even;
-    wire [127:0] staged_odd;
+    wire [511:0] staged_data;
+    wire [1:0]   select_lower;
+    wire [1:0]   select_upper;
     wire [1:0]   lane_valid;
     wire [127:0] lane0_record;
     wire [127:0] lane1_record;
@@ -132,50 +139,57 @@ module gadulka_cse #(
     cse_quantizer #(
         .NUM_CELLS (NUM_CELLS)
     ) u_quant0 (
-        .clk         (clk),
-        .reset       (reset_front),
-        .test_enable (scan_en),
-        .hold        (hold),
-        .in_valid    ((in_transfer_q & in_keep_q[0]) | consume),
-        .in_record   (intake_mode ? in_data_q[127:0] : staged_even),
-        .origin      (active_set[59:0]),
-        .length      (active_set[119:60]),
-        .recip       (active_set[191:120]),
-        .out_valid   (lane_valid[0]),
-        .out_record  (lane0_record),
-        .out_key     (lane0_key),
-        .out_depart  (lane_depart[0]),
-        .out_face    (lane0_face)
+        .clk           (clk),
+        .reset         (reset_front),
+        .test_enable   (scan_en),
+        .hold          (hold),
+        .cfg_load      (cfg_load),
+        .cfg_origin    (cfg_set[59:0]),
+        .cfg_length    (cfg_set[119:60]),
+        .cfg_recip     (cfg_set[191:120]),
+        .in_valid      ((in_transfer_q & in_keep_q[0]) | consume),
+        .select_intake (select_intake[0]),
+        .select_lower  (select_lower[0]),
+        .select_upper  (select_upper[0]),
+        .intake_record (in_data_q[127:0]),
+        .lower_record  (staged_data[127:0]),
+        .upper_record  (staged_data[383:256]),
+        .out_valid     (lane_valid[0]),
+        .out_record    (lane0_record),
+        .out_key       (lane0_key),
+        .out_depart    (lane_depart[0]),
+        .out_face      (lane0_face)
     );
 
     cse_quantizer #(
         .NUM_CELLS (NUM_CELLS)
     ) u_quant1 (
-        .clk         (clk),
-        .reset       (reset_front),
-        .test_enable (scan_en),
-        .hold        (hold),
-        .in_valid    ((in_transfer_q & in_keep_q[1]) | (consume & consume_second)),
-        .in_record   (intake_mode ? in_data_q[255:128] : staged_odd),
-        .origin      (active_set[59:0]),
-        .length      (active_set[119:60]),
-        .recip       (active_set[191:120]),
-        .out_valid   (lane_valid[1]),
-        .out_record  (lane1_record),
-        .out_key     (lane1_key),
-        .out_depart  (lane_depart[1]),
-        .out_face    (lane1_face)
+        .clk           (clk),
+        .reset         (reset_front),
+        .test_enable   (scan_en),
+        .hold          (hold),
+        .cfg_load      (cfg_load),
+        .cfg_origin    (cfg_set[59:0]),
+        .cfg_length    (cfg_set[119:60]),
+        .cfg_recip     (cfg_set[191:120]),
+        .in_valid      ((in_transfer_q & in_keep_q[1]) | (consume & consume_second)),
+        .select_intake (select_intake[1]),
+        .select_lower  (select_lower[1]),
+        .select_upper  (select_upper[1]),
+        .intake_record (in_data_q[255:128]),
+        .lower_record  (staged_data[255:128]),
+        .upper_record  (staged_data[511:384]),
+        .out_valid     (lane_valid[1]),
+        .out_record    (lane1_record),
+        .out_key       (lane1_key),
+        .out_depart    (lane_depart[1]),
+        .out_face      (lane1_face)
     );
 
     // -----------------------------------------------------------------------
     // Sequencer
     // -----------------------------------------------------------------------
 
-    wire         cfg_valid;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [203:0] cfg_set;
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [15:0]  cfg_commit_id;
     wire         space_ok;
     wire [1:0]   update_valid;
     wire [1:0]   class_valid;
@@ -206,9 +220,8 @@ module gadulka_cse #(
         .in_ready        (in_ready),
         .space_ok        (space_ok),
         .cfg_valid       (cfg_valid),
-        .cfg_set         (cfg_set[191:0]),
         .cfg_commit_id   (cfg_commit_id),
-        .active_set      (active_set),
+        .cfg_load        (cfg_load),
         .lane_valid      (lane_valid),
         .lane_depart     (lane_depart),
         .update_valid    (update_valid),
@@ -216,6 +229,7 @@ module gadulka_cse #(
         .class_last      (class_last),
         .resident_count  (resident_count),
         .intake_mode     (intake_mode),
+        .select_intake   (select_intake),
         .prefix_start    (prefix_start),
         .prefix_done     (prefix_done),
         .writes_done     (writes_done),
@@ -234,15 +248,14 @@ module gadulka_cse #(
     // Counter file and prefix sum
     // -----------------------------------------------------------------------
 
-    wire [NUM_CELLS/2-1:0] prefix_pair;
+    wire [NUM_CELLS/2-1:0] prefix_read_pair;
+    wire [NUM_CELLS/2-1:0] prefix_write_pair;
     wire [10:0]            prefix_even_value;
     wire [10:0]            prefix_odd_value;
-    wire                   cell_read;
-    wire [7:0]             cell_index;
+    wire [NUM_CELLS-1:0]   cell_select;
     wire [10:0]            read0;
     wire [10:0]            read1;
-    wire [9:0]             pointer0;
-    wire [9:0]             pointer1;
+    wire                   same_cell;
     wire [NUM_CELLS-1:0]   occupied;
 
     cse_counter_file #(
@@ -255,15 +268,14 @@ module gadulka_cse #(
         .update_valid      (update_valid),
         .update_key0       (lane0_key),
         .update_key1       (lane1_key),
-        .prefix_pair       (prefix_pair),
+        .prefix_read_pair  (prefix_read_pair),
+        .prefix_write_pair (prefix_write_pair),
         .prefix_even_value (prefix_even_value),
         .prefix_odd_value  (prefix_odd_value),
-        .drain_read        (cell_read),
-        .drain_cell        (cell_index),
+        .drain_select      (cell_select),
         .read0             (read0),
         .read1             (read1),
-        .pointer0          (pointer0),
-        .pointer1          (pointer1),
+        .same_cell         (same_cell),
         .occupied          (occupied)
     );
 
@@ -275,7 +287,8 @@ module gadulka_cse #(
         .start      (prefix_start),
         .read_even  (read0),
         .read_odd   (read1),
-        .pair       (prefix_pair),
+        .read_pair  (prefix_read_pair),
+        .write_pair (prefix_write_pair),
         .even_value (prefix_even_value),
         .odd_value  (prefix_odd_value),
         .tail       (prefix_tail),
@@ -292,7 +305,6 @@ module gadulka_cse #(
     wire         read_issue;
     wire [8:0]   read_pair;
     wire         read_second;
-    wire         consume_odd;
     wire [3:0]   write_enable;
     wire [31:0]  write_address;
     wire [511:0] write_data;
@@ -313,9 +325,7 @@ module gadulka_cse #(
         .read_issue   (read_issue),
         .read_pair    (read_pair),
         .read_second  (read_second),
-        .read_select  (consume_odd),
-        .read_even    (staged_even),
-        .read_odd     (staged_odd)
+        .read_data    (staged_data)
     );
 
     cse_scatter u_scatter (
@@ -330,12 +340,14 @@ module gadulka_cse #(
         .read_second    (read_second),
         .consume        (consume),
         .consume_second (consume_second),
-        .consume_odd    (consume_odd),
+        .select_lower   (select_lower),
+        .select_upper   (select_upper),
         .even_record    (slot_even),
         .odd_record     (slot_odd),
         .slot_valid     (slot_valid),
-        .pointer0       (pointer0),
-        .pointer1       (pointer1),
+        .read0          (read0[9:0]),
+        .read1          (read1[9:0]),
+        .same_cell      (same_cell),
         .hold           (hold),
         .write_enable   (write_enable),
         .write_address  (write_address),
@@ -376,8 +388,7 @@ module gadulka_cse #(
         .counts_final  (counts_final),
         .go            (drain_go),
         .record_count  (resident_count),
-        .cell_read     (cell_read),
-        .cell_index    (cell_index),
+        .cell_select   (cell_select),
         .cell_end      (read0),
         .read_enable   (read_enable),
         .read_address  (read_address),
@@ -396,11 +407,12 @@ module gadulka_cse #(
     // Migration
     // -----------------------------------------------------------------------
 
-    wire egress_valid;
-
+    // The migration unit takes the reset from the synchronizer, so that
+    // eg_valid falls in the same cycle as the rest of the core enters reset
+    // without a gate on the output.
     cse_migrate u_migrate (
         .clk         (clk),
-        .core_reset  (reset_egress),
+        .core_reset  (reset_early),
         .accept_keep (in_keep & {2{in_valid & in_ready}}),
         .class_valid (class_valid),
         .dep_valid   (class_valid & lane_depart),
@@ -408,15 +420,11 @@ module gadulka_cse #(
         .dep_data    ({lane1_record, lane0_record}),
         .dep_last    (class_last),
         .space_ok    (space_ok),
-        .eg_valid    (egress_valid),
-        .eg_ready    (eg_ready & ~reset_egress),
+        .eg_valid    (eg_valid),
+        .eg_ready    (eg_ready),
         .eg_data     (eg_data),
         .eg_face     (eg_face)
     );
-
-    // The egress falls with the core reset, a cycle before the migration
-    // registers see it.
-    assign eg_valid = egress_valid & ~reset_egress;
 
     // -----------------------------------------------------------------------
     // Registers and clock crossing
