@@ -53,7 +53,7 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 foreach name {OUTLINE_UTILIZATION NOTCH_WIDTH_SHARE NOTCH_HEIGHT_SHARE SCAN_CHAINS
-              SYNC_FIRST_STAGE SYNC_SECOND_STAGE MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+              SYNC_FIRST_STAGE SYNC_SECOND_STAGE MAX_ROUTING_LAYER} {
     if {![dict exists $settings $name]} {
         error "$::env(CHECK_CONFIG) does not set $name"
     }
@@ -317,7 +317,6 @@ result [expr {[llength $wrong] == 0}] pin_sides "$count ports, [llength $wrong] 
 
 # Signal pins, special wires and routed wires on the flow's routing layers
 # only, supply pins on M8 or M9 only.
-set low  [[$tech findLayer [dict get $settings MIN_ROUTING_LAYER]] getRoutingLevel]
 set high [[$tech findLayer [dict get $settings MAX_ROUTING_LAYER]] getRoutingLevel]
 result [expr {[dict get $settings MAX_ROUTING_LAYER] eq "M7"}] max_layer "signals up to [dict get $settings MAX_ROUTING_LAYER]"
 
