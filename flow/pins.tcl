@@ -36,8 +36,8 @@ proc bus {name high {low 0}} {
 set notch_west  [concat clk in_valid in_ready {in_keep[0]} in_last [bus in_data 127]]
 set notch_south [concat rst_n {in_keep[1]} [bus in_data 255 128]]
 
-set west [concat fp_valid fp_ready fp_keep[0] fp_first[0] [bus fp_cell 7] [bus fp_data 127] \
-                 fp_last fp_keep[1] fp_first[1] [bus fp_cell 15 8] [bus fp_data 255 128]]
+set west [concat fp_valid fp_ready {fp_keep[0]} {fp_first[0]} [bus fp_cell 7] [bus fp_data 127] \
+                 fp_last {fp_keep[1]} {fp_first[1]} [bus fp_cell 15 8] [bus fp_data 255 128]]
 
 # South edge, west to east: scan inputs, AHB on fclk, egress next to the
 # FIFO, scan outputs.
