@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module cse_ahb_regs #(
-    parameter NUM_CELLS = 128
+    parameter NUM_CELLS = 112
 ) (
     input          fclk,
     input          hresetn,

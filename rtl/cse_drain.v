@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module cse_drain #(
-    parameter NUM_CELLS = 128
+    parameter NUM_CELLS = 112
 ) (
     input  wire                 clk,
     input  wire                 reset,

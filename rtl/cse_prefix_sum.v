@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module cse_prefix_sum #(
-    parameter NUM_CELLS = 128
+    parameter NUM_CELLS = 112
 ) (
     input  wire                   clk,
     input  wire                   reset,

@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module gadulka_cse #(
-    parameter NUM_CELLS = 128
+    parameter NUM_CELLS = 112
 ) (
     // clocks, reset and scan
     input  wire         clk,
