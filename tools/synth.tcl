@@ -12,7 +12,7 @@ proc setting {name default} {
 }
 
 set top       [setting SYNTH_TOP gadulka_cse]
-set num_cells [setting NUM_CELLS 128]
+set num_cells [setting NUM_CELLS ""]
 set threads   [setting THREADS 4]
 set effort    [setting SYNTH_EFFORT medium]
 set kit       [setting KIT_OUT build/kit/asap7]
@@ -104,7 +104,13 @@ set_design_rules -same_polarity
 # Design
 # ---------------------------------------------------------------------------
 
-set read_options [list -top $top -parameter NUM_CELLS=$num_cells]
+# NUM_CELLS is taken from the RTL unless a trial run names another value.
+set read_options [list -top $top]
+if {$num_cells ne ""} {
+    lappend read_options -parameter NUM_CELLS=$num_cells
+} else {
+    set num_cells "RTL default"
+}
 foreach folder $includes {
     lappend read_options -include $folder
 }
