@@ -95,17 +95,19 @@ module cse_drain #(
         end
     end
 
-    // The lookup reads whenever a cell waits, and its result is taken only
-    // when the queue has room, so that the read select comes from registers
-    // alone.
-    assign cell_read = lookup_valid & counts_final & (queue_count != 2'd3);
-    assign cell_select = lookup & {NUM_CELLS{lookup_valid & counts_final}};
-    assign walk = (|remaining) & (~lookup_valid | cell_read);
+    // The walk starts once the counters hold the cell ends, and the lookup
+    // register is zero whenever it holds no cell, so that it drives the
+    // counter read select directly. A cell that waits for room in the queue
+    // is read again in every cycle.
+    assign cell_read = lookup_valid & (queue_count != 2'd3);
+    assign cell_select = lookup;
+    assign walk = counts_final & (|remaining) & (~lookup_valid | cell_read);
 
     always @(posedge clk) begin
         if (reset || clear) begin
             remaining <= {NUM_CELLS{1'b0}};
             lookup_valid <= 1'b0;
+            lookup <= {NUM_CELLS{1'b0}};
         end else begin
             if (load) begin
                 remaining <= occupied;
@@ -114,15 +116,11 @@ module cse_drain #(
             end
             if (walk) begin
                 lookup_valid <= 1'b1;
+                lookup <= lowest;
             end else if (cell_read) begin
                 lookup_valid <= 1'b0;
+                lookup <= {NUM_CELLS{1'b0}};
             end
-        end
-    end
-
-    always @(posedge clk) begin
-        if (walk) begin
-            lookup <= lowest;
         end
     end
 
