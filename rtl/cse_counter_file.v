@@ -31,6 +31,7 @@ module cse_counter_file #(
 );
 
     localparam WIDTH = 11;
+    localparam GROUPS = NUM_CELLS / 8;
 
     // -----------------------------------------------------------------------
     // Registered one-hot selects
@@ -72,6 +73,14 @@ module cse_counter_file #(
     // Counter entries
     // -----------------------------------------------------------------------
 
+    // The step clear is copied once for every eight entries, a cycle after
+    // the step ends and well before the next step's first count.
+    reg [GROUPS-1:0] clear_copy;
+
+    always @(posedge clk) begin
+        clear_copy <= {GROUPS{clear}};
+    end
+
     // Each entry adds its own selects, so the read multiplexer below stays
     // outside the read-increment-write loop. The upper seven bits are
     // incremented beside the lower four and chosen by their carry.
@@ -97,7 +106,7 @@ module cse_counter_file #(
             end
 
             always @(posedge clk) begin
-                if (clear) begin
+                if (clear_copy[i/8]) begin
                     value <= {WIDTH{1'b0}};
                 end else if (prefix_write) begin
                     value <= prefix_value;
@@ -107,7 +116,7 @@ module cse_counter_file #(
             end
 
             always @(posedge clk) begin
-                if (clear) begin
+                if (clear_copy[i/8]) begin
                     filled <= 1'b0;
                 end else if (!hold && (select0[i] || select1[i])) begin
                     filled <= 1'b1;

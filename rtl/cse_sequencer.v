@@ -35,7 +35,7 @@ module cse_sequencer (
     input  wire         writes_done,
     output wire         drain_go,
     input  wire         last_transfer,
-    output wire         clear,
+    output reg  [1:0]   clear,
 
     // step status
     output reg          step_done,
@@ -46,13 +46,12 @@ module cse_sequencer (
     output reg  [15:0]  step_dropped
 );
 
-    localparam [2:0] IDLE    = 3'd0;
-    localparam [2:0] INTAKE  = 3'd1;
-    localparam [2:0] PREFIX  = 3'd2;
-    localparam [2:0] SCATTER = 3'd3;
-    localparam [2:0] DRAIN   = 3'd4;
-
-    reg  [2:0] phase;
+    // One-hot phase
+    reg        idle;
+    reg        intake;
+    reg        prefix;
+    reg        scatter;
+    reg        drain;
     reg        busy;
     reg  [5:0] last_beat;
     wire       in_transfer = in_valid & in_ready;
@@ -97,42 +96,21 @@ module cse_sequencer (
 
     always @(posedge clk) begin
         if (reset) begin
-            phase <= IDLE;
+            idle <= 1'b1;
+            intake <= 1'b0;
+            prefix <= 1'b0;
+            scatter <= 1'b0;
+            drain <= 1'b0;
         end else begin
-            case (phase)
-                IDLE: begin
-                    if (in_transfer) begin
-                        phase <= INTAKE;
-                    end
-                end
-                INTAKE: begin
-                    if (last_beat[5]) begin
-                        phase <= PREFIX;
-                    end
-                end
-                PREFIX: begin
-                    if (prefix_done) begin
-                        phase <= SCATTER;
-                    end
-                end
-                SCATTER: begin
-                    if (writes_done) begin
-                        phase <= DRAIN;
-                    end
-                end
-                DRAIN: begin
-                    if (last_transfer) begin
-                        phase <= IDLE;
-                    end
-                end
-                default: begin
-                    phase <= IDLE;
-                end
-            endcase
+            idle <= (idle & ~in_transfer) | (drain & last_transfer);
+            intake <= (idle & in_transfer) | (intake & ~last_beat[5]);
+            prefix <= (intake & last_beat[5]) | (prefix & ~prefix_done);
+            scatter <= (prefix & prefix_done) | (scatter & ~writes_done);
+            drain <= (scatter & writes_done) | (drain & ~last_transfer);
         end
     end
 
-    wire next_intake = (phase == IDLE) | ((phase == INTAKE) & ~last_beat[5]);
+    wire next_intake = idle | (intake & ~last_beat[5]);
 
     // One input select for each quantizer lane, so that each drives one
     // lane's input register only.
@@ -147,7 +125,7 @@ module cse_sequencer (
     end
 
     assign prefix_start = last_beat[5];
-    assign drain_go = writes_done & ((phase == SCATTER) | (phase == DRAIN));
+    assign drain_go = writes_done & (scatter | drain);
 
     always @(posedge clk) begin
         if (reset) begin
@@ -157,7 +135,11 @@ module cse_sequencer (
         end
     end
 
-    assign clear = reset | step_done;
+    // The step clear is a register of its own, one for the counter file and
+    // one for the rest, equal to the core reset or the step_done pulse.
+    always @(posedge clk) begin
+        clear <= {2{reset_early | last_transfer}};
+    end
 
     // -----------------------------------------------------------------------
     // Active configuration
@@ -169,7 +151,7 @@ module cse_sequencer (
     reg  [15:0] active_commit;
     wire        set_clk;
 
-    assign cfg_load = (phase == IDLE);
+    assign cfg_load = idle;
 
     cse_clock_gate set_gate (
         .clk         (clk),
@@ -194,7 +176,8 @@ module cse_sequencer (
     wire [1:0] dropped = resident & ~{keep1, keep0};
     reg  [1:0] new_dropped;
     reg  [1:0] new_departing;
-    wire [16:0] dropped_sum = {1'b0, step_dropped} + {15'd0, new_dropped[1]} + {15'd0, new_dropped[0]};
+    wire [4:0]  dropped_low = {1'b0, step_dropped[3:0]} + {3'd0, new_dropped[1] & new_dropped[0], new_dropped[1] ^ new_dropped[0]};
+    wire [12:0] dropped_high = {1'b0, step_dropped[15:4]} + 13'd1;
     wire [12:0] departure_sum = {1'b0, step_departures} + {12'd0, new_departing[1]} + {12'd0, new_departing[0]};
 
     assign update_valid = intake_mode ? {keep1, keep0} : lane_valid;
@@ -202,7 +185,7 @@ module cse_sequencer (
     assign class_last = last_beat[4];
 
     always @(posedge clk) begin
-        if (clear) begin
+        if (clear[1]) begin
             resident_count <= 11'd0;
         end else begin
             resident_count <= resident_count + {10'd0, keep1} + {10'd0, keep0};
@@ -211,7 +194,7 @@ module cse_sequencer (
 
     // The counts trail the lanes by a cycle, which the step end never sees.
     always @(posedge clk) begin
-        if (clear) begin
+        if (clear[1]) begin
             new_dropped <= 2'b00;
             new_departing <= 2'b00;
             step_departures <= 12'd0;
@@ -220,7 +203,11 @@ module cse_sequencer (
             new_dropped <= dropped;
             new_departing <= departing;
             step_departures <= departure_sum[12] ? 12'hfff : departure_sum[11:0];
-            step_dropped <= dropped_sum[16] ? 16'hffff : dropped_sum[15:0];
+            if (dropped_low[4] && dropped_high[12]) begin
+                step_dropped <= 16'hffff;
+            end else begin
+                step_dropped <= {dropped_low[4] ? dropped_high[11:0] : step_dropped[15:4], dropped_low[3:0]};
+            end
         end
     end
 

@@ -202,7 +202,7 @@ module gadulka_cse #(
     wire         counts_final;
     wire         drain_go;
     wire         last_transfer;
-    wire         clear;
+    wire [1:0]   clear;
     wire         step_done;
     wire [15:0]  step_commit_id;
     wire [10:0]  step_residents;
@@ -263,7 +263,7 @@ module gadulka_cse #(
     ) u_counters (
         .clk               (clk),
         .reset             (reset_front),
-        .clear             (clear),
+        .clear             (clear[0]),
         .hold              (hold),
         .update_valid      (update_valid),
         .update_key0       (lane0_key),
@@ -331,7 +331,7 @@ module gadulka_cse #(
     cse_scatter u_scatter (
         .clk            (clk),
         .reset          (reset_back),
-        .clear          (clear),
+        .clear          (clear[1]),
         .test_enable    (scan_en),
         .start          (prefix_tail),
         .resident_count (resident_count),
@@ -381,7 +381,7 @@ module gadulka_cse #(
         .clk           (clk),
         .reset         (reset_back),
         .valid_reset   (reset_early),
-        .clear         (clear),
+        .clear         (clear[1]),
         .test_enable   (scan_en),
         .load          (prefix_done),
         .occupied      (occupied),
