@@ -324,11 +324,15 @@ module cse_quantizer #(
 
     wire [59:0] rebased_axis;
 
+    // Both rebased positions are formed and the departure side picks one,
+    // so that the side is not in series with the carry.
     generate
         for (a = 0; a < 3; a = a + 1) begin : rebase
             wire [19:0] position = record2[20*a +: 20];
             wire [19:0] span = length[20*a +: 20];
-            assign rebased_axis[20*a +: 20] = below2[a] ? position + span : position - span;
+            wire [19:0] raised = position + span;
+            wire [19:0] lowered = position + ~span + 20'd1;
+            assign rebased_axis[20*a +: 20] = (raised & {20{below2[a]}}) | (lowered & {20{~below2[a]}});
         end
     endgenerate
 
