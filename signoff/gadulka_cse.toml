@@ -33,3 +33,15 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
+
+# ---------------------------------------------------------------------------
+# Port budgets of the project
+# ---------------------------------------------------------------------------
+
+# The scan ports exist in the functional mode too, where check_setup wants
+# them constrained. They get the shift mode's share of their clock's period.
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0, 30]
+output_pct = [0, 30]
