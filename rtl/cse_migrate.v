@@ -378,6 +378,15 @@ module cse_migrate #(
     always @(posedge clk) begin
         if (take_record) begin
             eg_data_reg <= buffer_data[buffer_read];
+        end
+    end
+
+    // The face tag is reset as well, so that no egress control output is
+    // unknown between reset and the first record.
+    always @(posedge clk) begin
+        if (core_reset) begin
+            eg_face_reg <= 3'd0;
+        end else if (take_record) begin
             eg_face_reg <= buffer_face[buffer_read];
         end
     end
