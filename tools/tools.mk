@@ -34,6 +34,7 @@ PNR           =  $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 SIM_BIN       ?= poppy
 SIM           =  $(SIM_BIN) sim --threads $(THREADS)
 SIM_VERILATE  =  $(SIM_BIN) verilate -j $(THREADS)
+SIM_FOUR_STATE = $(SIM) -nospecify --seed 1 --top
 
 # ---------------------------------------------------------------------------
 # Equivalence
