@@ -23,7 +23,7 @@ The block has one sizing parameter.
    ============= ======= ===========================================================
    Name          Default Meaning
    ============= ======= ===========================================================
-   ``NUM_CELLS`` 128     Counter-file entries. Multiple of 16, 96 to 160. The cell
+   ``NUM_CELLS`` 112     Counter-file entries. Multiple of 16, 96 to 160. The cell
                          grid is 4 x 4 x (``NUM_CELLS``/16) in x, y and z.
    ============= ======= ===========================================================
 
@@ -224,7 +224,8 @@ follows. Cycles are counted in ``clk`` edges.
    ======================== ============================================================= =========
    ``sort_cycles``          From the edge of a step's first input transfer to the first   under
                             edge at which ``fp_valid`` is 1 in that step. Measured on a   1,300
-                            full box of 1,024 residents, 8 to a cell, in random order,
+                            full box of 1,024 residents in uniform occupancy (9 or 10
+                            to a cell at ``NUM_CELLS`` = 112), in random order,
                             with ``in_valid`` held 1 and ``eg_ready`` held 1.
    ``drain_latency_cycles`` From the first edge at which ``fp_ready`` is 1, at or after   at most 6
                             the edge at which ``fp_valid`` first became 1 in a step, to
@@ -268,7 +269,7 @@ OKAY response.
    0x064   ``DROPPED``      WC     0            [15:0] dropped residents, saturating
    ======= ================ ====== ============ ==========================================
 
-``PARAMS`` is fixed by the ``NUM_CELLS`` parameter (0x0000_0780 for 128).
+``PARAMS`` is fixed by the ``NUM_CELLS`` parameter (0x0000_0670 for 112).
 The origin, length and reciprocal registers are working registers. They have no
 effect until COMMIT sends them. A reciprocal is normally the number of cells on
 its axis divided by the box length, times 2^24, rounded to nearest. The

@@ -125,7 +125,7 @@ registered 2x2 lane swap sends the resident with the even staging index to
 banks 0 and 2 and the odd one to banks 1 and 3. The swap is steered by the parity
 of the resident count, so a departure or an ``in_keep`` gap never breaks the bank
 order. The counter file counts the residents. Each entry increments itself by 0,
-1 or 2 from registered one-hot selects, so the 128-entry read multiplexer is not
+1 or 2 from registered one-hot selects, so the ``NUM_CELLS``-entry read multiplexer is not
 in the increment loop and back-to-back records to one cell never stall.
 Residents beyond 1,024 are dropped and counted by the sequencer.
 
@@ -450,12 +450,14 @@ shifts in ``shift`` mode.
 ---------------
 
 The specification's limit on ``sort_cycles`` is defined in the Gadulka-CSE
-Interface Datasheet, section 4.5, for a full box of 1,024 residents, 8 to a
-cell. The budget below uses the bank conflicts of the sorted map over 2,000
-random orders of such a box (``python3 model/bank_conflicts.py 1``). It gives a
-mean of 126.8 conflicts in 512 pairs, a 99th percentile of 150 and a maximum of
-156, against 138.9, 162 and 176 for a bank of n[1:0] ^ n[3:2] alone, which also
-conflicts on all 512 pairs for lattice order with y or z innermost.
+Interface Datasheet, section 4.5, for a full box of 1,024 residents in uniform
+occupancy, which at ``NUM_CELLS`` = 112 is 9 or 10 residents to a cell. The
+budget below uses the bank conflicts of the sorted map over 2,000 random orders
+of such a box (``python3 model/bank_conflicts.py 1 112``). It gives a mean of
+128.1 conflicts in 512 pairs, a 99th percentile of 152 and a maximum of 167. A
+bank of n[1:0] ^ n[3:2] alone gives about the same in random order (127.0, 151,
+163), but it conflicts on every pair of a lattice order with y or z innermost
+(448 of 448 pairs at 8 residents to a cell), where the five-pair fold gives none.
 
 .. table:: Step budget, full box in random order
 
@@ -463,14 +465,15 @@ conflicts on all 512 pairs for lattice order with y or z innermost.
    Phase                                               Cycles, mean Cycles, 99th pct.
    =================================================== ============ =================
    INTAKE, 512 beats and the pipeline                  520          520
-   PREFIX, 128 entries at two per cycle                66           66
-   SCATTER, 512 pairs, conflicts and 3                 642          665
+   PREFIX, 112 entries at two per cycle                56           56
+   SCATTER, 512 pairs, conflicts and 3                 643          667
    Drain start to first ``fp_valid``                   4            4
-   Total                                               1,232        1,255
+   Total                                               1,223        1,247
    =================================================== ============ =================
 
 Arrival in lattice order or in the previous step's sorted order gives no
-conflict, so those steps take 1,105 cycles.
+conflict. The workload run of the testbench measures the whole step, and the
+README gives that figure with its run.
 
 9.2 Storage sizes
 -----------------
@@ -488,7 +491,7 @@ can be registered without a lost beat.
 The counter file is the block's largest flop array and the loop that sets its
 pace. Each entry reads its own value, adds 0, 1 or 2 from the registered selects
 and the registered same-cell merge, and writes the sum back in one cycle. The
-128-entry read multiplexer only supplies the SCATTER pointers and is outside
+``NUM_CELLS``-entry read multiplexer only supplies the SCATTER pointers and is outside
 the loop. The loop's hand estimate is in the Gadulka-CSE Design Review,
 section 2.
 
@@ -498,10 +501,9 @@ planned at 128 and may take any value in the range of the Gadulka-CSE Interface
 Datasheet, section 1. After the first synthesis it is set once, to the value
 whose cell count lies nearest 48,000.
 
-.. note::
-
-   Cell count of the first synthesis at ``NUM_CELLS`` = 128: to be entered
-   from the first synthesis run.
+The first synthesis of the full RTL (runs 1 to 4 of the run table) gave
+46,705 cells at 96, 48,248 at 112, 49,728 at 128 and 51,767 at 144 entries.
+``NUM_CELLS`` is therefore 112, and the cell grid is 4 x 4 x 7.
 
 9.4 Timing risks and margins
 ----------------------------

@@ -5,7 +5,8 @@
 import random
 import sys
 
-CELLS = 128
+CELLS = 112
+RESIDENTS = 1024
 PER_CELL = 8
 ORDERS = 2000
 
@@ -39,12 +40,13 @@ def conflicts(order, bank):
 
 
 def lattice(inner):
-    # cell key {z, y, x}, x and y 0..3, z 0..7, one site of every cell per sweep
+    # cell key {z, y, x}, x and y 0..3, z 0..CELLS/16-1, one site of every cell per sweep
+    depth = CELLS // 16
     order = []
     for _site in range(PER_CELL):
-        for outer in range(8 if inner != "z" else 4):
+        for outer in range(depth if inner != "z" else 4):
             for middle in range(4):
-                for innermost in range(8 if inner == "z" else 4):
+                for innermost in range(depth if inner == "z" else 4):
                     if inner == "z":
                         x, y, z = outer, middle, innermost
                     elif inner == "y":
@@ -56,10 +58,16 @@ def lattice(inner):
 
 
 def main():
+    global CELLS
     seed = int(sys.argv[1]) if len(sys.argv) > 1 else 1
+    if len(sys.argv) > 2:
+        CELLS = int(sys.argv[2])
     random.seed(seed)
-    box = [cell for cell in range(CELLS) for _ in range(PER_CELL)]
-    print(f"seed {seed}, {ORDERS} random orders of {len(box)} residents")
+    # uniform occupancy: the residents spread as evenly as the cells allow
+    box = [cell for cell in range(CELLS) for _ in range(RESIDENTS // CELLS)]
+    box += list(range(RESIDENTS - len(box)))
+    print(f"seed {seed}, {CELLS} cells, {ORDERS} random orders of {len(box)} residents, "
+          f"lattice orders of {PER_CELL} per cell")
     print(f"{'mapping':<24}{'mean':>8}{'p99':>6}{'max':>6}{'x':>5}{'y':>5}{'z':>5}{'sorted':>8}")
     for name, bank in (("n[1:0]^n[3:2]", bank_pair_xor), ("xor of five bit pairs", bank_fold_xor)):
         totals = []
