@@ -23,8 +23,11 @@ SYNTH_REF     =  $(SYNTH_BIN) ref --threads $(THREADS)
 # ---------------------------------------------------------------------------
 
 # The flow takes PNR_EXE as its OPENROAD_EXE, and NUM_CORES as threads.
+# The tree builder trades skew for slack unless -max_skew bounds it; 30 ps
+# is the skew that the kit's placement margin allows for.
 PNR_EXE       ?= /usr/local/bin/laypnr
-PNR_FLOW_VARS =  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+PNR_CTS_ARGS  ?= -max_skew 30
+PNR_FLOW_VARS =  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) PNR_CTS_ARGS="$(PNR_CTS_ARGS)"
 PNR           =  $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 
 # ---------------------------------------------------------------------------
