@@ -102,7 +102,23 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 
 # ---------------------------------------------------------------------------
-# Clock tree and routing
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# SRAM clock pins leave their nets before the tree and join its leaves
+# after it, where the constraints are read again and timing is repaired.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# A BUFx12 tree in LVT. Clock wires are estimated on M4 and M5 by the kit's
+# set_wire_rc -clock, not at the platform's 51 ohm/um. PNR_CTS_ARGS holds
+# the engine's own bound on skew (tools/tools.mk).
+export CTS_ARGS = -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
+                  -sink_clustering_enable -repair_clock_nets $(PNR_CTS_ARGS)
+
+# ---------------------------------------------------------------------------
+# Routing
 # ---------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER     = M2
@@ -110,5 +126,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 # Repairs keep 10 ps of hold in hand at FF, for the wires still to come.
+# Setup margins of the clock tree and global route stages come from the
+# kit set-up and are given by flow.mk for each stage.
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0

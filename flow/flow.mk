@@ -29,7 +29,7 @@ FLOW_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEF_RVT) $(KIT_CELL_LEF_LVT) $(KIT_CELL_L
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(FLOW_SOURCE)/config.mk WORK_HOME=$(FLOW_BUILD) $(PNR_FLOW_VARS) \
             KIT_OUT=$(abspath $(KIT_OUT)) DONT_USE_CELLS="$(KIT_CELLS_LAYOUT)" \
-            SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC)
+            SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) BLOCK_SDC=$(FLOW_SDC)
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -114,3 +114,5 @@ flow-check-case: flow-place
 	    $(FLOW_VIEWER) -exit -no_splash -no_init $(FLOW_REPO)/checks/floorplan_check.tcl > flipped_macro.log 2>&1; \
 	    status=$$?; grep '^FAIL\|passed' flipped_macro.log; \
 	    test $$status -ne 0 && grep -q '^FAIL orientation: u_sorted.bank1.ram' flipped_macro.log
+
+include $(FLOW_SOURCE)/route.mk

@@ -1,0 +1,235 @@
+# ---------------------------------------------------------------------------
+# cts.tcl : SRAM clock joins and timing repair after the tree
+# ---------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc is_register {master} {
+    expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}
+}
+
+proc late_arrival {iterm} {
+    get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
+}
+
+# A macro pin's own shapes, else the cell's box
+proc iterm_location {iterm} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+    } else {
+        set box [[$iterm getInst] getBBox]
+    }
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# ---------------------------------------------------------------------------
+# Ungated tree
+# ---------------------------------------------------------------------------
+
+# Nets reached from a clock port through the tree's buffers and inverters,
+# never through a clock gate
+proc ungated_nets {block port} {
+    set frontier [list [[$block findBTerm $port] getNet]]
+    set nets {}
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            lappend nets $net
+            foreach iterm [$net getITerms] {
+                set master [[$iterm getInst] getMaster]
+                if {![$iterm isInputSignal] || [$master isSequential] || [$master isBlock]
+                    || [llength [$master getMTerms]] > 4} {
+                    continue
+                }
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $nets
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# ---------------------------------------------------------------------------
+# Registers that capture read data
+# ---------------------------------------------------------------------------
+
+# Read data is registered before any logic, so two levels of buffers or
+# scan multiplexers at most lie between an SRAM output and its register.
+proc capture_registers {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    set found {}
+    for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                set cell [$load getInst]
+                if {[is_register [$cell getMaster]]} {
+                    dict set found [$cell getName] $cell
+                } elseif {![[$cell getMaster] isSequential] && ![[$cell getMaster] isBlock]} {
+                    foreach output [$cell getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    dict values $found
+}
+
+# ---------------------------------------------------------------------------
+# SRAM clock joins
+# ---------------------------------------------------------------------------
+
+# Each SRAM gets a buffer of the tree's cell next to its clock pin, fed
+# from the ungated tree net that brings the pin closest to the mean
+# arrival at the registers that capture the SRAM's read data. Hanging the
+# pin on a leaf directly gave wires of up to 140 um and arrivals 36 to
+# 118 ps late, since the capturing registers sit behind clock gates and
+# the nearest ungated leaves can be far off. Of the 24 tree nets nearest
+# to the buffer, the 6 whose source arrival, buffer and wire predict the
+# best match are tried with the timer.
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set buffer_delay  25.0
+set wire_delay    0.3
+set trials        6
+set nearest       24
+
+estimate_parasitics -placement
+
+set tree_of {}
+set joined  0
+foreach inst [$block getInsts] {
+    set property [odb::dbStringProperty_find $inst sram_clock_net]
+    if {$property eq "NULL"} {
+        continue
+    }
+    set port [$property getValue]
+    if {![dict exists $tree_of $port]} {
+        dict set tree_of $port [ungated_nets $block $port]
+    }
+
+    set capture [capture_registers $inst]
+    if {[llength $capture] == 0} {
+        utl::error FLW 53 "[$inst getName]: no register captures its read data"
+    }
+    set sum 0.0
+    foreach register $capture {
+        set sum [expr {$sum + [late_arrival [$register findITerm CLK]]}]
+    }
+    set target [expr {$sum / [llength $capture]}]
+
+    # Buffer beside the pin, on the side where the pins face
+    set clock_pin [$inst findITerm clk]
+    lassign [iterm_location $clock_pin] pin_x pin_y
+    set side [expr {[$inst getOrient] in {MY R180} ? 1 : -1}]
+    set buffer_x [expr {$side > 0 ? $pin_x + $dbu : $pin_x - $dbu - [$buffer_master getWidth]}]
+    set buffer_y [expr {$pin_y - [$buffer_master getHeight]}]
+    set name     "sram_clock_buffer_$joined"
+    set buffer   [odb::dbInst_create $block $buffer_master $name]
+    $buffer setLocation [expr {int($buffer_x)}] [expr {int($buffer_y)}]
+    $buffer setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create $block "sram_clock_$joined"]
+    $pin_net setSigType CLOCK
+    [$buffer findITerm Y] connect $pin_net
+    $clock_pin connect $pin_net
+    set input [$buffer findITerm A]
+
+    # Candidates by distance to the net's nearest pin, then by prediction
+    set candidates {}
+    foreach net [dict get $tree_of $port] {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            continue
+        }
+        set distance ""
+        foreach iterm [$net getITerms] {
+            lassign [iterm_location $iterm] x y
+            set span [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+            if {$distance eq "" || $span < $distance} {
+                set distance $span
+            }
+        }
+        lappend candidates [list $distance $net [late_arrival $driver]]
+    }
+    set candidates [lrange [lsort -real -index 0 $candidates] 0 [expr {$nearest - 1}]]
+    set candidates [lrange [lsort -real -index 0 [lmap candidate $candidates {
+        lassign $candidate distance - source
+        set predicted [expr {$source + $buffer_delay + $wire_delay * $distance / $dbu}]
+        list [expr {abs($predicted - $target)}] {*}$candidate
+    }]] 0 [expr {$trials - 1}]]
+
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate - distance net
+        $input connect $net
+        estimate_parasitics -placement
+        set arrival [late_arrival $clock_pin]
+        $input disconnect
+        if {$best eq "" || abs($arrival - $target) < abs([lindex $best 2] - $target)} {
+            set best [list $net $distance $arrival]
+        }
+    }
+    lassign $best net distance arrival
+    $input connect $net
+    set_dont_touch [get_cells $name]
+    odb::dbProperty_destroy $property
+    incr joined
+    puts [format "cts: %-28s from %-24s %6.1f um, pin %6.1f ps, capture mean %6.1f ps (%d registers)" \
+              [$inst getName] [$net getName] [expr {double($distance) / $dbu}] $arrival $target [llength $capture]]
+}
+if {$joined == 0} {
+    utl::error FLW 54 "no SRAM clock pin was taken off before the tree"
+}
+global_connect
+
+# ---------------------------------------------------------------------------
+# Constraints with the tree
+# ---------------------------------------------------------------------------
+
+# Port budgets follow the mean clock arrival at the registers, which only
+# the built tree gives, so the constraints are read again.
+set ::clock_tree_built 1
+source $::env(BLOCK_SDC)
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_clock_latency
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min

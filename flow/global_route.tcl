@@ -1,0 +1,10 @@
+# ---------------------------------------------------------------------------
+# global_route.tcl : global route capacity ahead of the route
+# ---------------------------------------------------------------------------
+
+# Horizontal signals cross the sorted banks on M6 alone, since the banks
+# block M1 to M4 and M8 is power only. At the router's own capacity, 5
+# gcell edges at the east edge of sorted bank 1 ended one track over while
+# the detailed router still had free tracks there, so M6 keeps a smaller
+# reserve than the other layers.
+set_global_routing_layer_adjustment M6 0.10

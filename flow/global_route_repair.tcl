@@ -1,0 +1,24 @@
+# ---------------------------------------------------------------------------
+# global_route_repair.tcl : slew repair after the global route repairs
+# ---------------------------------------------------------------------------
+
+# Hold repair at global route comes after the stock slew repair. Its delay
+# cells stand at the driver's end of long nets, so some that drive SRAM
+# inputs across the die broke the slew limit (up to 499 ps for 320). Slew
+# and capacitance are repaired again, then hold, and the moved cells are
+# routed again.
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing_helper -hold
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,112 @@
+# ---------------------------------------------------------------------------
+# route.mk : clock tree, routing and final targets with content stamps
+# ---------------------------------------------------------------------------
+
+# Included by flow.mk after its stamps and stages, whose variables these
+# targets use. Each stage saves its database, so a later stage restarts
+# from the one whose inputs changed.
+
+FLOW_CTS_INPUTS       = $(FLOW_STAMPS)/place.sha $(FLOW_SOURCE)/cts_prepare.tcl $(FLOW_SOURCE)/cts.tcl \
+                        $(FLOW_REPO)/tools/tools.mk
+FLOW_GRT_INPUTS       = $(FLOW_STAMPS)/cts.sha $(FLOW_SOURCE)/global_route.tcl $(FLOW_SOURCE)/global_route_repair.tcl
+FLOW_ROUTE_INPUTS     = $(FLOW_STAMPS)/grt.sha
+FLOW_FINAL_INPUTS     = $(FLOW_STAMPS)/route.sha $(FLOW_SOURCE)/gds_pins.py
+FLOW_STAGE_REPORT     = $(FLOW_SOURCE)/stage_report.tcl $(FLOW_REPO)/scripts/clock_report.tcl
+
+$(eval $(call flow_stamp,cts,$(FLOW_CTS_INPUTS)))
+$(eval $(call flow_stamp,grt,$(FLOW_GRT_INPUTS)))
+$(eval $(call flow_stamp,route,$(FLOW_ROUTE_INPUTS)))
+$(eval $(call flow_stamp,final,$(FLOW_FINAL_INPUTS)))
+$(eval $(call flow_stamp,cts_report,$(FLOW_STAMPS)/cts.sha $(FLOW_STAGE_REPORT)))
+$(eval $(call flow_stamp,grt_report,$(FLOW_STAMPS)/grt.sha $(FLOW_STAGE_REPORT)))
+$(eval $(call flow_stamp,route_report,$(FLOW_STAMPS)/route.sha $(FLOW_STAGE_REPORT)))
+$(eval $(call flow_stamp,final_report,$(FLOW_STAMPS)/final.sha $(FLOW_STAGE_REPORT) $(FLOW_REPO)/scripts/layout_image.tcl))
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+
+# The repairs after the tree and at global route keep the kit's setup
+# margin of the stage.
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha | $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_MAKE) do-cts SETUP_SLACK_MARGIN=$(KIT_SETUP_MARGIN_CTS)
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha | $(FLOW_RESULTS)/4_cts.odb
+	rm -f $(FLOW_BUILD)/reports/asap7/gadulka_cse/base/congestion*.rpt
+	$(FLOW_MAKE) do-grt SETUP_SLACK_MARGIN=$(KIT_SETUP_MARGIN_GRT) PRE_GLOBAL_ROUTE_TCL=$(FLOW_SOURCE)/global_route.tcl \
+	    POST_GLOBAL_ROUTE_TCL=$(FLOW_SOURCE)/global_route_repair.tcl
+
+# Detailed route, its antenna check and the fill cells
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha | $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The final database and DEF are written before extraction, which drops
+# the router's patches. The merged GDS gets its port shapes on drawn metal.
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sha | $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_MAKE) do-finish
+	$(FLOW_MAKE) do-gds
+
+$(FLOW_BUILD)/gadulka_cse.final.def: $(FLOW_STAMPS)/final.sha | $(FLOW_RESULTS)/6_final.odb
+	cp $(FLOW_RESULTS)/6_final.def $@.new
+	mv $@.new $@
+
+$(FLOW_BUILD)/gadulka_cse.final.gds: $(FLOW_STAMPS)/final.sha | $(FLOW_RESULTS)/6_final.odb
+	klayout -zz -rd in_gds=$(FLOW_RESULTS)/6_final.gds -rd out_gds=$@.new -rd top=gadulka_cse \
+	    -r $(FLOW_SOURCE)/gds_pins.py > $(FLOW_LOGS)/6_3_gds_pins.log 2>&1 || { cat $(FLOW_LOGS)/6_3_gds_pins.log; exit 1; }
+	mv $@.new $@
+
+# ---------------------------------------------------------------------------
+# Stage reports
+# ---------------------------------------------------------------------------
+
+# $(call flow_report,STAGE,DATABASE,SDC,PARASITICS,LOG STEMS,EXTRA VARIABLES)
+# The clock report runs once a corner, each with only that corner loaded.
+define flow_report
+$(FLOW_BUILD)/reports/$(1)_summary.txt: $(FLOW_STAMPS)/$(1)_report.sha | $(FLOW_RESULTS)/$(2)
+	@mkdir -p $(FLOW_BUILD)/reports
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SOURCE)/stage_report.tcl RUN_LOG_NAME_STEM=$(1)_report \
+	    STAGE_DB=$(2) STAGE_SDC=$(3) STAGE_PARASITICS=$(4) STAGE_SUMMARY=$$@.new \
+	    STAGE_LOGS="$(addprefix $(FLOW_LOGS)/,$(5))" $(6) > /dev/null
+	for corner in slow fast; do \
+	    $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_REPO)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=$(1)_clock_$$$$corner \
+	        CORNERS=$$$$corner CLOCK_REPORT_DB=$(2) CLOCK_REPORT_SDC=$(FLOW_SDC) CLOCK_REPORT_PARASITICS=$(4) \
+	        CLOCK_REPORT_TABLE=$(FLOW_BUILD)/reports/$(1)_clock_$$$$corner.txt > /dev/null || exit 1; \
+	done
+	cat $(FLOW_BUILD)/reports/$(1)_clock_slow.txt $(FLOW_BUILD)/reports/$(1)_clock_fast.txt > $(FLOW_BUILD)/reports/$(1)_clock.txt
+	mv $$@.new $$@
+	@grep -v '^ \|^$$$$' $$@ | grep '^[a-z ]*:' ; cat $(FLOW_BUILD)/reports/$(1)_clock.txt
+endef
+
+$(eval $(call flow_report,cts,4_cts.odb,4_cts.sdc,placement,4_1_cts.log))
+$(eval $(call flow_report,grt,5_1_grt.odb,5_1_grt.sdc,global_routing,5_1_grt.log,\
+    STAGE_ROUTER_LOG=$(FLOW_LOGS)/5_1_grt.log))
+$(eval $(call flow_report,route,5_route.odb,5_route.sdc,extract,5_2_route.log 5_3_fillcell.log,\
+    STAGE_DRC=$(FLOW_BUILD)/reports/asap7/gadulka_cse/base/5_route_drc.rpt))
+$(eval $(call flow_report,final,6_final.odb,6_final.sdc,extract,6_1_fill.log 6_report.log))
+
+# Pictures come from the DEF in the viewer.
+$(FLOW_BUILD)/gadulka_cse.routed.png: $(FLOW_STAMPS)/final_report.sha | $(FLOW_BUILD)/gadulka_cse.final.def
+	cd $(FLOW_BUILD) && LAYOUT_LEFS="$(FLOW_LEFS)" LAYOUT_DEF=$(FLOW_BUILD)/gadulka_cse.final.def LAYOUT_IMAGE=$@ \
+	    LAYOUT_VIEW=routed QT_QPA_PLATFORM=offscreen $(FLOW_VIEWER) -exit -no_splash -no_init \
+	    $(FLOW_REPO)/scripts/layout_image.tcl > $(FLOW_LOGS)/6_4_layout_image.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/6_4_layout_image.log; exit 1; }
+
+.PHONY: flow-cts flow-grt flow-route flow-final
+flow-cts: flow-place $(FLOW_BUILD)/reports/cts_summary.txt
+flow-grt: flow-cts $(FLOW_BUILD)/reports/grt_summary.txt
+flow-route: flow-grt $(FLOW_BUILD)/reports/route_summary.txt
+flow-final: flow-route $(FLOW_BUILD)/reports/final_summary.txt $(FLOW_BUILD)/gadulka_cse.final.def \
+            $(FLOW_BUILD)/gadulka_cse.final.gds $(FLOW_BUILD)/gadulka_cse.routed.png
+
+# The clock report must fail on a tree with one SRAM clock pin off it, and
+# on a missing database.
+CLOCK_CASE = $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_REPO)/scripts/clock_report.tcl CORNERS=slow \
+             CLOCK_REPORT_SDC=$(FLOW_SDC) CLOCK_REPORT_PARASITICS=placement CLOCK_REPORT_TABLE=$(FLOW_BUILD)/clock_case.txt
+
+.PHONY: flow-clock-case
+flow-clock-case: flow-cts
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_REPO)/tests/cases/clock_unjoined_sram.tcl RUN_LOG_NAME_STEM=clock_case_make > /dev/null
+	! $(CLOCK_CASE) RUN_LOG_NAME_STEM=clock_case_unjoined CLOCK_REPORT_DB=4_cts_unjoined.odb > $(FLOW_BUILD)/clock_case.log 2>&1
+	grep '^clock_report: FAIL SRAM u_sorted.bank1.ram has no clock net' $(FLOW_BUILD)/clock_case.log
+	! $(CLOCK_CASE) RUN_LOG_NAME_STEM=clock_case_missing CLOCK_REPORT_DB=4_no_such_stage.odb > $(FLOW_BUILD)/clock_case.log 2>&1
+	grep '^clock_report: FAIL .*4_no_such_stage.odb does not exist' $(FLOW_BUILD)/clock_case.log
