@@ -14,6 +14,8 @@ include tools/tools.mk
 include kit/kit.mk
 include flow/flow.mk
 -include tb/tb.mk
+-include tools/equiv.mk
+-include scripts/measure/measure.mk
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -82,8 +84,10 @@ floorplan-check: place
 .PHONY: ci
 ci:
 	$(MAKE) function
+	$(MAKE) reset-x
 	$(MAKE) place
 	$(MAKE) floorplan-check
+	$(MAKE) equiv-placed
 	$(MAKE) early
 
 # ---------------------------------------------------------------------------
@@ -97,4 +101,5 @@ help:
 	@echo "make place            floorplan and placement on the L outline"
 	@echo "make floorplan-check  placed design against the floorplan and scan targets"
 	@echo "make early            sign-off constraint check on the placed design"
+	@echo "make reset-x          four-state check that no control output is unknown after reset"
 	@echo "make ci               what continuous integration runs"
