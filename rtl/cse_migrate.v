@@ -61,6 +61,10 @@ module cse_migrate #(
     // -----------------------------------------------------------------------
 
     wire [767:0] pair_flat;
+
+    // Face tables padded to eight entries, so that a 3-bit face index never
+    // reads past the end and the reference model holds no unknown value.
+    wire [1023:0] pair_table = {256'd0, pair_flat};
     wire [5:0]   pair_valid;
     wire [5:0]   flush_pending;
 
@@ -88,14 +92,14 @@ module cse_migrate #(
     wire         join_lanes = same_face & ~paired0;
     wire         word0 = same_face | (valid0 & paired0) | flush_go;
     wire [2:0]   word0_face = valid0 ? face0 : flush_face;
-    wire [127:0] pair_a = pair_flat[word0_face * 128 +: 128];
+    wire [127:0] pair_a = pair_table[word0_face * 128 +: 128];
     wire [127:0] word0_low = join_lanes ? lane0 : pair_a;
     wire [127:0] word0_high = join_lanes ? lane1 : lane0;
     wire         word0_upper = ~flush_go;
 
     // word around lane 1 on a face of its own
     wire         word1 = valid1 & ~same_face & paired1;
-    wire [127:0] pair_b = pair_flat[face1 * 128 +: 128];
+    wire [127:0] pair_b = pair_table[face1 * 128 +: 128];
 
     // -----------------------------------------------------------------------
     // Write queue
@@ -147,7 +151,10 @@ module cse_migrate #(
     wire [5:0]   nonempty;
     wire [35:0]  head_flat;
     wire [35:0]  tail_flat;
-    reg  [59:0]  word_upper;
+    wire [7:0]   nonempty_table = {2'b00, nonempty};
+    wire [47:0]  head_table = {12'd0, head_flat};
+    wire [47:0]  tail_table = {12'd0, tail_flat};
+    reg  [63:0]  word_upper;
     reg  [2:0]   last_face;
 
     reg  [2:0]   read_face;
@@ -161,7 +168,7 @@ module cse_migrate #(
         candidate = last_face;
         for (step = 0; step < 6; step = step + 1) begin
             candidate = (candidate == 3'd5) ? 3'd0 : candidate + 3'd1;
-            if (!read_found && nonempty[candidate]) begin
+            if (!read_found && nonempty_table[candidate]) begin
                 read_face = candidate;
                 read_found = 1'b1;
             end
@@ -178,8 +185,8 @@ module cse_migrate #(
     wire         read_go = ~write_go & read_found & buffer_room;
 
     wire [2:0]   write_face = queue_face[queue_read];
-    wire [5:0]   write_addr = tail_flat[write_face * 6 +: 6];
-    wire [5:0]   read_addr = head_flat[read_face * 6 +: 6];
+    wire [5:0]   write_addr = tail_table[write_face * 6 +: 6];
+    wire [5:0]   read_addr = head_table[read_face * 6 +: 6];
 
     wire         ram_ce = ~core_reset & (write_go | read_go);
     wire         ram_we = write_go;
