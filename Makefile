@@ -44,6 +44,9 @@ stamp-force:
 SYNTH_INPUTS := design.json $(RTL_FILES) constraints/$(TOP).func.sdc $(SYNTH_SCRIPT) tools/tools.mk $(KIT_FILES)
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS)))
 
+# The kit set-up must exist before its files can be hashed.
+$(STAMPS)/synth.sha: | $(KIT_FILES)
+
 build/synth/$(TOP).synth.v: $(STAMPS)/synth.sha | $(KIT_FILES)
 	@mkdir -p build/synth
 	$(SYNTH) $(SYNTH_SCRIPT) > build/synth/$(TOP).synth.log 2>&1 || { tail -30 build/synth/$(TOP).synth.log; exit 1; }
