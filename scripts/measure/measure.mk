@@ -1,0 +1,230 @@
+# ---------------------------------------------------------------------------
+# measure.mk : targets measured outside the sign-off command
+# ---------------------------------------------------------------------------
+
+MEASURE_SOURCE := $(abspath $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST)))))
+MEASURE_REPO   := $(abspath $(MEASURE_SOURCE)/../..)
+MEASURE_BUILD  ?= $(MEASURE_REPO)/build/measure
+MEASURE_LAYOUT  = $(MEASURE_BUILD)/layout
+MEASURE_LOGS    = $(MEASURE_BUILD)/logs
+MEASURE_TABLES  = $(MEASURE_BUILD)/tables
+
+ifeq ($(origin FLOW_LEFS),undefined)
+include $(MEASURE_REPO)/flow/flow.mk
+endif
+
+# Runs repeat exactly only at a fixed thread count.
+MEASURE_THREADS := 4
+MEASURE_TIMER    = openroad -no_init -no_splash -threads $(MEASURE_THREADS) -exit
+MEASURE_ENGINE   = $(PNR_EXE) -no_init -no_splash -threads $(MEASURE_THREADS) -exit
+MEASURE_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+MEASURE_MAKE     = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Run number of the record, named in the tables that the kit takes up
+MEASURE_RUN     ?= unrecorded run
+
+MEASURE_SDC     ?= $(MEASURE_REPO)/constraints/gadulka_cse.func.sdc
+MEASURE_ENV      = MEASURE_KIT=$(KIT_OUT) MEASURE_LEFS="$(FLOW_LEFS)"
+
+# Show a script's own lines, not the tools' messages, then its status.
+measure_show = status=$$?; grep -v '^\[\(INFO\|WARNING\)' $(1); exit $$status
+
+.PHONY: measure measure-rc measure-grt measure-margins measure-slvt measure-util measure-kit measure-cases measure-force
+measure-force:
+
+# ---------------------------------------------------------------------------
+# Layout of one flow run
+# ---------------------------------------------------------------------------
+
+# The other stages read their databases from the copy only, so a flow run
+# that starts meanwhile cannot mix two layouts into one measurement.
+MEASURE_FLOW_FILES = synth.v=$(FLOW_RESULTS)/1_2_yosys.v floorplan.def=$(FLOW_BUILD)/gadulka_cse.floorplan.def \
+                     place.odb=$(FLOW_RESULTS)/3_place.odb cts.odb=$(FLOW_RESULTS)/4_cts.odb \
+                     grt.odb=$(FLOW_RESULTS)/5_1_grt.odb final.v=$(FLOW_RESULTS)/6_final.v \
+                     final.def=$(FLOW_BUILD)/gadulka_cse.final.def \
+                     -- place.odb=$(FLOW_RESULTS)/3_place.odb placed.def=$(FLOW_BUILD)/gadulka_cse.placed.def \
+                     scan_chains.txt=$(FLOW_BUILD)/gadulka_cse.scan_chains.txt
+
+# MEASURE_REFRESH=0 measures the copy as it stands, without the flow.
+MEASURE_REFRESH ?= 1
+ifeq ($(MEASURE_REFRESH),1)
+$(MEASURE_LAYOUT)/manifest.txt: measure-force
+	@mkdir -p $(MEASURE_LOGS) $(MEASURE_TABLES)
+	$(MEASURE_SOURCE)/snapshot.sh $(MEASURE_LAYOUT) $(MEASURE_FLOW_FILES)
+endif
+
+measure_source = "$(MEASURE_RUN), routed layout of $$(awk '$$1 == "final.def" {print $$3, $$4}' $(MEASURE_LAYOUT)/manifest.txt) UTC"
+
+# ---------------------------------------------------------------------------
+# Stage layouts and parasitics
+# ---------------------------------------------------------------------------
+
+# $(call measure_export,STAGE,ESTIMATE)
+define measure_export
+$(MEASURE_LAYOUT)/$(1).def $(MEASURE_LAYOUT)/$(1).spef &: $(MEASURE_LAYOUT)/manifest.txt \
+        $(MEASURE_SOURCE)/stage_export.tcl $(KIT_OUT)/layer_rc.tcl $(KIT_OUT)/liberty.tcl
+	MEASURE_KIT=$(KIT_OUT) MEASURE_ODB=$(MEASURE_LAYOUT)/$(1).odb MEASURE_ESTIMATE=$(2) \
+	    MEASURE_DEF=$(MEASURE_LAYOUT)/$(1).def.new MEASURE_SPEF=$(MEASURE_LAYOUT)/$(1).spef.new \
+	    $(MEASURE_ENGINE) $(MEASURE_SOURCE)/stage_export.tcl > $(MEASURE_LOGS)/export_$(1).log 2>&1 \
+	    || { tail -5 $(MEASURE_LOGS)/export_$(1).log; exit 1; }
+	mv $(MEASURE_LAYOUT)/$(1).def.new $(MEASURE_LAYOUT)/$(1).def
+	mv $(MEASURE_LAYOUT)/$(1).spef.new $(MEASURE_LAYOUT)/$(1).spef
+endef
+
+$(eval $(call measure_export,place,placement))
+$(eval $(call measure_export,cts,placement))
+$(eval $(call measure_export,grt,global_routing))
+
+# Sign-off parasitics, extracted afresh from the routed DEF
+$(MEASURE_LAYOUT)/signoff.spef: $(MEASURE_LAYOUT)/manifest.txt $(MEASURE_SOURCE)/extract.tcl
+	$(MEASURE_ENV) MEASURE_DEF=$(MEASURE_LAYOUT)/final.def MEASURE_RULES=$(KIT_RCX_RULES) MEASURE_SPEF=$@.new \
+	    $(MEASURE_TIMER) $(MEASURE_SOURCE)/extract.tcl > $(MEASURE_LOGS)/extract.log 2>&1 \
+	    || { tail -5 $(MEASURE_LOGS)/extract.log; exit 1; }
+	mv $@.new $@
+
+# ---------------------------------------------------------------------------
+# Endpoint slacks
+# ---------------------------------------------------------------------------
+
+# $(call measure_slacks,STAGE,CLOCKS,DEF,SPEF)
+define measure_slacks
+$(MEASURE_LAYOUT)/$(1).slacks: $(3) $(4) $(MEASURE_SOURCE)/stage_slack.tcl $(MEASURE_SDC) $(KIT_OUT)/liberty.tcl
+	$(MEASURE_ENV) MEASURE_STAGE=$(1) MEASURE_CLOCKS=$(2) MEASURE_DEF=$(3) MEASURE_SPEF=$(4) \
+	    MEASURE_SDC=$(MEASURE_SDC) MEASURE_SLACKS=$$@ \
+	    $(MEASURE_TIMER) $(MEASURE_SOURCE)/stage_slack.tcl > $(MEASURE_LOGS)/slack_$(1).log 2>&1 \
+	    || { grep 'stage_slack' $(MEASURE_LOGS)/slack_$(1).log; exit 1; }
+	@grep '^stage_slack' $(MEASURE_LOGS)/slack_$(1).log
+endef
+
+# Placement times ideal clocks; every later stage has its tree.
+$(eval $(call measure_slacks,place,ideal,$(MEASURE_LAYOUT)/place.def,$(MEASURE_LAYOUT)/place.spef))
+$(eval $(call measure_slacks,cts,propagated,$(MEASURE_LAYOUT)/cts.def,$(MEASURE_LAYOUT)/cts.spef))
+$(eval $(call measure_slacks,grt,propagated,$(MEASURE_LAYOUT)/grt.def,$(MEASURE_LAYOUT)/grt.spef))
+$(eval $(call measure_slacks,signoff,propagated,$(MEASURE_LAYOUT)/final.def,$(MEASURE_LAYOUT)/signoff.spef))
+
+# ---------------------------------------------------------------------------
+# Layer RC
+# ---------------------------------------------------------------------------
+
+# M1 lies below the flow's lowest routing layer, and M8 and M9 carry power
+# only, so the routed block has signal wire on M2 to M7 alone.
+MEASURE_LAYER_RC  ?= $(KIT_OUT)/layer_rc.tcl
+MEASURE_RC_LAYERS ?= M2 M3 M4 M5 M6 M7
+MEASURE_RC_LIMIT  := 5
+MEASURE_RC_TABLE  ?= $(MEASURE_TABLES)/layer_rc.txt
+
+measure-rc: $(MEASURE_LAYOUT)/manifest.txt
+	@$(MEASURE_ENV) MEASURE_DEF=$(MEASURE_LAYOUT)/final.def MEASURE_RULES=$(KIT_RCX_RULES) \
+	    MEASURE_LAYER_RC=$(MEASURE_LAYER_RC) MEASURE_LAYERS="$(MEASURE_RC_LAYERS)" MEASURE_LIMIT=$(MEASURE_RC_LIMIT) \
+	    MEASURE_TABLE=$(MEASURE_RC_TABLE) MEASURE_SOURCE=$(measure_source) \
+	    $(MEASURE_TIMER) $(MEASURE_SOURCE)/layer_rc.tcl > $(MEASURE_LOGS)/layer_rc.log 2>&1; \
+	    $(call measure_show,$(MEASURE_LOGS)/layer_rc.log)
+
+# ---------------------------------------------------------------------------
+# Global route against sign-off
+# ---------------------------------------------------------------------------
+
+MEASURE_GRT_SLACKS     ?= $(MEASURE_LAYOUT)/grt.slacks
+MEASURE_SIGNOFF_SLACKS ?= $(MEASURE_LAYOUT)/signoff.slacks
+MEASURE_GRT_TABLE      ?= $(MEASURE_TABLES)/grt.txt
+
+measure-grt: $(MEASURE_GRT_SLACKS) $(MEASURE_SIGNOFF_SLACKS)
+	$(MEASURE_PYTHON) $(MEASURE_SOURCE)/slack_compare.py correlation --worst 1000 --within 15 --share 90 \
+	    --stage $(MEASURE_GRT_SLACKS) --signoff $(MEASURE_SIGNOFF_SLACKS) \
+	    --source $(measure_source) --table $(MEASURE_GRT_TABLE)
+
+# ---------------------------------------------------------------------------
+# Stage margins
+# ---------------------------------------------------------------------------
+
+MEASURE_MARGINS       ?= $(KIT_OUT)/margins.txt
+MEASURE_MARGINS_TABLE ?= $(MEASURE_TABLES)/margins.txt
+
+measure-margins: $(addprefix $(MEASURE_LAYOUT)/,place.slacks cts.slacks grt.slacks signoff.slacks)
+	$(MEASURE_PYTHON) $(MEASURE_SOURCE)/slack_compare.py margins --limit 2 --margins $(MEASURE_MARGINS) \
+	    $(foreach stage,place cts grt,--stage $(stage)=$(MEASURE_LAYOUT)/$(stage).slacks) \
+	    --signoff $(MEASURE_LAYOUT)/signoff.slacks --source $(measure_source) --table $(MEASURE_MARGINS_TABLE)
+
+# ---------------------------------------------------------------------------
+# SLVT share and utilization
+# ---------------------------------------------------------------------------
+
+MEASURE_NETLIST       ?= $(MEASURE_LAYOUT)/final.v
+MEASURE_FLOORPLAN_DEF ?= $(MEASURE_LAYOUT)/floorplan.def
+
+measure-slvt: $(if $(filter $(MEASURE_LAYOUT)/%,$(MEASURE_NETLIST)),$(MEASURE_LAYOUT)/manifest.txt)
+	@test -s $(MEASURE_NETLIST) || { echo "measure-slvt: FAIL missing input $(MEASURE_NETLIST)"; exit 1; }
+	$(KIT_SLVT_CAP) $(MEASURE_NETLIST) $(KIT_SLVT_LIMIT)
+
+# The floorplan check measures utilization at the start of placement; only
+# its utilization line is taken here, whatever its other checks say.
+measure-util: $(MEASURE_LAYOUT)/manifest.txt
+	@CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG=$(FLOW_SOURCE)/config.mk CHECK_PLACED_DEF=$(MEASURE_LAYOUT)/placed.def \
+	    CHECK_FLOORPLAN_DEF=$(MEASURE_FLOORPLAN_DEF) CHECK_CHAINS=$(MEASURE_LAYOUT)/scan_chains.txt \
+	    $(MEASURE_TIMER) $(MEASURE_REPO)/checks/floorplan_check.tcl > $(MEASURE_LOGS)/util.log 2>&1; \
+	    grep '^\(PASS\|FAIL\) \(utilization\|check\):' $(MEASURE_LOGS)/util.log; \
+	    grep -q '^PASS utilization:' $(MEASURE_LOGS)/util.log
+
+# ---------------------------------------------------------------------------
+# All targets and the kit's tables
+# ---------------------------------------------------------------------------
+
+MEASURE_CHECKS = measure-rc measure-grt measure-margins measure-slvt measure-util
+
+# The layout is copied once, then each check runs on that copy even after
+# another missed, since the kit's tables need all three measured tables.
+measure: $(MEASURE_LAYOUT)/manifest.txt
+	@status=0; \
+	for target in $(MEASURE_CHECKS); do \
+	    echo "== $$target"; \
+	    $(MEASURE_MAKE) $$target MEASURE_REFRESH=0 || { status=1; echo "== $$target missed or failed"; }; \
+	done; \
+	$(MEASURE_MAKE) measure-kit MEASURE_REFRESH=0 || status=1; \
+	exit $$status
+
+measure-kit: $(addprefix $(MEASURE_TABLES)/,layer_rc.txt grt.txt margins.txt) $(KIT_SCRIPTS)/correlation.tcl
+	tclsh $(KIT_SCRIPTS)/correlation.tcl $(MEASURE_TABLES) $(KIT_OUT)
+	cat $(KIT_OUT)/correlation.txt $(KIT_OUT)/margins_measured.txt
+
+# ---------------------------------------------------------------------------
+# Failing cases
+# ---------------------------------------------------------------------------
+
+MEASURE_CASES = $(MEASURE_BUILD)/cases
+MEASURE_TESTS = $(MEASURE_REPO)/tests/cases
+
+# $(call measure_case,NAME,TARGET AND VARIABLES,EXPECTED LINE)
+define measure_case
+	@echo "== case $(1)"
+	@! $(MEASURE_MAKE) $(2) MEASURE_REFRESH=0 > $(MEASURE_CASES)/$(1).log 2>&1 || { echo "case $(1): the check passed"; exit 1; }
+	@grep -m2 -e '$(3)' $(MEASURE_CASES)/$(1).log || { echo "case $(1): failed, not as expected"; tail -5 $(MEASURE_CASES)/$(1).log; exit 1; }
+endef
+
+# Each check must fail on a bad input and on a missing one, each for the
+# reason that the case gives. The layer RC check must first pass on the
+# values that it measured, so that the scaled layer alone makes it fail.
+measure-cases: $(MEASURE_TABLES)/layer_rc.txt $(addprefix $(MEASURE_LAYOUT)/,place.slacks cts.slacks grt.slacks signoff.slacks)
+	@mkdir -p $(MEASURE_CASES)
+	$(MEASURE_TESTS)/measure_rc_scaled.sh $(MEASURE_TABLES)/layer_rc.txt $(MEASURE_CASES)/layer_rc_refit.tcl M7 1.0
+	$(MEASURE_TESTS)/measure_rc_scaled.sh $(MEASURE_TABLES)/layer_rc.txt $(MEASURE_CASES)/layer_rc_scaled.tcl M7 1.2
+	$(MEASURE_TESTS)/measure_grt_garbled.sh $(MEASURE_LAYOUT)/signoff.slacks $(MEASURE_CASES)/signoff_garbled.slacks
+	$(MEASURE_TESTS)/measure_margins_zero.sh $(KIT_OUT)/margins.txt $(MEASURE_CASES)/margins_zero.txt grt
+	$(MEASURE_TESTS)/measure_util_thinned.sh $(MEASURE_LAYOUT)/floorplan.def $(MEASURE_CASES)/floorplan_thinned.def
+	@echo "== control rc_refit"
+	@$(MEASURE_MAKE) measure-rc MEASURE_REFRESH=0 MEASURE_LAYER_RC=$(MEASURE_CASES)/layer_rc_refit.tcl \
+	    MEASURE_RC_TABLE=$(MEASURE_CASES)/layer_rc_refit.txt > $(MEASURE_CASES)/rc_refit.log 2>&1 \
+	    || { echo "control rc_refit: the check failed on its own measured values"; tail -12 $(MEASURE_CASES)/rc_refit.log; exit 1; }
+	@grep '^M7 \|^layer_rc: PASS' $(MEASURE_CASES)/rc_refit.log
+	$(call measure_case,rc_scaled,measure-rc MEASURE_LAYER_RC=$(MEASURE_CASES)/layer_rc_scaled.tcl \
+	    MEASURE_RC_TABLE=$(MEASURE_CASES)/layer_rc_scaled.txt,^M7 .*FAIL$$)
+	@! grep '^M[2-6] .*FAIL$$' $(MEASURE_CASES)/rc_scaled.log || { echo "case rc_scaled: another layer failed too"; exit 1; }
+	$(call measure_case,rc_missing,measure-rc MEASURE_LAYER_RC=$(MEASURE_CASES)/no_such_layer_rc.tcl \
+	    MEASURE_RC_TABLE=$(MEASURE_CASES)/layer_rc_missing.txt,^layer_rc: FAIL missing input)
+	$(call measure_case,grt_garbled,measure-grt MEASURE_SIGNOFF_SLACKS=$(MEASURE_CASES)/signoff_garbled.slacks \
+	    MEASURE_GRT_TABLE=$(MEASURE_CASES)/grt.txt,^slack_compare: FAIL .*unparsed line)
+	$(call measure_case,margins_zero,measure-margins MEASURE_MARGINS=$(MEASURE_CASES)/margins_zero.txt \
+	    MEASURE_MARGINS_TABLE=$(MEASURE_CASES)/margins.txt,^FAIL margin grt:)
+	$(call measure_case,slvt_over_cap,measure-slvt MEASURE_NETLIST=$(MEASURE_TESTS)/slvt_over_cap.v,^slvt_cap: 3 of 8)
+	$(call measure_case,slvt_missing,measure-slvt MEASURE_NETLIST=$(MEASURE_CASES)/no_such_netlist.v,FAIL missing input)
+	$(call measure_case,util_thinned,measure-util MEASURE_FLOORPLAN_DEF=$(MEASURE_CASES)/floorplan_thinned.def,^FAIL utilization:)
+	@echo "measure-cases: every check failed on its bad inputs"

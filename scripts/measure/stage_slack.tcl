@@ -1,0 +1,142 @@
+# ---------------------------------------------------------------------------
+# stage_slack.tcl : setup slack of every endpoint at one stage
+# ---------------------------------------------------------------------------
+
+# Any error ends the run with exit 1, so a missing input never passes.
+if {[catch {
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+
+foreach name {MEASURE_STAGE MEASURE_KIT MEASURE_LEFS MEASURE_DEF MEASURE_SPEF MEASURE_SDC
+              MEASURE_CLOCKS MEASURE_SLACKS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "$name is not set"
+    }
+}
+set stage       $::env(MEASURE_STAGE)
+set kit         $::env(MEASURE_KIT)
+set inputs      [concat $::env(MEASURE_LEFS) $::env(MEASURE_DEF) $::env(MEASURE_SPEF) \
+                        $::env(MEASURE_SDC) $kit/liberty.tcl]
+if {$::env(MEASURE_CLOCKS) ni {ideal propagated}} {
+    error "clocks '$::env(MEASURE_CLOCKS)' unknown"
+}
+foreach file $inputs {
+    if {![file readable $file]} {
+        error "missing input $file"
+    }
+}
+
+set_thread_count 4
+
+# ---------------------------------------------------------------------------
+# Libraries and layout
+# ---------------------------------------------------------------------------
+
+source $kit/liberty.tcl
+foreach lef $::env(MEASURE_LEFS) {
+    read_lef $lef
+}
+
+# Macros take the Liberty of the same name from the kit's macro folder.
+set libraries [concat $kit_liberty(SS,RVT) $kit_liberty(SS,LVT) $kit_liberty(SS,SLVT)]
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[$master isBlock]} {
+            set file $kit_macro_dir/[$master getName].lib
+            if {![file readable $file]} {
+                error "no Liberty for macro [$master getName] in $kit_macro_dir"
+            }
+            lappend libraries $file
+        }
+    }
+}
+foreach library $libraries {
+    read_liberty $library
+}
+read_def $::env(MEASURE_DEF)
+
+# ---------------------------------------------------------------------------
+# Constraints and parasitics
+# ---------------------------------------------------------------------------
+
+if {$::env(MEASURE_CLOCKS) eq "propagated"} {
+    set ::clock_tree_built 1
+}
+source $::env(MEASURE_SDC)
+
+read_spef $::env(MEASURE_SPEF)
+
+# A SPEF of another netlist leaves drivers without parasitics. Drivers of
+# nets without loads (unused input ports and carry outputs) and tie cells,
+# which have no input and never switch, need none.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found (\d+) partially} $annotation -> count names partial]} {
+    error "no annotation counts in the parasitics report"
+}
+set unloaded 0
+set ties     0
+set missing  {}
+foreach name $names {
+    if {[string first / $name] < 0} {
+        set net [get_nets -quiet $name]
+        set inputs {}
+    } else {
+        set pin    [get_pins $name]
+        set net    [get_nets -of_objects $pin]
+        set inputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"]
+    }
+    set loads [expr {$net in {"" NULL} ? {} : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
+    if {![llength $loads]} {
+        incr unloaded
+    } elseif {[string first / $name] > 0 && ![llength $inputs]} {
+        incr ties
+    } else {
+        lappend missing $name
+    }
+}
+if {[llength $names] != $count || [llength $missing] || $partial > 0} {
+    error "drivers without parasitics from $::env(MEASURE_SPEF): $count ([llength $missing] switching with loads [lrange $missing 0 4]), $partial partly"
+}
+puts "stage_slack: parasitics on every switching driver with loads ($unloaded unloaded and $ties tie cells have none)"
+
+# ---------------------------------------------------------------------------
+# Endpoint slacks
+# ---------------------------------------------------------------------------
+
+# Unconstrained endpoints carry an infinite slack and are left out.
+set rows {}
+foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+        lappend rows [list [get_full_name $pin] $slack]
+    }
+}
+if {![llength $rows]} {
+    error "no constrained setup endpoint"
+}
+
+# One line an endpoint, worst first, in ps as the constraints are
+set rows [lsort -real -index 1 $rows]
+set out [open $::env(MEASURE_SLACKS).new w]
+puts $out "# stage $stage, setup slack (ps) of [llength $rows] endpoints, [llength [sta::endpoints]] in all"
+foreach row $rows {
+    puts $out [format "%-60s %10.2f" {*}$row]
+}
+close $out
+file rename -force $::env(MEASURE_SLACKS).new $::env(MEASURE_SLACKS)
+
+# Worst path of each group, for the run records
+with_output_to_variable paths {
+    report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1
+}
+set out [open [file rootname $::env(MEASURE_SLACKS)].paths w]
+puts $out $paths
+close $out
+puts [format "stage_slack: %s, %d endpoints, worst %.1f ps" $stage [llength $rows] [lindex $rows 0 1]]
+
+} message]} {
+    puts "stage_slack: FAIL $message"
+    exit 1
+}
