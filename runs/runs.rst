@@ -22,4 +22,6 @@ not give. Each run has a record in this folder.
    3   NUM_CELLS 128, RTL 2ccb97b     synth    -172.7    -80.8      -       -        -     6,263     r01_num_cells.rst
    4   NUM_CELLS 144, RTL 2ccb97b     synth    -384.6    -225.4     -       -        -     6,480     r01_num_cells.rst
    5   NUM_CELLS 112, RTL 9ca55d7     place    +14.5     0          -5.6    4 edges  -     7,985     r02_placement.rst
+   12  Measured targets, route 18:17  route    +62.4     0          -       -        -     -         r06_correlation.rst
+   13  Global route, extracted RC     grt      +49.8     0          -       -        -     -         r06_correlation.rst
    === ============================== ======== ========= ========== ======= ======== ===== ========= ===================
