@@ -49,6 +49,11 @@ lassign [read_table $tables/layer_rc.txt {layer via}] rc_source rc_rows
 lassign [read_table $tables/grt.txt {grt}]            grt_source grt_rows
 lassign [read_table $tables/margins.txt {stage}]      margin_source margin_rows
 
+# Tables of different layouts would mix in one set of figures.
+if {$rc_source ne $grt_source || $rc_source ne $margin_source} {
+    fail "tables of different runs: '$rc_source', '$grt_source', '$margin_source'"
+}
+
 file mkdir $out
 
 # ---------------------------------------------------------------------------

@@ -174,6 +174,7 @@ MEASURE_CHECKS = measure-rc measure-grt measure-margins measure-slvt measure-uti
 # The layout is copied once, then each check runs on that copy even after
 # another missed, since the kit's tables need all three measured tables.
 measure: $(MEASURE_LAYOUT)/manifest.txt
+	@rm -f $(addprefix $(MEASURE_TABLES)/,layer_rc.txt grt.txt margins.txt)
 	@status=0; \
 	for target in $(MEASURE_CHECKS); do \
 	    echo "== $$target"; \
