@@ -6,5 +6,6 @@
 # block M1 to M4 and M8 is power only. At the router's own capacity, 5
 # gcell edges at the east edge of sorted bank 1 ended one track over while
 # the detailed router still had free tracks there, so M6 keeps a smaller
-# reserve than the other layers.
-set_global_routing_layer_adjustment M6 0.10
+# reserve than the other layers. With M7 straps every 5.4 um one edge
+# still overflowed at 0.10.
+set_global_routing_layer_adjustment M6 0.05

@@ -24,17 +24,35 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # M5 and M6 at the platform's pitch. They run over the macros too, where
-# the macro grids below join them to the macros' M4 pins.
+# the macro grids below join them to the macros' M4 pins. M5 straps of
+# 0.216 um lowered the drop by less than 0.1 point and cost 1,000 buffers
+# and 6 ps of hold after routing, so M5 stays at 0.12 um.
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M8 and M9 carry power only. Each rail has a bump every 50 um; under each
-# bump two M9 straps of the rail run 6 um apart, so a 16 um pad lands on
-# both. VDD bumps lie at x = 12.5 + 50i and VSS bumps at x = 37.5 + 50i.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.25
+# M8 and M9 carry power only. Each rail has a bump every 50 um, at
+# x = 12.5 + 50i for VDD and x = 37.5 + 50i for VSS.
+# M8 carries the current from the bumps' M9 straps across to the M7
+# straps. At 1.6 um a pair every 25 um, the logic at the inner corner and
+# beside the FIFO, 25 to 30 um from the nearest bump, still dropped 3.4% on
+# VDD and 3.5% on VSS, so M8 straps are 2.0 um (the widest M8 allowed),
+# a pair every 12.5 um.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 3.125
 
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 9.5
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 15.5
+# M9 is thin (about 0.36 ohm a square), and the straps under the pads
+# carry each bump's current 25 to 30 um up and down to the logic between
+# the bumps. Two 1.6 um straps under each pad left 3.4% of drop on VSS, and
+# two more between the pads changed nothing. Each pad now lands on one
+# 12 um strap of its rail, centred under it, 13 um clear of the other
+# rail's strap.
+add_pdn_stripe -grid core -layer M9 -width 12.0 -spacing 13.0 -pitch 50.0 -offset 12.5
+
+# M6 and M8 both run horizontally, so without straps between them the
+# mesh met the lower grid only where an M8 strap lay over an M6 strap: 4
+# via arrays on VDD and 2 on VSS over the whole block, which read a drop
+# of 9.3% on VDD and 15.5% on VSS. Vertical M7 straps of 0.544 um, a pair
+# every 5.4 um, join each M6 strap to each M8 strap they cross.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -42,7 +60,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Default V6 and V7 arrays stand 34 nm apart where the rules want 45, and
 # default V8 arrays break the GDS check, so all three get a wider pitch.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ---------------------------------------------------------------------------

@@ -41,7 +41,8 @@ proc pad_on_l {x y half width height notch_x notch_y} {
 # Feed points
 # ---------------------------------------------------------------------------
 
-# Three points along every M9 strap of the rail under the pad.
+# Three points along every M9 strap of the rail under the pad, in three
+# columns on a wide strap.
 set lines {}
 set total 0
 foreach {net_name origin} $sites {
@@ -51,7 +52,8 @@ foreach {net_name origin} $sites {
         foreach box [$swire getWires] {
             if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
                 lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                                     [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+                                     [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] \
+                                     [expr {([$box xMax] - [$box xMin]) / double($dbu)}]]
             }
         }
     }
@@ -64,12 +66,21 @@ foreach {net_name origin} $sites {
             }
             set under 0
             foreach strap $straps {
-                lassign $strap center low high
+                lassign $strap center low high strap_width
                 if {abs($center - $x) > $pad / 2 || $y - 6 < $low || $y + 6 > $high} {
                     continue
                 }
-                foreach offset {-6 0 6} {
-                    lappend points [format {["M9", %.3f, %.3f]} $center [expr {$y + $offset}]]
+                # A strap wider than 4 um gets points 1 um inside both its
+                # edges too, where the pad covers it.
+                set columns [list $center]
+                if {$strap_width > 4} {
+                    set inset [expr {min($strap_width, $pad) / 2 - 1}]
+                    set columns [list [expr {$center - $inset}] $center [expr {$center + $inset}]]
+                }
+                foreach column $columns {
+                    foreach offset {-6 0 6} {
+                        lappend points [format {["M9", %.3f, %.3f]} $column [expr {$y + $offset}]]
+                    }
                 }
                 incr under
             }

@@ -110,3 +110,29 @@ flow-clock-case: flow-cts
 	grep '^clock_report: FAIL SRAM u_sorted.bank1.ram has no clock net' $(FLOW_BUILD)/clock_case.log
 	! $(CLOCK_CASE) RUN_LOG_NAME_STEM=clock_case_missing CLOCK_REPORT_DB=4_no_such_stage.odb > $(FLOW_BUILD)/clock_case.log 2>&1
 	grep '^clock_report: FAIL .*4_no_such_stage.odb does not exist' $(FLOW_BUILD)/clock_case.log
+
+# ---------------------------------------------------------------------------
+# Static drop
+# ---------------------------------------------------------------------------
+
+# Each rail fed at the bump feed points, with the specification's macro
+# power; the sign-off check reads the same points from the power table.
+$(FLOW_BUILD)/reports/ir.txt: $(FLOW_STAMPS)/final_report.sha $(FLOW_REPO)/scripts/ir_report.tcl \
+                              $(FLOW_BUILD)/power_sources.toml | $(FLOW_RESULTS)/6_final.odb
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_REPO)/scripts/ir_report.tcl RUN_LOG_NAME_STEM=6_5_ir_report \
+	    IR_REPORT_DB=6_final.odb IR_REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    IR_REPORT_SOURCES=$(FLOW_BUILD)/power_sources.toml \
+	    IR_REPORT_LIMITS=$(FLOW_REPO)/signoff/gadulka_cse.limits.toml IR_REPORT_TABLE=$@.new > /dev/null
+	mv $@.new $@
+	cat $@
+
+.PHONY: flow-ir
+flow-ir: flow-final $(FLOW_BUILD)/reports/ir.txt
+
+# ---------------------------------------------------------------------------
+# Sign-off power table
+# ---------------------------------------------------------------------------
+
+.PHONY: flow-power-table
+flow-power-table: $(FLOW_BUILD)/power_sources.toml
+	tclsh $(FLOW_REPO)/scripts/power_table.tcl $< $(FLOW_REPO)/signoff/gadulka_cse.power.toml
