@@ -85,10 +85,12 @@ foreach bterm [$block getBTerms] {
 
 # Tracks whose pin would touch a supply strap or a macro obstruction near
 # the edge are skipped. Neighbouring pins keep two tracks between them.
+# A pin keeps three pitches from a strap: at one spacing plus a width, the
+# router marked the line-end rules between 16 pins and the M5 and M6 straps.
 proc free_tracks {block layer direction at low high inward length} {
     set grid   [$block findTrackGrid $layer]
     set tracks [expr {$direction eq "vertical" ? [$grid getGridY] : [$grid getGridX]}]
-    set margin [expr {[$layer getSpacing] + [$layer getWidth]}]
+    set margin [expr {3 * [$layer getPitch]}]
     set near_low  [expr {$inward > 0 ? $at : $at - $length}]
     set near_high [expr {$inward > 0 ? $at + $length : $at}]
 
