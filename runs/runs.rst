@@ -7,8 +7,10 @@
 Gadulka-CSE Run Table
 =====================
 
-Every run that decided something is listed below, newest last. Slacks are at
-the SS corner in ps, with the functional constraints. Area is standard-cell
+Every run that decided something is listed below, newest last. Setup slacks
+are at the SS corner in ps, with the functional constraints, and hold at the
+FF corner in ps; overflow is that of global route and DRC the router's own
+violation count. Area is standard-cell
 area without the macros (12,792 um2). A dash marks a figure that the stage does
 not give. Each run has a record in this folder.
 
@@ -22,6 +24,14 @@ not give. Each run has a record in this folder.
    3   NUM_CELLS 128, RTL 2ccb97b     synth    -172.7    -80.8      -       -        -     6,263     r01_num_cells.rst
    4   NUM_CELLS 144, RTL 2ccb97b     synth    -384.6    -225.4     -       -        -     6,480     r01_num_cells.rst
    5   NUM_CELLS 112, RTL 9ca55d7     place    +14.5     0          -5.6    4 edges  -     7,985     r02_placement.rst
+   6   Tree, SRAM joins, first route  route    +41.5     0          +9.4    0        549   8,325     r03_clock_tree.rst
+   7   M7 straps, pins off straps     route    +64.4     0          +8.9    0        528   8,263     r04_power_grid.rst
+   8   M7 5.4 um, M8 2.0 um           route    +57.6     0          +8.3    1        528   8,337     r04_power_grid.rst
+   9   M9 straps between pads         route    +56.1     0          +9.1    0        528   8,343     r04_power_grid.rst
+   10  Two 2.0 um M9 straps a pad     route    +56.3     0          +8.9    0        529   8,340     r04_power_grid.rst
+   11  One 12 um M9 strap a pad       route    +56.5     0          +9.4    0        528   8,340     r04_power_grid.rst
    12  Measured targets, route 18:17  route    +62.4     0          -       -        -     -         r06_correlation.rst
    13  Global route, extracted RC     grt      +49.8     0          -       -        -     -         r06_correlation.rst
+   14  M5 straps 0.216 um, not kept   route    +53.2     0          +3.1    0        528   8,388     r04_power_grid.rst
+   15  Grid of run 11, final          final    +56.5     0          +9.4    0        528   8,340     r05_routing.rst
    === ============================== ======== ========= ========== ======= ======== ===== ========= ===================
