@@ -81,6 +81,35 @@ floorplan-check: place
 	$(MAKE) flow-check
 
 # ---------------------------------------------------------------------------
+# Layout to GDS and sign-off
+# ---------------------------------------------------------------------------
+
+# The project's own checks run after the sign-off command, whatever its
+# verdict, and the target fails if any of them failed.
+OWN_CHECKS := reset-x floorplan-check equiv measure scan-shift
+
+.PHONY: layout signoff signoff-record
+layout: synth
+	$(MAKE) flow-final
+
+signoff: layout
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Shift through every chain of the routed netlist
+.PHONY: scan-shift
+scan-shift:
+	scripts/scan_shift.sh --netlist $(FLOW_RESULTS)/6_final.v
+
+# Writes the run's figures into runs/signoff.csv, to be committed.
+signoff-record: layout
+	$(SIGNOFF) run $(CONFIG) --record
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 
@@ -105,4 +134,6 @@ help:
 	@echo "make floorplan-check  placed design against the floorplan and scan targets"
 	@echo "make early            sign-off constraint check on the placed design"
 	@echo "make reset-x          four-state check that no control output is unknown after reset"
+	@echo "make layout           clock tree, routing, fill and GDS"
+	@echo "make signoff          sign-off command and the project's own checks on the layout"
 	@echo "make ci               what continuous integration runs"
