@@ -61,11 +61,15 @@ read_def $::env(MEASURE_DEF)
 # Constraints and parasitics
 # ---------------------------------------------------------------------------
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints find from the parasitics in place, so the SPEF is
+# read first. The constraints' port loads are timed only once the SPEF is
+# read again.
+read_spef $::env(MEASURE_SPEF)
 if {$::env(MEASURE_CLOCKS) eq "propagated"} {
     set ::clock_tree_built 1
 }
 source $::env(MEASURE_SDC)
-
 read_spef $::env(MEASURE_SPEF)
 
 # A SPEF of another netlist leaves drivers without parasitics. Drivers of
