@@ -34,4 +34,7 @@ not give. Each run has a record in this folder.
    13  Global route, extracted RC     grt      +49.8     0          -       -        -     -         r06_correlation.rst
    14  M5 straps 0.216 um, not kept   route    +53.2     0          +3.1    0        528   8,388     r04_power_grid.rst
    15  Grid of run 11, final          final    +56.5     0          +9.4    0        528   8,340     r05_routing.rst
+   16  Targets, SDC before SPEF       final    +60.0     0          -       -        -     -         r06_correlation.rst
+   17  Targets, final layout          final    +65.0     0          -       -        -     -         r06_correlation.rst
+   18  Global route, extracted RC     grt      +60.8     0          -       -        -     -         r06_correlation.rst
    === ============================== ======== ========= ========== ======= ======== ===== ========= ===================
