@@ -20,7 +20,13 @@ above extraction on M2 to M6, and the placement and clock-tree margins miss.
 
 The flow was rerunning during the session, so every measurement reads a
 copy of one flow run (``build/measure/layout``), which the make fragment
-takes only when the stage files are in flow order. Both layouts come from
+takes only when the stage files are in flow order. During a flow run it
+refused as follows, and ``MEASURE_REFRESH=0`` measured the copy in hand::
+
+   snapshot: FAIL .../3_place.odb is older than .../gadulka_cse.floorplan.def,
+   so they are not of one flow run
+
+Both layouts come from
 the same synthesized netlist, ``build/synth/gadulka_cse.synth.v`` of
 17:53:51 UTC (sha256 c7a1b402..., 50,578 cells), whose newest RTL commit
 then was 0b0cd79.
