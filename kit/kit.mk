@@ -30,11 +30,15 @@ $(KIT_OUT)/cells.mk: $(KIT_SCRIPTS)/cells.tcl
 $(KIT_OUT)/liberty.mk: $(KIT_SCRIPTS)/liberty.tcl
 	tclsh $< $(KIT_PLATFORM) $(KIT_OUT)
 
-$(KIT_OUT)/layer_rc.tcl: $(KIT_SCRIPTS)/layer_rc.tcl
-	tclsh $< $(KIT_PLATFORM) $(KIT_OUT)
+# Calibration tables measured on a routed block, where they exist
+KIT_CALIBRATION_RC      := $(wildcard $(KIT_SCRIPTS)/calibration/layer_rc.txt)
+KIT_CALIBRATION_MARGINS := $(wildcard $(KIT_SCRIPTS)/calibration/margins.txt)
 
-$(KIT_OUT)/margins.mk: $(KIT_SCRIPTS)/margins.tcl
-	tclsh $< $(KIT_OUT)
+$(KIT_OUT)/layer_rc.tcl: $(KIT_SCRIPTS)/layer_rc.tcl $(KIT_CALIBRATION_RC)
+	tclsh $< $(KIT_PLATFORM) $(KIT_OUT) $(KIT_CALIBRATION_RC)
+
+$(KIT_OUT)/margins.mk: $(KIT_SCRIPTS)/margins.tcl $(KIT_CALIBRATION_MARGINS)
+	tclsh $< $(KIT_OUT) $(KIT_CALIBRATION_MARGINS)
 
 # Make variables of the set-up: KIT_CELLS_*, KIT_LIB_*, KIT_SETUP_MARGIN_*
 -include $(KIT_OUT)/cells.mk $(KIT_OUT)/liberty.mk $(KIT_OUT)/margins.mk

@@ -2,13 +2,14 @@
 # margins.tcl : setup margins by flow stage
 # ---------------------------------------------------------------------------
 #
-# tclsh margins.tcl OUT_DIR
+# tclsh margins.tcl OUT_DIR [CALIBRATION]
 #
 # A stage's margin is the slack that fewer than 2% of endpoints lose
-# between that stage and sign-off. These are first values, to be replaced
-# by the 98th percentile of the loss once correlation runs exist.
+# between that stage and sign-off. The values below are the first ones.
+# A calibration table of a routed block raises each margin above the 98th
+# percentile of the loss that it measured.
 
-lassign $argv out
+lassign $argv out calibration
 
 set margins {
     place  50  "Placement times ideal clocks. The tree then brings skew (about 30 ps\
@@ -23,6 +24,40 @@ set margins {
                 endpoints. Routed ASAP7 blocks came out 20 to 45 ps better than at\
                 global route, so this is expected to fall."
 }
+
+# Calibration: the measured 98th percentile plus 1 ps, rounded up to 5 ps,
+# where that is more than the first value
+set measured {}
+if {$calibration ne ""} {
+    set channel [open $calibration]
+    set number 0
+    foreach line [split [read $channel] \n] {
+        incr number
+        if {[string trim $line] eq "" || [string match #* $line] || [lindex $line 0] eq "source"} {
+            continue
+        }
+        set fields [lrange $line 2 end]
+        if {[lindex $line 0] ne "stage" || ![dict exists $fields loss_p98_ps]} {
+            error "margins.tcl: $calibration:$number: unparsed line: $line"
+        }
+        dict set measured [lindex $line 1] [dict get $fields loss_p98_ps]
+    }
+    close $channel
+}
+set calibrated {}
+foreach {stage value reason} $margins {
+    if {[dict exists $measured $stage]} {
+        set p98 [dict get $measured $stage]
+        set raised [expr {int(ceil(($p98 + 1.0) / 5.0)) * 5}]
+        if {$raised > $value} {
+            set reason "$reason Raised from $value ps to $raised ps by the calibration, whose\
+                        98th percentile of the loss was $p98 ps."
+            set value $raised
+        }
+    }
+    lappend calibrated $stage $value $reason
+}
+set margins $calibrated
 
 file mkdir $out
 set tcl [open $out/margins.tcl w]
