@@ -5,8 +5,9 @@
 # Hold repair at global route comes after the stock slew repair. Its delay
 # cells stand at the driver's end of long nets, so some that drive SRAM
 # inputs across the die broke the slew limit (up to 499 ps for 320). Slew
-# and capacitance are repaired again, then hold, and the moved cells are
-# routed again.
+# and capacitance are repaired again, then hold, then slew once more, since
+# the second hold repair left one delay cell at 386 ps; the moved cells are
+# routed again after each step.
 global_route -start_incremental
 repair_design_helper
 detailed_placement
@@ -15,6 +16,12 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing_helper -hold
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design_helper
 detailed_placement
 global_route -end_incremental
 
