@@ -3,9 +3,9 @@
    r05_routing.rst : global and detailed route, DRC state
    --------------------------------------------------------------------------
 
-========================================
-Runs 6 to 11, 14 and 15: Routing and DRC
-========================================
+============================================
+Runs 6 to 11, 14, 15 and 19: Routing and DRC
+============================================
 
 Global route uses M2 to M7. The first global route ended with 5 gcell edges
 one track over, all on M6 at the east edge of sorted bank 1 (x 45.0 to
@@ -40,7 +40,8 @@ The router's figures for each run are listed below.
    7   Pins three pitches from straps       0          528          526
    11  Grid of run 11                       0          528          526
    14  M5 straps 0.216 um                   0          528          526
-   15  Grid of run 11 again, final          0          528          526
+   15  Grid of run 11 again                 0          528          526
+   19  Calibrated kit, slew repair          0          528          526
    === ==================================== ========== ============ ====================
 
 Of the 549 first violations, 526 lie between the ports on the two notch edges
@@ -62,33 +63,48 @@ spacing and 12 minimum width, 20 of them near its tile edges. The router does
 not report these, so the sign-off routing check is expected to fail on them
 until they are understood. Detailed route took 30 to 70 s on 8 threads.
 
-The figures of each stage of run 15, the final layout, are listed below.
-Setup is at SS, hold at FF, both with the functional constraints; from
-detailed route on, parasitics are extracted. Skew and insertion delay are
-those of the ``clk`` registers' late arrivals at SS and FF.
+The sign-off timing groups were run on the final layout of run 15 (slack,
+electrical and clocks only). Slack and clocks passed (16 of 16 items), with
++63.1 ps of setup at SS and +8.9 ps of hold at FF in the functional mode.
+Electrical failed on one pin in both modes::
 
-.. table:: Stage figures of run 15
+   fail slew/func/SS: 1 pins over; worst hold10909/Y 0.3858 ns (at most 0.32)
+
+That delay cell came from the hold repair that follows the second slew repair
+at global route, so slew is now repaired once more after it (run 19). A run
+in between held the scan enable tree from repair, on a misreading of the
+routed DEF (its wire points taken for pins); the tree of run 15 was intact,
+at most 49 loads a net, and that change was dropped.
+
+Run 19 rebuilt the layout after the kit set-up was calibrated from the first
+routed block (layer and via values, and a clock-tree setup margin of 35 ps in
+place of 25). Its figures by stage are listed below. Setup is at SS, hold at
+FF, both with the functional constraints; from detailed route on, parasitics
+are extracted. Skew and insertion delay are those of the ``clk`` registers'
+late arrivals at SS and FF. The flow ran on 6 threads.
+
+.. table:: Stage figures of run 19
 
    ================== ======== ======== ======== ======== ======== ========
    Figure             Place    Tree     Global   Detailed Final    Unit
    ================== ======== ======== ======== ======== ======== ========
-   Setup WNS          +35.4    +45.3    +53.0    +56.5    +56.5    ps
+   Setup WNS          +40.1    +54.6    +47.4    +42.2    +42.2    ps
    Setup TNS          0        0        0        0        0        ns
-   Hold WNS at FF     -        +10.0    +10.1    +9.4     +9.4     ps
+   Hold WNS at FF     -        +9.9     +10.4    +9.2     +9.2     ps
    Overflow           -        -        0        -        -        tracks
    Router violations  -        -        -        528      528      -
-   Cell area          7,973    8,203    8,340    8,340    8,340    um2
-   Utilization        52.92    53.51    53.86    53.86    53.86    %
-   SLVT share         1.9      2.6      2.5      2.5      2.5      %
-   Run time           74       45       27       42       16       s
-   Peak memory        1.1      1.5      1.4      1.6      1.3      GB
-   Insertion, SS      -        235.0    242.7    230.0    230.0    ps
-   Skew, SS           -        25.1     31.9     26.1     26.1     ps
-   Insertion, FF      -        140.0    146.4    137.0    137.0    ps
-   Skew, FF           -        19.4     20.8     19.3     19.3     ps
+   Cell area          7,946    8,186    8,284    8,284    8,284    um2
+   Utilization        52.85    53.47    53.72    53.72    53.72    %
+   SLVT share         1.6      2.7      2.6      2.6      2.6      %
+   Run time           38       29       22       28       14       s
+   Peak memory        1.1      1.4      1.4      1.6      1.3      GB
+   Insertion, SS      -        226.2    229.6    223.0    223.0    ps
+   Skew, SS           -        29.6     35.6     28.2     28.2     ps
+   Insertion, FF      -        132.5    135.6    129.7    129.7    ps
+   Skew, FF           -        21.7     27.1     20.4     20.4     ps
    ================== ======== ======== ======== ======== ======== ========
 
 Place is timed with ideal clocks. The final stage's run time leaves out the
-GDS merge (18 s). The SRAM clock pins lie -9.3 to +14.8 ps from the register
-mean at SS after routing, and -4.7 to +11.4 ps at FF.
-
+GDS merge. After routing the SRAM clock pins lie -6.9 to +11.0 ps from the
+register mean at SS and -2.9 to +6.4 ps at FF. The scan enable has a buffer
+tree of 680 buffers in 13 levels, at most 60 loads a net.

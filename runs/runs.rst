@@ -37,4 +37,5 @@ not give. Each run has a record in this folder.
    16  Targets, SDC before SPEF       final    +60.0     0          -       -        -     -         r06_correlation.rst
    17  Targets, final layout          final    +65.0     0          -       -        -     -         r06_correlation.rst
    18  Global route, extracted RC     grt      +60.8     0          -       -        -     -         r06_correlation.rst
+   19  Calibrated kit, slew repair    final    +42.2     0          +9.2    0        528   8,284     r05_routing.rst
    === ============================== ======== ========= ========== ======= ======== ===== ========= ===================
