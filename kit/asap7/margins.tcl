@@ -25,8 +25,10 @@ set margins {
                 global route, so this is expected to fall."
 }
 
-# Calibration: the measured 98th percentile plus 1 ps, rounded up to 5 ps,
-# where that is more than the first value
+# Calibration: the measured 98th percentile with a tenth added, rounded up
+# to 5 ps, where that is more than the first value. The tenth covers the
+# shift of the distribution that a changed margin brings: at the 98th
+# percentile plus 1 ps, the next layout missed by 0.45 and 0.11 points.
 set measured {}
 if {$calibration ne ""} {
     set channel [open $calibration]
@@ -48,7 +50,7 @@ set calibrated {}
 foreach {stage value reason} $margins {
     if {[dict exists $measured $stage]} {
         set p98 [dict get $measured $stage]
-        set raised [expr {int(ceil(($p98 + 1.0) / 5.0)) * 5}]
+        set raised [expr {int(ceil($p98 * 1.1 / 5.0)) * 5}]
         if {$raised > $value} {
             set reason "$reason Raised from $value ps to $raised ps by the calibration, whose\
                         98th percentile of the loss was $p98 ps."
