@@ -22,10 +22,18 @@ set channel [open $input]
 set text [read $channel]
 close $channel
 
+# Each array runs from its 'sources.NET = [' line to the next line that
+# holds only the closing bracket.
 set arrays {}
+set lines [split $text \n]
 foreach net {VDD VSS} {
-    if {![regexp "(sources\\.$net\\s*=\\s*\\\[.*?\\n\\\])" $text -> array]
-        || [regexp -all {"M9"} $array] == 0} {
+    set first [lsearch -regexp $lines "^sources\\.$net\\s*=\\s*\\\[\\s*\$"]
+    set last -1
+    if {$first >= 0} {
+        set last [lsearch -start $first -regexp $lines {^\]\s*$}]
+    }
+    set array [expr {$last > $first ? [join [lrange $lines $first $last] \n] : ""}]
+    if {$array eq "" || [regexp -all {"M9"} $array] == 0} {
         puts stderr "power_table: no feed points for $net in $input"
         exit 1
     }

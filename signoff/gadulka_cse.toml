@@ -2,7 +2,7 @@
 # gadulka_cse.toml : sign-off configuration of the block
 # ---------------------------------------------------------------------------
 
-include = "signoff/gadulka_cse.limits.toml"
+include = ["signoff/gadulka_cse.limits.toml", "signoff/gadulka_cse.power.toml"]
 design  = "design.json"
 
 [files]
