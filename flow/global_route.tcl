@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# global_route.tcl : global route capacity ahead of the route
+# global_route.tcl : capacity and slew margin ahead of global route
 # ---------------------------------------------------------------------------
 
 # Horizontal signals cross the sorted banks on M6 alone, since the banks
@@ -9,3 +9,8 @@
 # reserve than the other layers. With M7 straps every 5.4 um one edge
 # still overflowed at 0.10.
 set_global_routing_layer_adjustment M6 0.05
+
+# Slew repair at global route aims 20% under the limit. At the limit itself,
+# sign-off's extraction read 17 pins over 320 ps (up to 347 ps) on the
+# layout that the flow's own extraction found clean.
+set ::env(SLEW_MARGIN) 20
