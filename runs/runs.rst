@@ -38,4 +38,5 @@ not give. Each run has a record in this folder.
    17  Targets, final layout          final    +65.0     0          -       -        -     -         r06_correlation.rst
    18  Global route, extracted RC     grt      +60.8     0          -       -        -     -         r06_correlation.rst
    19  Calibrated kit, slew repair    final    +42.2     0          +9.2    0        528   8,284     r05_routing.rst
+   20  Slew margin at global route    final    +64.8     0          +9.6    0        528   8,290     r05_routing.rst
    === ============================== ======== ========= ========== ======= ======== ===== ========= ===================
