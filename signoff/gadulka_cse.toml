@@ -5,10 +5,15 @@
 include = ["signoff/gadulka_cse.limits.toml", "signoff/gadulka_cse.power.toml"]
 design  = "design.json"
 
+# A run may judge a saved copy of a layout: -D layout=DIR -D synthesis=DIR
+[vars]
+layout    = "build/flow"
+synthesis = "build/synth"
+
 [files]
-synth = "build/synth/gadulka_cse.synth.v"
-def   = "build/flow/gadulka_cse.final.def"
-gds   = "build/flow/gadulka_cse.final.gds"
+synth = "$synthesis/gadulka_cse.synth.v"
+def   = "$layout/gadulka_cse.final.def"
+gds   = "$layout/gadulka_cse.final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
