@@ -19,11 +19,16 @@ repair_timing_helper -hold
 detailed_placement
 global_route -end_incremental
 
+# scan_en is held at 0 in the functional constraints, so slew repair passed
+# over its buffer tree, where one net of 16 loads read 341 ps at sign-off.
+# The case is lifted for the last slew repair.
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 repair_design_helper
 detailed_placement
 global_route -end_incremental
+set_case_analysis 0 [get_ports scan_en]
 
 estimate_parasitics -global_routing
 report_worst_slack -max
