@@ -3,9 +3,9 @@
    r04_power_grid.rst : static drop and the M7 to M9 grid
    --------------------------------------------------------------------------
 
-====================================================
-Runs 6 to 11, 14, 15, 19 and 20: Power Grid and Drop
-====================================================
+======================================================
+Runs 6 to 11, 14, 15 and 19 to 21: Power Grid and Drop
+======================================================
 
 An earlier estimate with the open tools read 9.3% of drop on VDD and 15.5%
 on VSS, against the specification's 2% per rail. The routed layout of run 6
@@ -41,6 +41,7 @@ Each run changed the grid as listed below.
    14  M5 straps 0.216 um (not kept)                  2.08 %    2.52 %    (161, 113) um
    19  Grid of run 11, calibrated kit values          1.78 %    2.22 %    inner corner
    20  The same, final layout                         1.68 %    2.19 %    inner corner
+   21  The same, scan enable slew repaired            1.68 %    2.19 %    inner corner
    === ============================================== ========= ========= ============================
 
 The worst place lies at the inner corner between both quantizer lanes, where
@@ -59,11 +60,14 @@ of hold after routing, so run 15 rebuilt the grid of run 11, which stands.
 
 Run 19 rebuilt the same grid after the kit set-up was calibrated from the
 first routed block, whose via resistances had been 15 to 30 times too high.
-The drop read 1.78% on VDD and 2.22% on VSS, and 1.68% and 2.19% on the final
-layout of run 20, so VSS stays above the 2% limit in this estimate. What is left to try:
-M6 straps wider than 0.288 um outside the sorted-bank columns, where M6
-carries no crossing signals, and a VSS feed at the bump of (137.5, 137.5) um,
-whose pad reaches into the notch, if the tile allows it.
+The drop read 1.78% on VDD and 2.22% on VSS, and 1.68% and 2.19% on the
+final layouts of runs 20 and 21, so VSS stays above the 2% limit in this
+estimate.
+
+Two steps are left to try: M6 straps wider than 0.288 um outside the
+sorted-bank columns, where M6 carries no crossing signals, and a VSS feed at
+the bump of (137.5, 137.5) um, whose pad reaches into the notch, if the tile
+allows it.
 
 Not checked: the drop at the typical corner with the workload's power, which
 is the sign-off figure, and current density, which sign-off does not judge.

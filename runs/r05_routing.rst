@@ -3,9 +3,9 @@
    r05_routing.rst : global and detailed route, DRC state
    --------------------------------------------------------------------------
 
-================================================
-Runs 6 to 11, 14, 15, 19 and 20: Routing and DRC
-================================================
+==================================================
+Runs 6 to 11, 14, 15 and 19 to 21: Routing and DRC
+==================================================
 
 Global route uses M2 to M7. The first global route ended with 5 gcell edges
 one track over, all on M6 at the east edge of sorted bank 1 (x 45.0 to
@@ -43,6 +43,7 @@ The router's figures for each run are listed below.
    15  Grid of run 11 again                 0          528          526
    19  Calibrated kit, slew repair          0          528          526
    20  Slew margin at global route          0          528          526
+   21  Scan enable tree slew repaired       0          528          526
    === ==================================== ========== ============ ====================
 
 Of the 549 first violations, 526 lie between the ports on the two notch edges
@@ -85,38 +86,47 @@ electrical failed on 17 pins in both modes::
    fail slew/func/SS: 17 pins over; worst rebuffer5487/A 0.3474 ns (at most 0.32)
 
 The flow's own extraction found those pins within the limit, so slew repair
-at global route now aims 20% under it (run 20). The kit margins changed once
-more before run 20 (clock tree 40 ps). Its figures by stage are listed below.
+at global route aims 20% under it (run 20). The kit margins changed once
+more before run 20 (clock tree 40 ps). Sign-off still found the same 17 pins
+on run 20, and all lie on one net of the scan enable tree (net1269, 16
+buffers, 341 ps)::
+
+   fail slew/func/SS: 17 pins over; worst rebuffer5491/A 0.3412 ns (at most 0.32)
+
+The functional constraints hold scan_en at 0, so slew repair passes over its
+tree. The case is lifted for the last slew repair at global route, which
+then sized one cell and added one buffer on that net (run 21). The figures
+of run 21 by stage are listed below; place and tree are those of run 20.
 Setup is at SS, hold at FF, both with the functional constraints; from
 detailed route on, parasitics are extracted. Skew and insertion delay are
 those of the ``clk`` registers' late arrivals at SS and FF. The flow ran on 6
-threads.
+threads up to the tree and on 8 after it.
 
-.. table:: Stage figures of run 20
+.. table:: Stage figures of run 21
 
    ================== ======== ======== ======== ======== ======== ========
    Figure             Place    Tree     Global   Detailed Final    Unit
    ================== ======== ======== ======== ======== ======== ========
-   Setup WNS          +40.1    +67.7    +58.4    +64.8    +64.8    ps
+   Setup WNS          +40.1    +67.7    +58.5    +64.9    +64.9    ps
    Setup TNS          0        0        0        0        0        ns
-   Hold WNS at FF     -        +9.9     +10.4    +9.6     +9.6     ps
+   Hold WNS at FF     -        +9.9     +10.4    +9.9     +9.9     ps
    Overflow           -        -        0        -        -        tracks
    Router violations  -        -        -        528      528      -
    Cell area          7,946    8,185    8,290    8,290    8,290    um2
    Utilization        52.85    53.46    53.73    53.73    53.73    %
    SLVT share         1.6      2.9      2.8      2.8      2.8      %
-   Run time           39       27       18       35       12       s
+   Run time           39       27       16       22       12       s
    Peak memory        1.1      1.5      1.4      1.6      1.3      GB
-   Insertion, SS      -        226.2    228.8    223.6    223.6    ps
-   Skew, SS           -        29.6     34.0     28.0     28.0     ps
-   Insertion, FF      -        132.5    135.1    130.1    130.1    ps
-   Skew, FF           -        21.7     25.7     20.3     20.3     ps
+   Insertion, SS      -        226.2    228.8    223.3    223.3    ps
+   Skew, SS           -        29.6     34.0     27.1     27.1     ps
+   Insertion, FF      -        132.5    135.1    129.9    129.9    ps
+   Skew, FF           -        21.7     25.7     20.8     20.8     ps
    ================== ======== ======== ======== ======== ======== ========
 
 Place is timed with ideal clocks. The final stage's run time leaves out the
-GDS merge. After routing the SRAM clock pins lie -6.9 to +10.2 ps from the
-register mean at SS and -3.0 to +5.8 ps at FF. The scan enable reaches its
-11,710 pins through a buffer tree of 683 buffers in 13 levels, at most 61
+GDS merge. After routing the SRAM clock pins lie -7.4 to +11.1 ps from the
+register mean at SS and -3.2 to +6.4 ps at FF. The scan enable reaches its
+11,710 pins through a buffer tree of 684 buffers in 13 levels, at most 61
 loads a net. The open tool's checker on the final DEF of run 19 marked 455
 places (245 end-of-line keep-out, 85 spacing, 84 corner spacing, 36
 end-of-line spacing, 5 minimum width), as on run 6.

@@ -39,4 +39,5 @@ not give. Each run has a record in this folder.
    18  Global route, extracted RC     grt      +60.8     0          -       -        -     -         r06_correlation.rst
    19  Calibrated kit, slew repair    final    +42.2     0          +9.2    0        528   8,284     r05_routing.rst
    20  Slew margin at global route    final    +64.8     0          +9.6    0        528   8,290     r05_routing.rst
+   21  Scan enable slew repaired      final    +64.9     0          +9.9    0        528   8,290     r05_routing.rst
    === ============================== ======== ========= ========== ======= ======== ===== ========= ===================
