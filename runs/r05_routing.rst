@@ -130,3 +130,8 @@ register mean at SS and -3.2 to +6.4 ps at FF. The scan enable reaches its
 loads a net. The open tool's checker on the final DEF of run 19 marked 455
 places (245 end-of-line keep-out, 85 spacing, 84 corner spacing, 36
 end-of-line spacing, 5 minimum width), as on run 6.
+
+The sign-off timing groups on run 21 passed electrical (13 of 13 items) and
+slack (36 of 36), with +61.3 ps of setup at SS and +7.7 ps of hold at FF in
+the functional mode. The clocks group, which passed on run 15, had not ended
+when this record was written.
