@@ -133,5 +133,4 @@ end-of-line spacing, 5 minimum width), as on run 6.
 
 The sign-off timing groups on run 21 passed electrical (13 of 13 items) and
 slack (36 of 36), with +61.3 ps of setup at SS and +7.7 ps of hold at FF in
-the functional mode. The clocks group, which passed on run 15, had not ended
-when this record was written.
+the functional mode. The clocks group passed too (16 of 16 items).
