@@ -68,7 +68,10 @@ set y_step      0.048
 set column_a 0.0
 set column_b [snap_up [expr {$bank_width + $channel}] $x_step]
 set upper    [snap_down [expr {$height - $bank_height}] $y_step]
-set lower    [snap_down [expr {$upper - $bank_height}] $y_step]
+
+# Abutting banks left two M4 spacing violations at their shared corner, so
+# the lower row stands 1 um below the upper one.
+set lower    [snap_down [expr {$upper - $bank_height - 1.0}] $y_step]
 
 # Staging banks 0 and 2 (lane 0): northwest leg under the north edge. One
 # lane's registers write both banks, so the two face each other across a
