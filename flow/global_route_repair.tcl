@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# global_route_repair.tcl : slew repair after the global route repairs
+# global_route_repair.tcl : slew and hold repair after global route
 # ---------------------------------------------------------------------------
 
 # Hold repair at global route comes after the stock slew repair. Its delay
@@ -26,6 +26,22 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 repair_design_helper
+detailed_placement
+global_route -end_incremental
+set_case_analysis 0 [get_ports scan_en]
+
+# Shift mode times scan_en from the mean clock arrival with a minimum input
+# delay of 0, and its tree reached one scan enable 12 to 16 ps early for
+# hold at sign-off, a check that the functional constraints never make. The
+# same hold check is made here with the case lifted, and repaired.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
+global_route -start_incremental
+repair_timing_helper -hold
 detailed_placement
 global_route -end_incremental
 set_case_analysis 0 [get_ports scan_en]
