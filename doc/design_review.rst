@@ -67,8 +67,10 @@ their ``+test=`` argument.
        the record. Storing the keys would cost 7,168 flops.
      - The key is recomputed through the idle quantizer lanes, and the first
        staging reads overlap the end of PREFIX so the latency stays hidden.
-     - ``+test=workload``, sort cycles against the specification's limit. Key
-       equality assertion between INTAKE and SCATTER.
+     - ``+test=workload``, sort cycles against the specification's limit.
+       Every run checks each sorted record's cell key against the model, which
+       a key recomputed wrongly in SCATTER would break. No RTL assertion
+       compares the two keys directly.
    * - DR-5
      - medium
      - Software writes the three origins in three cycles. A step that starts
