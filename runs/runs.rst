@@ -40,4 +40,7 @@ not give. Each run has a record in this folder.
    19  Calibrated kit, slew repair    final    +42.2     0          +9.2    0        528   8,284     r05_routing.rst
    20  Slew margin at global route    final    +64.8     0          +9.6    0        528   8,290     r05_routing.rst
    21  Scan enable slew repaired      final    +64.9     0          +9.9    0        528   8,290     r05_routing.rst
+   22  M9 five straps, banks apart    signoff  +78.5     0          -16.1   0        4     8,290     r07_signoff.rst
+   23  Shift hold repaired at grt     signoff  +78.1     0          +8.0    0        1     8,293     r07_signoff.rst
+   24  Layout of 19:27, signed off    signoff  +59.3     0          +7.0    0        2+8   8,290     r07_signoff.rst
    === ============================== ======== ========= ========== ======= ======== ===== ========= ===================
