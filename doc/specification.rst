@@ -79,7 +79,7 @@ The block is built from the modules below, one module per file.
                              conflict.
    ``cse_drain``             Reads two consecutive sorted records per cycle, finds the next
                              non-empty cell, adds the cell markers and drives the ``fp_``
-                             port through a two-entry output buffer.
+                             port through a three-entry output buffer.
    ``cse_migrate``           Selects the face, rebases the crossed axis, pairs records per
                              face, queues completed words for the FIFO macro, keeps the
                              per-face credit and serves the egress.
@@ -114,7 +114,7 @@ of the cycle (section 9.4).
                            One register stage in the crossbar, at the inner corner of the
                            floorplan.
    SRAM read data          One register on every read port.
-   Drain output            Two-entry output buffer, with ``fp_ready`` registered.
+   Drain output            Three-entry output buffer, with ``fp_ready`` registered.
    ======================= ================================================================
 
 3.3 Intake
@@ -148,9 +148,11 @@ lane 0 writes and lane 1 writes one cycle later.
 
 The drain finds the next non-empty cell with a find-first-set over the occupancy
 vector and reads two consecutive sorted records (2k and 2k+1) per cycle, which
-always lie in different banks (section 4.2). The two-entry output buffer
-registers ``fp_ready``, so the force pipeline's ready never reaches an SRAM
-enable in the same cycle.
+always lie in different banks (section 4.2). The output buffer registers
+``fp_ready``, so the force pipeline's ready never reaches an SRAM enable in
+the same cycle. With the ready registered, four beats can be in flight
+between a read and the port, and the buffer's third entry keeps the drain at
+one beat per cycle.
 
 3.6 Migration
 -------------
@@ -482,8 +484,8 @@ A home box holds at most 1,024 kept residents. Each store therefore has four
 banks of 256 words of 128 bits, and each counter has 11 bits so that it can hold
 a count or an offset of 1,024. The six face FIFOs take 20 records each, which
 is 60 words of two records in the 64x256 macro. The write queue has four words
-(section 3.6), and the drain's output buffer two entries, so that ``fp_ready``
-can be registered without a lost beat.
+(section 3.6), and the drain's output buffer three entries, so that
+``fp_ready`` can be registered without a lost beat or a lost cycle.
 
 9.3 Counter file and cell count
 -------------------------------
