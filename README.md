@@ -106,8 +106,6 @@ Open, each in `signoff/pending` with its figure:
 - Clock-tree margin: 3.05% of endpoints lose more than the 40 ps margin
   between the tree and sign-off (target under 2%), after three margins of 25,
   35 and 40 ps.
-- The locked limits plan 64,000 cells where the specification estimates
-  48,000. The size check passes either way.
 
 Not run here: the hand-off views (LEF, Liberty per corner, SPEF and SDC for
 tile integration), and `make signoff` end to end from a clean checkout (its
