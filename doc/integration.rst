@@ -10,146 +10,341 @@ Gadulka-CSE Integration Notes
 1. Block
 ========
 
-Gadulka-CSE (``gadulka_cse``) is one flat hard block of the node tile, placed in
-an L around the integrator. It has two clock domains, ``clk`` for the core and
-``fclk`` for the AHB-Lite slave, and every port belongs to exactly one of them.
-Its ports and registers are defined in the Gadulka-CSE Interface Datasheet and
-its structure in the Gadulka-CSE Specification.
+Gadulka-CSE (``gadulka_cse``) is one flat hard block of the node tile, placed
+as an L around the integrator, which sits in the notch of the L. It has two
+clock domains, ``clk`` for the core and ``fclk`` for the AHB-Lite slave, and
+every port belongs to one of them. Its ports and registers are defined in the
+Gadulka-CSE Interface Datasheet and its structure in the Gadulka-CSE
+Specification.
+
+The layout figures in these notes (outline, pins, supply straps and scan
+chains) are written by ``scripts/integration_tables.py`` from a routed layout,
+whose DEF and chain file are named in the header of ``integration_tables.rst``.
+``make integration-tables`` writes them again from the final layout. The
+README states which layout the hand-off views come from and whether it has
+signed off.
 
 2. Hand-off views
 =================
 
-The views below are built by ``make handoff``, which also gives their paths.
-The README states whether the run that made them has signed off.
+2.1 Views
+---------
+
+``make handoff`` writes the views below into ``build/handoff``. Every view
+comes from one routed layout and its sign-off constraints.
 
 .. table:: Hand-off views
 
-   ============ ========================================= ======================
-   View         Content                                   Per
-   ============ ========================================= ======================
-   GDS          Block layout, SRAM macros as references   one
-   LEF          Abstract with the L outline, pins and     one
-                routing blockages
-   Liberty      Timing abstract of the ports              corner (SS, TT, FF)
-   Netlist      Verilog with scan chains and clock tree   one
-   SPEF         Extracted parasitics                      corner (SS, TT, FF)
-   SDC          Block constraints                         mode (``func``,
-                                                          ``shift``)
-   ============ ========================================= ======================
+   ============================== ==========================================================
+   File                           Content
+   ============================== ==========================================================
+   ``gadulka_cse.gds``            Layout of the block, with the SRAM macros as references
+                                  without layout
+   ``gadulka_cse.lef``            Abstract: the L outline, the signal pins on their layers,
+                                  routing obstructions on M1 to M7 over the L, and the M9
+                                  supply straps as pins
+   ``gadulka_cse_SS.lib``,        Timing abstract of the ports in the ``func`` mode, one per
+   ``gadulka_cse_TT.lib``,        corner. Each is written in a session that holds that
+   ``gadulka_cse_FF.lib``         corner alone, with the extracted parasitics of that corner,
+                                  from the constraints without ``set_driving_cell``.
+   ``gadulka_cse.v``              Netlist with the scan chains and clock tree, without
+                                  physical-only cells (taps, fill, decaps)
+   ``gadulka_cse.phys.v``         The same netlist with the physical-only cells
+   ``gadulka_cse_SS.spef``,       Extracted parasitics, one per corner
+   ``gadulka_cse_TT.spef``,
+   ``gadulka_cse_FF.spef``
+   ``gadulka_cse.func.sdc``,      Constraints of each mode, resolved as the tile must apply
+   ``gadulka_cse.shift.sdc``      them (section 5)
+   ``manifest.txt``               Size and checksum of every view, the commit and the run
+   ============================== ==========================================================
 
-The kit set-up, with its layer RC correlation and stage margin tables, goes with
-the views.
+The LEF and the three Liberty views are also committed in ``views/``. The
+sign-off run proves the committed copies current against the layout that it
+judges, so a tile that reads ``views/`` reads the views of that layout.
 
-3. Clocks and port budgets
+2.2 Checks of the views
+-----------------------
+
+``make handoff-check`` checks the views in ``build/handoff`` against the
+layout and the flat timing of the block, as listed below.
+
+.. table:: Hand-off checks
+
+   ============== ================================================================
+   View           Check
+   ============== ================================================================
+   LEF            Outline and every pin (layer, shape and position) against the
+                  final DEF
+   Liberty        Slack of every port path against flat timing of the block at the
+                  same corner, within 1 ps or 1%
+   Netlists       Both netlists link against the LEF and Liberty views
+   SPEF           Every net of the netlist is covered
+   ============== ================================================================
+
+3. Outline and pins
+===================
+
+The die is drawn as the L polygon, so rows, grid and pins stop at the notch.
+The notch takes the northeast corner of the bounding box, one third of its
+width and 40% of its height.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin outline
+   :end-before: .. end outline
+
+Every port lies on one edge, on the layer of that edge. The integrator's
+outputs face the notch's edges: lane 0 of ``in_data`` enters on the notch's
+west edge and lane 1 on its south edge, with ``clk``, ``rst_n`` and the
+handshake at the inner corner. The force pipeline connects on the west edge,
+and the egress, AHB-Lite, ``fclk`` and scan ports are on the south edge.
+Pins keep 1 um from the corners of each edge and three track pitches from the
+supply straps.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin edges
+   :end-before: .. end edges
+
+.. include:: integration_tables.rst
+   :start-after: .. begin ports
+   :end-before: .. end ports
+
+4. Keep-outs at the notch
+=========================
+
+The integrator is placed in the notch and abuts the block along the notch's
+west and south edges. The notch holds no cell, wire or strap of the block on
+any layer. Along both notch edges the block's rows stop two rows (0.54 um)
+inside the edge, and its pins reach 0.2 um into the block. The M9 straps that
+would run under the notch end 1 um short of its south edge. In the layout of
+the tables, the straps also reach 0.009 um beyond the die's north and south
+edges (y spans of the supply table, section 8), which the tile must allow
+for where other shapes abut those edges on M9.
+
+The tile must keep to the rules below.
+
+* The integrator's cells, wires and supply shapes stay inside the notch.
+* Along the notch's west edge the integrator's M4, and along its south edge
+  its M5, leave every pin's track free up to the edge, so that each wire can
+  land on its pin from the notch.
+* No tile wire crosses the block. The LEF of section 2.1 obstructs M1 to M7
+  over the L and gives the M9 straps as pins, and M8, which carries the
+  block's supply mesh, is in neither. The tile's router must therefore be
+  kept off M8 and M9 over the L as well.
+* Where the tile's tools take only a rectangle, the block is drawn as its
+  bounding box with placement and routing blockages over the notch, and the
+  tools must then accept the integrator inside that box.
+
+5. Clocks and port budgets
 ==========================
 
-The top must supply ``clk`` and ``fclk`` at the frequencies of the Gadulka-CSE
-Interface Datasheet, section 2, with the uncertainties of the Gadulka-CSE
-Specification, section 5.1. The two clocks are asynchronous, and no port path
-crosses between them. In ``shift`` mode both clocks run at the shift period from
-their own ports.
+5.1 Clocks
+----------
 
-Every port has a budget, which the top must meet in the ``func`` mode. An input
-budget is the delay after the clock edge at which the top delivers the input,
-and an output budget is the time before the next edge that the top needs after
-the block's output. The budgets count from the mean arrival of the clock at the
-block's own registers. The Liberty view carries the block's clock insertion
-delay, so the top balances its clock tree to the block's clock pins with it.
+The top must supply the clocks below. The two clocks are asynchronous, and no
+port path crosses between them. In ``shift`` mode both clocks run at the
+shift period from their own ports.
+
+.. table:: Clocks
+
+   ======== ================= ============ ============= ============ ============
+   Clock    Pin               ``func``     ``shift``     Setup        Hold
+                                                         uncertainty  uncertainty
+   ======== ================= ============ ============= ============ ============
+   ``clk``  Notch west, M4    1.0 ns       10 ns         30 ps        10 ps
+   ``fclk`` South, M5         2.5 ns       10 ns         75 ps        10 ps
+   ======== ================= ============ ============= ============ ============
+
+The constraints derate cell and net delays by 5% (late 1.05, early 0.95) and
+the SRAM macros by 10%, because the macros have a typical view only. In the
+layout of the last full sign-off run (run 23), the ``clk`` tree had an
+insertion delay of 214.4 ps at SS and a skew of 31.3 ps.
+
+5.2 Port budgets
+----------------
+
+Every data and scan port has a budget, which the top must meet in the
+``func`` mode. An
+input budget is the latest time after the clock edge at which the input is
+valid at the block's pin. An output budget is the time that the top needs
+between the block's pin and its next clock edge. Both count from the clock
+edge as it reaches the block's own registers. After the clock tree is built,
+the constraints refer each budget to the register clock pin nearest to the
+mean arrival of that clock, and the hand-off's resolved constraints give
+the budgets with that reference. The arcs of the Liberty views are measured
+from the block's clock pins, so they hold the insertion delay, and the top
+times them from its own clock at those pins.
 
 .. table:: Port budgets, functional mode
 
-   ================== ========== ============ ============= ========================
+   ================== ========== ============ ============= ===============================
    Interface          Clock      Input delay  Output delay  Ports
-   ================== ========== ============ ============= ========================
+   ================== ========== ============ ============= ===============================
    Integrator input   ``clk``    400 ps       400 ps        ``in_`` ports
    Force pipeline     ``clk``    500 ps       500 ps        ``fp_`` ports
    Migration egress   ``clk``    550 ps       550 ps        ``eg_`` ports
    AHB-Lite slave     ``fclk``   1.1 ns       1.1 ns        ``h`` ports, ``hresetn``
                                                             included
-   ================== ========== ============ ============= ========================
+   Scan, chains 0-14  ``clk``    300 ps       300 ps        ``scan_in[14:0]``,
+                                                            ``scan_out[14:0]``
+   Scan, chain 15     ``fclk``   750 ps       750 ps        ``scan_in[15]``,
+                                                            ``scan_out[15]``
+   ================== ========== ============ ============= ===============================
 
 The ready inputs take the budget of their interface, so ``fp_ready`` and
-``eg_ready`` may arrive 500 ps and 550 ps after the edge. ``in_ready`` leaves
-the integrator 400 ps before its edge. The block's constraints assume a
-``BUFx2_ASAP7_75t_R`` driver and a 10 fF load at every port. In
-``shift`` mode the scan ports take 30% of the shift period in and out.
+``eg_ready`` may arrive 500 ps and 550 ps after the edge. Every minimum delay
+is 0. In ``shift`` mode every data and scan port, ``scan_en`` included,
+takes 30% of the shift period (3 ns) in and out. ``rst_n`` has no budget. It is bounded by a
+maximum delay of 500 ps from its pin, without clock latency, and has no hold
+check.
 
-4. Resets and crossings
-=======================
+The block's constraints assume a ``BUFx2_ASAP7_75t_R`` driver on every input
+and a 10 fF load on every output. The Liberty views leave the driver out, so
+the tile's own drivers and loads count when it times the ports.
 
-``rst_n`` may be asserted and deasserted at any time. It is synchronized inside
-the block next to its pin, so the top can drive it from any domain.
-``hresetn`` may be asserted at any time and must be deasserted synchronously to
-``fclk``, within the AHB-Lite input budget. Either reset can be applied alone,
-with the effects listed in the Gadulka-CSE Interface Datasheet, section 7.
+5.3 Crossings
+-------------
 
 The block's crossings are inside it. The configuration set and the status
-bundle cross between ``fclk`` and ``clk`` under four-phase handshakes, and the
-core's set request crosses as a synchronized level. The block's SDC bounds the
-crossing paths by a maximum delay of one core period, with no hold check. A top
-that times the block flat must keep those constraints and must not time
-``clk`` to ``fclk`` paths as synchronous.
+bundle cross between ``fclk`` and ``clk`` under four-phase handshakes, and
+the core's set request crosses as a synchronized level. The constraints bound
+the crossing paths in both directions by a maximum delay of 1,000 ps, without
+clock latency and with no hold check. A top that times the block flat must
+keep those constraints and must not time ``clk`` to ``fclk`` paths as
+synchronous.
 
-5. Power feed and IR drop
-=========================
+6. Resets
+=========
 
-The block is fed on its M9 straps. Its static drop analysis assumes the tile's
-bump sites above the block, 50 um apart for each rail, and the macro powers of
-the Gadulka-CSE Specification, section 7. The block's limit of 2% per rail is
-measured from those feed points.
+No register of the block has an asynchronous reset, so ``clk`` must run while
+``rst_n`` is low and ``fclk`` while ``hresetn`` is low. The two resets act
+independently, as listed below.
 
-The drop of the tile's grid between the bumps and the block's M9 straps adds to
-the block's own drop. The tile must therefore keep its own share of the chip's
-drop limit, so that the sum of the two levels stays within it. A tile whose
-bumps or feed points differ from the assumed 50 um spacing must have the block's
-static drop analysis run again with its real feed.
+.. table:: Resets
 
-6. Outline and pins
-===================
+   ============= ================================== ====================================== ==============================
+   Reset         Entry into the block               Resets                                 Keeps
+   ============= ================================== ====================================== ==============================
+   ``rst_n``     Two-flop synchronizer on ``clk``   Sequencer, input registers,            AHB registers and the fabric
+                 (``u_reset_sync``, no reset) next  quantizers, counter file, prefix sum,  side of the crossings
+                 to the pin at the inner corner,    staging store, scatter, drain,
+                 then one register stage of four    migration unit and the core side of
+                 copies                             the crossings
+   ``hresetn``   No synchronizer. Used directly as  AHB registers (``cse_ahb_regs``) and   The core, its set and a
+                 the synchronous reset of the       the fabric side of the crossings       running step
+                 fabric registers                   (``cse_cdc``)
+   ============= ================================== ====================================== ==============================
 
-The block is an L, with a notch in the northeast corner of its bounding box,
-one third of the width and 40% of the height. The integrator sits in the notch.
-The first outline and the pin sides are given in the Gadulka-CSE Specification,
-sections 6.1 and 6.3. The outline is set again from the first placed netlist
-and is final only from RTL freeze, so the tile floorplan must not rely on its
-earlier dimensions.
+The migration unit and the drain's valid take the synchronizer's output
+directly, so ``eg_valid`` and ``fp_valid`` fall in the cycle in which the
+rest of the core enters reset.
 
-The integrator's outputs must face the notch's edges. Lane 0 of ``in_data``
-enters on the notch's west edge and lane 1 on its south edge, with the control
-ports at the inner corner. The force pipeline connects on the west edge, and
-the egress, AHB-Lite, ``fclk`` and scan ports are on the south edge.
+**rst_n alone.** ``rst_n`` may be asserted and deasserted at any time and
+from any domain. It must stay low for at least two ``clk`` cycles, so that
+the synchronizer samples it. The core enters reset 2 to 3 ``clk`` cycles
+after ``rst_n`` falls and leaves it 3 cycles after it rises. While in reset,
+``in_ready``, ``fp_valid`` and ``eg_valid`` are 0. The reset ends the step,
+empties the face FIFOs and clears the core's configuration and status
+accumulators, so records taken and not yet sent are lost and the integrator
+must start a new step. When the fabric side holds a committed set, it sends
+that set to the core again without software action.
 
-Signals inside the block use M1 to M7, and its power mesh uses M8 and M9, so no
-top-level routing over the block is planned. Where the block is drawn as its
-bounding box rather than as the L, the notch is covered by placement and
-routing blockages on every layer, and the top's tools must then accept the
-integrator inside the block's bounding box. This must be agreed for the tile's
-tools before RTL freeze.
+**hresetn alone.** ``hresetn`` may be asserted at any time and must be
+deasserted synchronously to ``fclk``, within the AHB-Lite input budget of
+1.1 ns. While it is 0, ``hreadyout`` is 1, ``hresp`` is OKAY and no register
+is written. The registers return to their reset values, with ``HELD`` and
+``COMMIT_COUNT`` at 0. A running step is not disturbed and keeps its set, and
+the status of steps that end during the reset is kept by the core and
+delivered after it. The first ``fclk`` cycle after ``hresetn`` rises can carry
+an address phase.
+
+After ``hresetn`` the fabric side holds no set, so a later core reset leaves
+the core without one, and ``in_ready`` stays 0 until software commits a set.
+The same holds after both resets, before the first COMMIT.
 
 7. Scan
 =======
 
-The block has 16 scan chains. Chains 0 to 14 are on ``clk`` and chain 15 on
-``fclk``, and each chain stays inside its domain. The top must not join chain 15
-to a ``clk`` chain without a lockup latch. ``scan_en`` must be 0 in functional
-operation. In ``shift`` mode both clocks run from their own ports and
-``scan_en`` is 1. The chain order is written by the flow and is part of the
-netlist.
+The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]`` on
+the south edge. Chains 0 to 14 hold the ``clk`` registers and chain 15 the
+``fclk`` registers, so no chain crosses a clock domain. The top must not join
+chain 15 to a ``clk`` chain without a lockup latch.
 
-8. Figures that rest on the SRAM views
+``scan_en`` must be 0 in functional operation. In ``shift`` mode it is 1 and
+both clocks run at 100 MHz from their own ports. The scan flop (SDFH) has an
+inverting output only, so each chain inverts its data once for every flop,
+and a chain of odd length delivers the data inverted. The two stages of every
+synchronizer are adjacent in their chain, and no chain ends on a first stage.
+The chain order is part of the netlist view, and the flow also writes it as a
+list (``gadulka_cse.scan_chains.txt``).
+
+.. include:: integration_tables.rst
+   :start-after: .. begin chains
+   :end-before: .. end chains
+
+8. Power feed and IR drop
+=========================
+
+The block is fed on its M9 straps alone, which are its supply pins. Its
+static drop analysis assumes the tile's bump sites above the block, 50 um
+apart for each rail, at (12.5 + 50i, 12.5 + 50j) um for VDD and
+(37.5 + 50i, 37.5 + 50j) um for VSS from the lower left corner of the
+bounding box. Each 16 um pad lands on the group of straps of its rail under
+it. The analysis feeds each rail at points on those straps under every pad
+that lies wholly on the L. Sites over the notch are not feed points of the
+block. The macro powers are those of the Gadulka-CSE Specification,
+section 7.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin supply
+   :end-before: .. end supply
+
+The drop limit of the block is 2% of the supply on each rail, measured from
+those feed points. Run 23 read 1.43% on the worst rail. The drop of the tile's
+grid and bumps, between the bump and the block's M9 straps, adds to the
+block's own. The block's 2% is therefore its share of the chip's limit, and
+the tile must keep its own levels within the rest. A tile whose bump sites
+differ from the assumed ones, in pitch or in their position over the block,
+must have the block's static drop analysis run again with its real feed
+points.
+
+9. Figures that rest on the SRAM views
 ======================================
 
-The nine SRAM macros have only a typical timing view and no GDS. The following
-therefore hold only as estimates and must be checked again with the real
-memories:
+The nine SRAM macros have only a typical timing view and no GDS. The
+following therefore hold only as estimates and must be checked again with the
+real memories:
 
 * timing of every path into or out of a macro at the SS and FF corners, which
   uses the typical view with a 10% derate,
-* the block's static IR drop, which uses the assumed macro powers,
+* the block's power (78.0 mW at TT with the workload's activity in run 23)
+  and its static IR drop, which use the assumed macro powers,
 * DRC and LVS of the block, in which the macros are abstracts without layout,
 * the block's function, which is simulated with the project's own models of
   the two macros (a write replaces the whole word, and a read returns the word
   as it was before the edge).
 
-The hand-off GDS holds the macros as references, which the chip's memory views
-must fill.
+The hand-off GDS holds the macros as references, which the chip's memory
+views must fill.
+
+10. What the tile must run again
+================================
+
+The block's own sign-off does not cover the items below, which the tile must
+run with its own data.
+
+.. table:: Checks for the tile
+
+   ============================ ===================================== ===============================
+   Check                        When                                  Reason
+   ============================ ===================================== ===============================
+   Static IR drop, tile level   Always                                The drops of block and tile add
+   Static IR drop of the block  Bump sites other than assumed         Feed points of section 8
+   Timing of macro paths        Memory views at SS and FF available   Typical views with a derate
+   DRC and LVS                  Memory layouts available              Macros are abstracts
+   Power                        Memory power known                    Assumed macro power
+   Port timing                  Every tile layout                     Real drivers and loads
+   Scan shift through the tile  Every tile netlist                    Chains joined at the top
+   Hand-off views and checks    Every new block layout                ``make handoff``,
+                                                                      ``make handoff-check``
+   Tables of these notes        Every new block layout                ``make integration-tables``
+   ============================ ===================================== ===============================
