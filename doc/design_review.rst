@@ -17,8 +17,9 @@ Specification.
 ===========
 
 Each finding is listed below with its failing case, its severity, the fix and
-the testbench run or sign-off check that covers it. Testbench runs are named by
-their ``+test=`` argument.
+the testbench run or check that covers it, as it was run (section 2).
+Testbench runs are named by their ``+test=`` argument, and the figures quoted
+are those of the runs of section 2.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -37,8 +38,10 @@ their ``+test=`` argument.
        order.
      - The sorted bank is folded from the address bits, word n[9:2]. The fold
        was widened by SR-5.
-     - ``+test=orders`` with random, lattice and previous-sorted order, each
-       printing its sort cycles. ``+test=workload``.
+     - ``orders``: random order 1,243 cycles, lattice orders with x, y and z
+       innermost and the previous sorted order 964 cycles each, the sorted
+       order of a random box 1,092, each checked under 1,300. ``workload``:
+       1,230 cycles.
    * - DR-2
      - high
      - A beat with lane 0 departing and lane 1 resident gives the lane 1 record
@@ -46,8 +49,9 @@ their ``+test=`` argument.
        the wrong bank or word.
      - Registered 2x2 lane swap after the quantizers, steered by the parity of
        the resident count.
-     - ``+test=lanes`` with ``in_keep`` of 01 and 10 and departures at odd and
-       even positions.
+     - ``lanes`` with ``in_keep`` of 01, 10 and 00, an empty last beat,
+       departures at odd and at even positions, and lane 0 departing with lane
+       1 resident. ``backpressure``. Every beat is compared with the model.
    * - DR-3
      - high
      - A lone departing record waits in its pairing register forever. With
@@ -58,19 +62,20 @@ their ``+test=`` argument.
        half. FIFO words are reserved by credit when the face is decided, and
        ``in_ready`` falls from registered credit. Writes go ahead of egress
        reads, through the write queue of SR-3.
-     - ``+test=migrate`` with odd departures per face and two faces completed
-       in one beat. ``+test=backpressure`` with each face filled while
-       ``eg_ready`` is low.
+     - ``migrate`` with odd departures per face flushed after the last beat,
+       each face filled while ``eg_ready`` is low (intake stopped with 22
+       records waiting on each face), and two faces completed in one beat.
+       ``backpressure``.
    * - DR-4
      - high
      - SCATTER needs each record's cell key, but the staging word holds only
        the record. Storing the keys would cost 7,168 flops.
      - The key is recomputed through the idle quantizer lanes, and the first
        staging reads overlap the end of PREFIX so the latency stays hidden.
-     - ``+test=workload``, sort cycles against the specification's limit.
-       Every run checks each sorted record's cell key against the model, which
-       a key recomputed wrongly in SCATTER would break. No RTL assertion
-       compares the two keys directly.
+     - ``workload``, sort cycles (1,230) against the limit of 1,300. Every run
+       compares each sorted record, its position and ``fp_cell`` with the
+       model, which a key recomputed wrongly in SCATTER would break. No
+       assertion compares the two keys directly.
    * - DR-5
      - medium
      - Software writes the three origins in three cycles. A step that starts
@@ -78,16 +83,21 @@ their ``+test=`` argument.
        as departing.
      - Working registers and COMMIT. The core loads the committed set at the
        next step start, and the status returns its commit count.
-     - ``+test=ahb`` with a COMMIT during a running step, checking that the step
-       keeps its set and the next step uses the new one.
+     - ``ahb`` with a COMMIT during a running step. ``LAST_COMMIT`` of that
+       step gives the old commit count and that of the next step the new one.
    * - DR-6
      - high
      - ``scan_en`` held at one value in each mode fails the constrained check,
        and its buffer tree is then timed in no mode.
      - ``scan_en`` is 0 only in ``func`` and free in ``shift``. Synchronizer
        stages are adjacent in their chain, and no chain ends on a first stage.
-     - Sign-off ``constrained`` and ``crossings`` in both modes. Scan shift
-       simulation through every chain.
+     - Sign-off ``constrained`` (no reset or scan enable held at one value in
+       every mode, every path between clocks timed or bounded in ``func`` and
+       ``shift``), ``crossings`` (no unlisted crossing in either mode, with
+       ``scan_en`` taken as 0) and ``slack`` (hold in ``shift`` +8.0 ps at FF),
+       full run 23. Floorplan check of run 23's placed layout: 16 chains of one
+       clock each, 6 synchronizers with adjacent stages, no chain ending on a
+       first stage. Scan shift of run 23's final netlist: 16 of 16 chains.
    * - DR-7
      - medium
      - A fabric reset on the edge at which the core samples the configuration
@@ -98,9 +108,12 @@ their ``+test=`` argument.
        synchronized acknowledge are 0. Synchronizers without reset. After its
        own reset a sender requests only when its acknowledge reads 0. The
        core's status accumulates.
-     - ``+test=core_reset`` and ``+test=fabric_reset``, each with the reset in
-       mid-handshake and in mid-traffic and an access in the first cycle after
-       the reset ends.
+     - ``core_reset``: ``rst_n`` in intake, scatter, drain and egress, during a
+       COMMIT and close after a step, and a beat offered in the cycle the reset
+       ends. ``fabric_reset``: ``hresetn`` in mid-traffic, 0 to 7 ``fclk``
+       cycles into a COMMIT, close after a step and across two steps, with an
+       access in the first cycle after each. ``overflow`` holds a status back
+       with a fabric reset.
    * - DR-8
      - medium
      - At ``NUM_CELLS`` = 96 with a reciprocal rounded up, a resident just below
@@ -108,16 +121,20 @@ their ``+test=`` argument.
        pointer overwrites another record. At 128 the index wraps into the wrong
        cell.
      - Each axis index is clamped to its last cell.
-     - ``+test=cells`` with residents at the upper bound of each axis and a
-       rounded-up reciprocal, at the chosen ``NUM_CELLS``.
+     - ``cells`` with rounded-up reciprocals and residents at the top of each
+       axis, oversized reciprocals and reciprocals of every magnitude from 2^8
+       to 2^23. Run at ``NUM_CELLS`` = 112 only, the frozen value. The failing
+       cases at 96 and 128 are not run, because the bench builds the RTL with
+       its default parameter.
    * - DR-9
      - medium
      - ``htrans[0]`` drives nothing, and with word-only registers ``hsize`` and
        ``haddr[1:0]`` are unread too, which the structure check fails.
      - Sub-word and misaligned transfers get an ERROR response. ``htrans[0]``
        is listed as an unread input with its reason.
-     - ``+test=ahb`` with sub-word, misaligned, BUSY and SEQ transfers. Sign-off
-       ``structure``.
+     - ``ahb`` with sub-word, misaligned, IDLE, BUSY and SEQ transfers. Sign-
+       off ``structure``, full run 23: 7 of 7 items, with ``htrans[0]`` among
+       the 9 listed unread inputs.
    * - SR-1
      - high
      - A second COMMIT while the first transfer is open during a core reset
@@ -126,8 +143,10 @@ their ``+test=`` argument.
      - The response is decided in the address phase. A COMMIT while a transfer
        is open gets an ERROR response, with ``BUSY`` readable in ``LINK``.
        ``hreadyout`` is never held low for the core.
-     - ``+test=core_reset`` with two COMMITs during a core reset.
-       ``+test=ahb`` with a COMMIT while ``BUSY``.
+     - ``core_reset`` with two COMMITs during a core reset, once with a
+       transfer open (the second answers ERROR) and once with the link idle
+       (the first is accepted, the second answers ERROR). ``ahb`` with COMMITs
+       back to back and one cycle apart while ``BUSY``.
    * - SR-2
      - high
      - A core reset alone discards the committed set, and no step can use it
@@ -136,9 +155,11 @@ their ``+test=`` argument.
      - The core signals that it needs a set through a synchronized level, and
        the fabric side resends its held set. ``in_ready`` stays 0 until a set
        is held, also before the first COMMIT after both resets.
-     - ``+test=core_reset`` with a core reset alone and a following step
-       without a new COMMIT. ``+test=fabric_reset`` with input offered before
-       the first COMMIT after both resets.
+     - ``core_reset`` with beats offered before any COMMIT and across a core
+       reset, and four core resets each followed by a step on the resent set
+       without a new COMMIT. ``fabric_reset`` with a core reset after a fabric
+       reset, beats refused until COMMIT. ``ahb`` with ``in_ready`` held 0
+       before the first COMMIT.
    * - SR-3
      - high
      - With one unpaired record on each of six faces, three beats with
@@ -147,7 +168,8 @@ their ``+test=`` argument.
        are lost.
      - A four-word write queue takes up to two words per cycle, and its
        occupancy counts in the credit that drives ``in_ready``.
-     - ``+test=migrate`` with this burst. ``+test=backpressure``.
+     - ``migrate`` with six unpaired records followed by pairs 0+1, 2+3 and
+       4+5, once with ``eg_ready`` low and once high. ``backpressure``.
    * - SR-4
      - medium
      - The next step's status overwrites an overflow flag and dropped count
@@ -155,8 +177,8 @@ their ``+test=`` argument.
      - ``ERRORS`` is ORed and ``DROPPED`` and ``STEP_COUNT`` are added from each
        status bundle until software clears them. A bundle that arrives with the
        clearing write is kept.
-     - ``+test=overflow`` with two overflowing steps before a read and a clear
-       on the edge of a status update.
+     - ``overflow`` with two overflowing steps before a read (``DROPPED`` 9)
+       and clears placed 0 to 9 ``clk`` cycles around the arrival of a status.
    * - SR-5
      - high
      - With a bank of n[1:0] ^ n[3:2], arrival in lattice order with z or y
@@ -166,8 +188,11 @@ their ``+test=`` argument.
        orders and the previous sorted order then give no conflict, and random
        orders stay within the step budget of the Gadulka-CSE Specification,
        section 9.1.
-     - ``+test=orders`` with lattice orders for each innermost axis.
-       ``python3 model/bank_conflicts.py 1``.
+     - ``orders`` with lattice orders for each innermost axis, 964 cycles each.
+       ``python3 model/bank_conflicts.py 1 112``: no conflict for the lattice
+       and sorted orders, and over 2,000 random orders a mean of 128.1, a 99th
+       percentile of 152 and a maximum of 167. The model script prints its
+       table and gives no verdict.
    * - SR-6
      - medium
      - ``hresetn`` asserted asynchronously near the edge of an accepted COMMIT
@@ -177,11 +202,44 @@ their ``+test=`` argument.
      - The hold register's load enable has no ``hresetn`` term, and it loads
        on the same edge that raises the request, so an escaping request always
        carries a complete set.
-     - ``+test=fabric_reset`` with ``hresetn`` falling in the data phase of a
-       COMMIT. Sign-off ``crossings``. The simulator cannot reproduce the race
-       itself, so this row also rests on the structure of the load enable.
+     - ``fabric_reset`` with ``hresetn`` falling 0 to 7 ``fclk`` cycles into a
+       COMMIT. The core used the old set at 0 cycles and the new set at 1 to 7,
+       and never a mixed one. Sign-off ``crossings``, full run 23 (208
+       qualified crossings from ``u_cdc.config_hold``). The race itself is not
+       simulated, since the simulator cannot reproduce it. It rests on the hold
+       register's load enable, which in ``cse_cdc`` is the accepted COMMIT
+       alone, with no ``hresetn`` term, and no check covers that structure.
 
-2. Budgets found to close
+2. Runs behind the table
+========================
+
+The rows rest on the runs below. The testbench ran on the frozen RTL
+(0b0cd79), through the sign-off bench check as ``make bench`` runs it. The
+floorplan check and the scan shift ran on saved copies of the placed layout,
+final netlist and chain file of the flow run whose final layout run 23
+judged.
+
+.. table:: Runs
+
+   ================================================ ================================= ===================================
+   Run                                              Inputs                            Result
+   ================================================ ================================= ===================================
+   Testbench, ten runs (sign-off ``bench``)         RTL 0b0cd79, bench at 13546d7     10 of 10 ``BENCH PASS``
+   Full sign-off run 23 (``runs/runs.rst``)         Layout of RTL 0b0cd79 at fff007c  27 checks passed, ``routing``
+                                                                                      failed (one marker)
+   Floorplan check (``checks/floorplan_check.tcl``, Placed layout of run 23           55 of 55 items passed
+   the check of ``make floorplan-check``)
+   Scan shift (``scripts/scan_shift.sh``, the       Final netlist and chain file of   16 of 16 chains passed
+   check of ``make scan-shift``)                    run 23
+   ``python3 model/bank_conflicts.py 1 112``        Model of the sorted map only      Table printed, no verdict
+   ================================================ ================================= ===================================
+
+In run 23 the sign-off ``gatesim`` check also ran the ten testbench runs on the
+synthesized and the final netlists, and all 20 passed. The unit testbenches in
+``tests/units`` have no make target and were not run for this table, so no
+row rests on them.
+
+3. Budgets found to close
 =========================
 
 The review recomputed the budgets below by hand and found that they close with
@@ -207,4 +265,4 @@ placed and routed timing replaces them.
 The integrator input, the AHB-Lite ports, 52% utilization over the L, the macro
 arrangement with 10 um channels and the pin count per side were also found to
 close. The static drop could not be checked without the tile's bump sites, so
-the assumed feed is stated in the Gadulka-CSE Integration Notes, section 5.
+the assumed feed is stated in the Gadulka-CSE Integration Notes, section 8.
