@@ -16,6 +16,7 @@ include flow/flow.mk
 -include tb/tb.mk
 -include tools/equiv.mk
 -include scripts/measure/measure.mk
+-include scripts/handoff/handoff.mk
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -136,4 +137,5 @@ help:
 	@echo "make reset-x          four-state check that no control output is unknown after reset"
 	@echo "make layout           clock tree, routing, fill and GDS"
 	@echo "make signoff          sign-off command and the project's own checks on the layout"
+	@echo "make handoff          hand-off views of the routed block in build/handoff, and their checks"
 	@echo "make ci               what continuous integration runs"
