@@ -40,6 +40,20 @@ name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# The committed abstracts must equal those that make handoff builds from
+# the layout under judgement.
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/handoff/*.lib"
+
+# ---------------------------------------------------------------------------
 # Port budgets of the project
 # ---------------------------------------------------------------------------
 
