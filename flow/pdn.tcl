@@ -42,11 +42,12 @@ add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset
 # M9 is thin (about 0.36 ohm a square), and the straps under the pads
 # carry each bump's current 25 to 30 um up and down to the logic between
 # the bumps. Two 1.6 um straps under each pad left 3.4% of drop on VSS, and
-# two more between the pads changed nothing. Each pad now lands on five
-# 2.0 um straps of its rail, 2.5 um apart and centred under it, 13 um clear
-# of the other rail's straps. A single 12 um strap read the same drop but
-# broke the deck's maximum M9 width of 2.0 um (M9.W.5).
-foreach offset {7.5 10.0 12.5 15.0 17.5} {
+# two more between the pads changed nothing. Each pad lands on three 2.0 um
+# straps of its rail, 5 um apart and centred under it, 13 um clear of the
+# other rail's straps. A single 12 um strap read the same drop but broke
+# the deck's maximum M9 width of 2.0 um (M9.W.5). Straps at 2.5 um, which
+# leave 0.5 um between them, are not built by the grid generator.
+foreach offset {7.5 12.5 17.5} {
     add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $offset
 }
 

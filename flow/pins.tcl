@@ -80,6 +80,121 @@ foreach bterm [$block getBTerms] {
 }
 
 # ---------------------------------------------------------------------------
+# Strap-free access bands
+# ---------------------------------------------------------------------------
+
+# Straps that run along a pin edge on the layers next to the pins' own are
+# cut back over the edge's span, with their vias. With the first M5 and M7
+# straps 0.24 and 1.08 um from the west edge, the router had no room to
+# leave a port's track and jogged one track through M7, leaving two V6 cuts
+# 64 nm apart next to the pin (runs 22 and 23).
+set band_depth [expr {round(2.0 * $dbu)}]
+set band_gap   [expr {round(1.0 * $dbu)}]
+
+proc routing_level {layer} {
+    expr {$layer eq "NULL" ? -1 : [$layer getRoutingLevel]}
+}
+
+proc trim_band {block edge layer_name direction at low high inward depth gap} {
+    set tech  [[ord::get_db] getTech]
+    set level [[$tech findLayer $layer_name] getRoutingLevel]
+    set band_low  [expr {$inward > 0 ? $at : $at - $depth}]
+    set band_high [expr {$inward > 0 ? $at + $depth : $at}]
+    set span_low  [expr {$low - $gap}]
+    set span_high [expr {$high + $gap}]
+    set trimmed 0
+    set vias 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        set cleared {}
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    continue
+                }
+                set box_layer [$box getTechLayer]
+                if {abs([routing_level $box_layer] - $level) > 1} {
+                    continue
+                }
+                # Long straps along the edge only, not the patches of via stacks
+                if {$direction eq "vertical"} {
+                    lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] across_low across_high along_low along_high
+                } else {
+                    lassign [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] across_low across_high along_low along_high
+                }
+                if {$along_high - $along_low < 10 * $gap} {
+                    continue
+                }
+                if {$across_high <= $band_low || $across_low >= $band_high
+                    || $along_high <= $span_low || $along_low >= $span_high} {
+                    continue
+                }
+                set shape [$box getWireShapeType]
+                # Stubs shorter than the gap are dropped with the rest
+                set pieces {}
+                set from $along_low
+                set to   $along_high
+                if {$span_low - $along_low >= $gap} {
+                    lappend pieces [list $along_low $span_low]
+                    set from $span_low
+                }
+                if {$along_high - $span_high >= $gap} {
+                    lappend pieces [list $span_high $along_high]
+                    set to $span_high
+                }
+                lappend cleared [list $across_low $across_high $from $to]
+                odb::dbSBox_destroy $box
+                foreach piece $pieces {
+                    lassign $piece from to
+                    if {$direction eq "vertical"} {
+                        odb::dbSBox_create $swire $box_layer $across_low $from $across_high $to $shape
+                    } else {
+                        odb::dbSBox_create $swire $box_layer $from $across_low $to $across_high $shape
+                    }
+                }
+                incr trimmed
+            }
+        }
+
+        # Vias that landed on a removed stretch go with it, and so do the
+        # M3 and M4 patches of the rails' stacks. The rails' own M1 to M2
+        # vias stay.
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                    if {[routing_level [$via getBottomLayer]] < 2} {
+                        continue
+                    }
+                } elseif {[routing_level [$box getTechLayer]] < 3} {
+                    continue
+                }
+                set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                lassign [expr {$direction eq "vertical" ? [list $center_x $center_y] : [list $center_y $center_x]}] across along
+                foreach region $cleared {
+                    lassign $region region_low region_high region_from region_to
+                    set hit [expr {$across >= $region_low && $across <= $region_high
+                                   && $along >= $region_from && $along <= $region_to}]
+                    if {$hit} {
+                        odb::dbSBox_destroy $box
+                        incr vias
+                        break
+                    }
+                }
+            }
+        }
+    }
+    puts "pins: $edge band, $trimmed straps cut back, $vias vias and patches removed"
+}
+
+foreach {edge ports layer_name direction at low high inward} $edges {
+    trim_band $block $edge $layer_name $direction $at $low $high $inward $band_depth $band_gap
+}
+
+# ---------------------------------------------------------------------------
 # Tracks free of the grid
 # ---------------------------------------------------------------------------
 
@@ -94,11 +209,21 @@ proc free_tracks {block layer direction at low high inward length} {
     set near_low  [expr {$inward > 0 ? $at : $at - $length}]
     set near_high [expr {$inward > 0 ? $at + $length : $at}]
 
+    # Supply shapes on the pin layer, and via arrays on the cut layers just
+    # above and below it
+    set level [$layer getRoutingLevel]
     set blocked {}
     foreach net [$block getNets] {
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
-                if {[$box getTechLayer] eq $layer} {
+                if {[$box isVia]} {
+                    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                    set near [expr {[routing_level [$via getBottomLayer]] <= $level
+                                    && [routing_level [$via getTopLayer]] >= $level}]
+                } else {
+                    set near [expr {[$box getTechLayer] eq $layer}]
+                }
+                if {$near} {
                     lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
                 }
             }
@@ -192,9 +317,37 @@ puts "pins: $placed placed"
 # Supply pins
 # ---------------------------------------------------------------------------
 
+# The grid runs the M9 straps 9 nm past the die's north and south edges,
+# which would put the supply pins outside the abstract's outline. They are
+# cut back to the die.
+set die [$block getDieArea]
+set clipped 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+                continue
+            }
+            set y_low  [expr {max([$box yMin], [$die yMin])}]
+            set y_high [expr {min([$box yMax], [$die yMax])}]
+            if {$y_low == [$box yMin] && $y_high == [$box yMax]} {
+                continue
+            }
+            set shape [list [$box getTechLayer] [$box xMin] $y_low [$box xMax] $y_high [$box getWireShapeType]]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire {*}$shape
+            incr clipped
+        }
+    }
+}
+puts "pins: $clipped M9 straps cut back to the die"
+
 # The block is fed on its M9 straps only. Shapes that the grid leaves as
 # pins where lower straps meet the die edge are dropped, and each pin is
-# rebuilt from its M9 shapes.
+# rebuilt from its M9 shapes, within the die.
 set removed 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND}} {
@@ -205,7 +358,8 @@ foreach bterm [$block getBTerms] {
         foreach box [$bpin getBoxes] {
             set layer [$box getTechLayer]
             if {[$layer getName] eq "M9"} {
-                lappend keep [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                lappend keep [list $layer [$box xMin] [expr {max([$box yMin], [$die yMin])}] \
+                                  [$box xMax] [expr {min([$box yMax], [$die yMax])}]]
             } else {
                 incr removed
             }
