@@ -127,6 +127,11 @@ export MAX_ROUTING_LAYER     = M7
 
 # Repairs keep 10 ps of hold in hand at FF, for the wires still to come.
 # Setup margins of the clock tree and global route stages come from the
-# kit set-up and are given by flow.mk for each stage.
+# kit set-up and are given by route.mk for each stage. The repairs of both
+# stages aim SETUP_TARGET above that margin, so that the block keeps the
+# setup slack of its signed-off layout (+78 ps at SS, run 23) as its own
+# margin for the tile. At the stage margins alone, one port path captured
+# by an early leaf ended 34 ps lower (layout of 22:05).
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
+export SETUP_TARGET       = 60

@@ -225,7 +225,33 @@ report_clock_latency
 # Timing repair
 # ---------------------------------------------------------------------------
 
-repair_timing_helper
+# Setup aims the block's target above the stage margin (config.mk). Hold
+# repair keeps the stage margin alone as its setup guard, since the target
+# would bar delay cells from paths that only miss the target.
+set stage_margin $::env(SETUP_SLACK_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) [expr {$stage_margin + $::env(SETUP_TARGET)}]
+repair_timing_helper -setup
+set ::env(SETUP_SLACK_MARGIN) $stage_margin
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Hold repair on global-route parasitics
+# ---------------------------------------------------------------------------
+
+# On the tree of the run 22 layout, placement estimates left 58 endpoints
+# within the 10 ps hold margin at FF and a global route of the same
+# database 253. The repair after global route then added 1,890 delay cells
+# on paths that this stage had timed, and 736 of the 768 endpoints beyond
+# the tree's setup margin lost their slack there. Hold is repaired here on
+# a global route with the later stage's layer reserve, so that the repair
+# after global route only touches up.
+set_global_routing_layer_adjustment M6 0.05
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_cts.rpt
+estimate_parasitics -global_routing
+report_worst_slack -min
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 

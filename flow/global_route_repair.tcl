@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# global_route_repair.tcl : slew and hold repair after global route
+# global_route_repair.tcl : slew, setup and hold repair after global route
 # ---------------------------------------------------------------------------
 
 # Hold repair at global route comes after the stock slew repair. Its delay
@@ -12,6 +12,17 @@ global_route -start_incremental
 repair_design_helper
 detailed_placement
 global_route -end_incremental
+
+# Setup aims the block's target above the stage margin (config.mk), as
+# at the tree stage; the stock repair before this hook stops at the margin.
+estimate_parasitics -global_routing
+set stage_margin $::env(SETUP_SLACK_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) [expr {$stage_margin + $::env(SETUP_TARGET)}]
+global_route -start_incremental
+repair_timing_helper -setup
+detailed_placement
+global_route -end_incremental
+set ::env(SETUP_SLACK_MARGIN) $stage_margin
 
 estimate_parasitics -global_routing
 global_route -start_incremental
