@@ -17,6 +17,7 @@ include flow/flow.mk
 -include tools/equiv.mk
 -include scripts/measure/measure.mk
 -include scripts/handoff/handoff.mk
+-include scripts/integration.mk
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -85,17 +86,20 @@ floorplan-check: place
 # Layout to GDS and sign-off
 # ---------------------------------------------------------------------------
 
-# The project's own checks run after the sign-off command, whatever its
-# verdict, and the target fails if any of them failed.
-OWN_CHECKS := reset-x floorplan-check equiv measure scan-shift
+# The hand-off views are built first, since sign-off holds the committed
+# LEF and Liberty equal to them. The project's own checks run after the
+# sign-off command, whatever its verdict, and the target fails if any of
+# them failed.
+OWN_CHECKS := reset-x floorplan-check equiv measure scan-shift handoff-check
 
 .PHONY: layout signoff signoff-record
 layout: synth
 	$(MAKE) flow-final
 
 signoff: layout
+	$(MAKE) handoff-views
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
@@ -108,6 +112,7 @@ scan-shift:
 
 # Writes the run's figures into runs/signoff.csv, to be committed.
 signoff-record: layout
+	$(MAKE) handoff-views
 	$(SIGNOFF) run $(CONFIG) --record
 
 # ---------------------------------------------------------------------------
@@ -138,4 +143,5 @@ help:
 	@echo "make layout           clock tree, routing, fill and GDS"
 	@echo "make signoff          sign-off command and the project's own checks on the layout"
 	@echo "make handoff          hand-off views of the routed block in build/handoff, and their checks"
+	@echo "make integration-tables  pin, strap and scan chain tables of the integration notes"
 	@echo "make ci               what continuous integration runs"
