@@ -94,6 +94,9 @@ export SCAN_CHAINS = 16
 export SYNC_FIRST_STAGE  = stage1
 export SYNC_SECOND_STAGE = stage2
 
+# Port buffers are put next to their pins before legalization
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
+
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

@@ -1,0 +1,51 @@
+# ---------------------------------------------------------------------------
+# port_buffers.tcl : port buffers moved next to their pins
+# ---------------------------------------------------------------------------
+
+# Global placement left some port buffers up to 40 um inside the block, on
+# nets of up to 14 fF from the pin. The timing abstract lumps that wire on
+# the buffer, and read lane 1's inputs 5 ps more optimistic for hold than
+# flat timing of the routed block. Each buffer that alone loads or drives a
+# port is moved 1 um inside its pin, and detailed placement legalizes it.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set inset [expr {round(1.0 * $dbu)}]
+set die   [$block getDieArea]
+
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    # Repair at placement may have sized a port buffer to a delay cell
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [$inst isFixed]} {
+        continue
+    }
+
+    # Inward from the edge that the pin lies on; the notch edges face out
+    # of the L towards the notch.
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {[$pin xMin] <= [$die xMin]} {
+        set x [expr {$x + $inset}]
+    } elseif {[$pin yMin] <= [$die yMin]} {
+        set y [expr {$y + $inset}]
+    } elseif {[$pin xMax] - [$pin xMin] > [$pin yMax] - [$pin yMin]} {
+        set x [expr {$x - $inset}]
+    } else {
+        set y [expr {$y - $inset}]
+    }
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    incr moved
+}
+if {$moved == 0} {
+    utl::error FLW 60 "no port buffer found to move"
+}
+puts "port_buffers: $moved buffers moved next to their pins"
