@@ -94,7 +94,11 @@ foreach {layer near} $anchor {
 # A calibration table measured against extraction of a routed block
 # replaces the values of the layers and vias that it holds. M1, M8 and M9
 # carry no signal wire there, so they keep their scaling from the nearest
-# calibrated layer.
+# calibrated layer. A layer whose value in force at the measurement
+# (r_set, c_set) lay within half the 5% limit of extraction keeps that
+# value, so that a table measured on a layout built with it gives back the
+# same set-up and the layout does not move.
+set keep_pct 2.5
 set calibrated {}
 if {$calibration ne ""} {
     set channel [open $calibration]
@@ -107,8 +111,17 @@ if {$calibration ne ""} {
         set fields [lrange $line 2 end]
         if {[lindex $line 0] eq "layer" && [dict exists $fields r_extracted] && [dict exists $fields c_extracted]} {
             set layer [lindex $line 1]
-            set resistance($layer) [dict get $fields r_extracted]
-            set capacitance($layer) [dict get $fields c_extracted]
+            foreach {kind name} {r resistance c capacitance} {
+                set extracted [dict get $fields ${kind}_extracted]
+                set value $extracted
+                if {[dict exists $fields ${kind}_set]} {
+                    set applied [dict get $fields ${kind}_set]
+                    if {abs($applied - $extracted) <= $keep_pct / 100.0 * $extracted} {
+                        set value $applied
+                    }
+                }
+                set ${name}($layer) $value
+            }
             set source($layer) "calibration"
             lappend calibrated $layer
         } elseif {[lindex $line 0] eq "via" && [dict exists $fields r_extracted]} {
