@@ -10,7 +10,9 @@ Gadulka-CSE Run Table
 Every run that decided something is listed below, newest last. Setup slacks
 are at the SS corner in ps, with the functional constraints, and hold at the
 FF corner in ps; overflow is that of global route and DRC the router's own
-violation count. Area is standard-cell
+violation count. From run 25 on, DRC counts the real markers that the ECO
+stage finds, without the 526 zero-width markers of the notch ports, which
+the earlier rows include. Area is standard-cell
 area without the macros (12,792 um2). A dash marks a figure that the stage does
 not give. Each run has a record in this folder.
 
@@ -43,4 +45,9 @@ not give. Each run has a record in this folder.
    22  M9 five straps, banks apart    signoff  +78.5     0          -16.1   0        4     8,290     r07_signoff.rst
    23  Shift hold repaired at grt     signoff  +78.1     0          +8.0    0        1     8,293     r07_signoff.rst
    24  Layout of 19:27, signed off    signoff  +59.3     0          +7.0    0        2+8   8,290     r07_signoff.rst
+   25  Strap bands, hold at the tree  final    +44.3     0          +10.2   0        0     8,237     r09_closure.rst
+   26  Setup target 60 ps             final    +107.4    0          +10.0   0        0     8,251     r09_closure.rst
+   27  Port buffers at pins (BUF)     final    +90.5     0          +9.9    0        0     8,272     r09_closure.rst
+   28  Port buffers and delay cells   final    +83.3     0          +10.5   0        0     8,282     r09_closure.rst
+   29  Sign-off of run 28, recorded   signoff  +87.5     0          +9.5    0        0     8,282     r09_closure.rst
    === ============================== ======== ========= ========== ======= ======== ===== ========= ===================
