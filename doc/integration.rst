@@ -41,7 +41,7 @@ comes from one routed layout and its sign-off constraints.
    ``gadulka_cse.gds``            Layout of the block, with the SRAM macros as references
                                   without layout
    ``gadulka_cse.lef``            Abstract: the L outline, the signal pins on their layers,
-                                  routing obstructions on M1 to M7 over the L, and the M9
+                                  routing obstructions on M1 to M8 over the L, and the M9
                                   supply straps as pins
    ``gadulka_cse_SS.lib``,        Timing abstract of the ports in the ``func`` mode, one per
    ``gadulka_cse_TT.lib``,        corner. Each is written in a session that holds that
@@ -115,10 +115,9 @@ The integrator is placed in the notch and abuts the block along the notch's
 west and south edges. The notch holds no cell, wire or strap of the block on
 any layer. Along both notch edges the block's rows stop two rows (0.54 um)
 inside the edge, and its pins reach 0.2 um into the block. The M9 straps that
-would run under the notch end 1 um short of its south edge. In the layout of
-the tables, the straps also reach 0.009 um beyond the die's north and south
-edges (y spans of the supply table, section 8), which the tile must allow
-for where other shapes abut those edges on M9.
+would run under the notch end 1 um short of its south edge, and the others
+end at the die's north and south edges (y spans of the supply table,
+section 8).
 
 The tile must keep to the rules below.
 
@@ -126,10 +125,10 @@ The tile must keep to the rules below.
 * Along the notch's west edge the integrator's M4, and along its south edge
   its M5, leave every pin's track free up to the edge, so that each wire can
   land on its pin from the notch.
-* No tile wire crosses the block. The LEF of section 2.1 obstructs M1 to M7
-  over the L and gives the M9 straps as pins, and M8, which carries the
-  block's supply mesh, is in neither. The tile's router must therefore be
-  kept off M8 and M9 over the L as well.
+* No tile wire crosses the block. The LEF of section 2.1 obstructs M1 to M8
+  over the L, M8 because it carries the block's supply mesh, and gives the
+  M9 straps as pins. The tile's router must be kept off M9 over the L apart
+  from the supply connection.
 * Where the tile's tools take only a rectangle, the block is drawn as its
   bounding box with placement and routing blockages over the notch, and the
   tools must then accept the integrator inside that box.
