@@ -127,6 +127,7 @@ ci:
 	$(MAKE) floorplan-check
 	$(MAKE) equiv-placed
 	$(MAKE) early
+	$(MAKE) integration-case
 
 # ---------------------------------------------------------------------------
 # Help
