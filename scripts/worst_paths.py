@@ -81,7 +81,7 @@ def summary(path):
     data_delay = launch[-1][2] - launch_clock
     cells = collections.Counter()
     for row in data:
-        if row[4] and not row[3].startswith(path["end"] + "/"):
+        if row[4] and row[4] not in ("in", "out") and not row[3].startswith(path["end"] + "/"):
             cells[re.sub(r"_ASAP7_75t_\w+$", "", row[4])] += row[1]
     largest = ", ".join(f"{cell} {delay * 1000:.0f}" for cell, delay in cells.most_common(2))
     capture_clock = None
@@ -91,7 +91,8 @@ def summary(path):
     return {
         "launch": launch_clock * 1000,
         "data": data_delay * 1000,
-        "stages": sum(1 for row in data if row[4] and not row[3].startswith(path["end"] + "/")),
+        "stages": sum(1 for row in data
+                      if row[4] and row[4] not in ("in", "out") and not row[3].startswith(path["end"] + "/")),
         "largest": largest or "wire",
         "capture": None if capture_clock is None else capture_clock * 1000,
     }
