@@ -155,8 +155,8 @@ shift period from their own ports.
 
 The constraints derate cell and net delays by 5% (late 1.05, early 0.95) and
 the SRAM macros by 10%, because the macros have a typical view only. In the
-layout of the last full sign-off run (run 23), the ``clk`` tree had an
-insertion delay of 214.4 ps at SS and a skew of 31.3 ps.
+layout of the last full sign-off run (run 29), the ``clk`` tree had an
+insertion delay of 211.7 ps at SS and a skew of 23.5 ps.
 
 5.2 Port budgets
 ----------------
@@ -315,7 +315,7 @@ real memories:
 
 * timing of every path into or out of a macro at the SS and FF corners, which
   uses the typical view with a 10% derate,
-* the block's power (78.0 mW at TT with the workload's activity in run 23)
+* the block's power (78.1 mW at TT with the workload's activity in run 29)
   and its static IR drop, which use the assumed macro powers,
 * DRC and LVS of the block, in which the macros are abstracts without layout,
 * the block's function, which is simulated with the project's own models of
