@@ -298,7 +298,7 @@ section 7.
    :end-before: .. end supply
 
 The drop limit of the block is 2% of the supply on each rail, measured from
-those feed points. Run 23 read 1.43% on the worst rail. The drop of the tile's
+those feed points. Run 29 read 1.44% on the worst rail. The drop of the tile's
 grid and bumps, between the bump and the block's M9 straps, adds to the
 block's own. The block's 2% is therefore its share of the chip's limit, and
 the tile must keep its own levels within the rest. A tile whose bump sites
