@@ -50,4 +50,6 @@ not give. Each run has a record in this folder.
    27  Port buffers at pins (BUF)     final    +90.5     0          +9.9    0        0     8,272     r09_closure.rst
    28  Port buffers and delay cells   final    +83.3     0          +10.5   0        0     8,282     r09_closure.rst
    29  Sign-off of run 28, recorded   signoff  +87.5     0          +9.5    0        0     8,282     r09_closure.rst
+   30  Release clone, make signoff    signoff  +87.5     0          +9.5    0        0     8,282     r10_release.rst
+   31  Release clone, --release       signoff  +87.5     0          +9.5    0        0     8,282     r10_release.rst
    === ============================== ======== ========= ========== ======= ======== ===== ========= ===================

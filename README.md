@@ -16,8 +16,15 @@ modes at SS, TT and FF, recorded into `runs/signoff.csv`) ended in
 `SIGNOFF PASS` with 29 checks passed. Two of the project's own targets are
 missed and stand in `signoff/pending`: the global-route correlation and the
 timing abstract's port slacks against flat timing (see below). The level is
-flat, so its sign-off timing is already flat timing. Release 1.0 is
-described in `runs/r10_release.rst`.
+flat, so its sign-off timing is already flat timing.
+
+**Release 1.0 is commit d253c3b.** A clean clone of it, with an empty build
+folder, rebuilt the same layout and views with `make signoff` (run 30) and
+passed `signoff run signoff/gadulka_cse.toml --release` (run 31, `SIGNOFF
+PASS`, 30 checks). `make signoff` itself exits with 2, since two of the
+project's own checks miss: the global-route correlation and the timing
+abstract's comparison with flat timing, both listed below and in
+`signoff/pending` (`runs/r10_release.rst`).
 
 ## Targets and results
 
