@@ -52,6 +52,10 @@ export FAST_LIB_FILES = $(KIT_LIB_FF_RVT) $(KIT_LIB_FF_LVT) $(KIT_LIB_FF_SLVT) $
 # resistance, without which the flow's drop analysis stops.
 export LAYER_PARASITICS_FILE = $(KIT_OUT)/layer_rc.tcl
 
+# Estimates on a global route take the kit's scaled layer capacitance,
+# fitted to extraction on the nets of a routed block's worst paths.
+export GLOBAL_ROUTE_RC_FILE = $(KIT_OUT)/global_route_rc.tcl
+
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------

@@ -249,12 +249,14 @@ check_placement -verbose
 # after global route only touches up.
 set_global_routing_layer_adjustment M6 0.05
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_cts.rpt
+source $::env(GLOBAL_ROUTE_RC_FILE)
 estimate_parasitics -global_routing
 report_worst_slack -min
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

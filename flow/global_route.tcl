@@ -14,3 +14,6 @@ set_global_routing_layer_adjustment M6 0.05
 # sign-off's extraction read 17 pins over 320 ps (up to 347 ps) on the
 # layout that the flow's own extraction found clean.
 set ::env(SLEW_MARGIN) 20
+
+# Estimate layer values
+source $::env(GLOBAL_ROUTE_RC_FILE)

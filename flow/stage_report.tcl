@@ -21,7 +21,10 @@ proc note {out text} {
 
 switch $::env(STAGE_PARASITICS) {
     placement      { estimate_parasitics -placement }
-    global_routing { estimate_parasitics -global_routing }
+    global_routing {
+        source $::env(GLOBAL_ROUTE_RC_FILE)
+        estimate_parasitics -global_routing
+    }
     extract {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -12,7 +12,8 @@ KIT_OUT      ?= build/kit/$(KIT)
 KIT_SLVT_LIMIT ?= 25
 KIT_SLVT_CAP   := tclsh $(KIT_SCRIPTS)/slvt_cap.tcl
 
-KIT_FILES := $(KIT_OUT)/cells.mk $(KIT_OUT)/liberty.mk $(KIT_OUT)/layer_rc.tcl $(KIT_OUT)/margins.mk
+KIT_FILES := $(KIT_OUT)/cells.mk $(KIT_OUT)/liberty.mk $(KIT_OUT)/layer_rc.tcl $(KIT_OUT)/global_route_rc.tcl \
+             $(KIT_OUT)/margins.mk
 
 .PHONY: kit kit-clean
 kit: $(KIT_FILES)
@@ -33,9 +34,18 @@ $(KIT_OUT)/liberty.mk: $(KIT_SCRIPTS)/liberty.tcl
 # Calibration tables measured on a routed block, where they exist
 KIT_CALIBRATION_RC      := $(wildcard $(KIT_SCRIPTS)/calibration/layer_rc.txt)
 KIT_CALIBRATION_MARGINS := $(wildcard $(KIT_SCRIPTS)/calibration/margins.txt)
+KIT_CALIBRATION_GRT_RC  := $(wildcard $(KIT_SCRIPTS)/calibration/grt_rc.txt)
 
-$(KIT_OUT)/layer_rc.tcl: $(KIT_SCRIPTS)/layer_rc.tcl $(KIT_CALIBRATION_RC)
-	tclsh $< $(KIT_PLATFORM) $(KIT_OUT) $(KIT_CALIBRATION_RC)
+# The estimate table applies only on top of the layer table.
+ifneq ($(KIT_CALIBRATION_GRT_RC),)
+ifeq ($(KIT_CALIBRATION_RC),)
+$(error kit.mk: $(KIT_CALIBRATION_GRT_RC) needs a layer calibration table beside it)
+endif
+endif
+
+$(KIT_OUT)/layer_rc.tcl $(KIT_OUT)/global_route_rc.tcl &: $(KIT_SCRIPTS)/layer_rc.tcl $(KIT_CALIBRATION_RC) \
+        $(KIT_CALIBRATION_GRT_RC)
+	tclsh $< $(KIT_PLATFORM) $(KIT_OUT) $(KIT_CALIBRATION_RC) $(KIT_CALIBRATION_GRT_RC)
 
 $(KIT_OUT)/margins.mk: $(KIT_SCRIPTS)/margins.tcl $(KIT_CALIBRATION_MARGINS)
 	tclsh $< $(KIT_OUT) $(KIT_CALIBRATION_MARGINS)

@@ -45,7 +45,10 @@ set_propagated_clock [all_clocks]
 set corner $::env(CORNERS)
 switch $::env(CLOCK_REPORT_PARASITICS) {
     placement      { estimate_parasitics -placement }
-    global_routing { estimate_parasitics -global_routing }
+    global_routing {
+        source $::env(GLOBAL_ROUTE_RC_FILE)
+        estimate_parasitics -global_routing
+    }
     extract {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -29,7 +29,7 @@ MEASURE_ENV      = MEASURE_KIT=$(KIT_OUT) MEASURE_LEFS="$(FLOW_LEFS)"
 # Show a script's own lines, not the tools' messages, then its status.
 measure_show = status=$$?; grep -v '^\[\(INFO\|WARNING\)' $(1); exit $$status
 
-.PHONY: measure measure-rc measure-grt measure-margins measure-slvt measure-util measure-kit measure-cases measure-force
+.PHONY: measure measure-rc measure-grt measure-estimate measure-lengths measure-margins measure-slvt measure-util measure-kit measure-cases measure-force
 measure-force:
 
 # ---------------------------------------------------------------------------
@@ -62,7 +62,7 @@ measure_source = "$(MEASURE_RUN), routed layout of $$(awk '$$1 == "final.def" {p
 # $(call measure_export,STAGE,ESTIMATE)
 define measure_export
 $(MEASURE_LAYOUT)/$(1).def $(MEASURE_LAYOUT)/$(1).spef &: $(MEASURE_LAYOUT)/manifest.txt \
-        $(MEASURE_SOURCE)/stage_export.tcl $(KIT_OUT)/layer_rc.tcl $(KIT_OUT)/liberty.tcl
+        $(MEASURE_SOURCE)/stage_export.tcl $(KIT_OUT)/layer_rc.tcl $(KIT_OUT)/global_route_rc.tcl $(KIT_OUT)/liberty.tcl
 	MEASURE_KIT=$(KIT_OUT) MEASURE_ODB=$(MEASURE_LAYOUT)/$(1).odb MEASURE_ESTIMATE=$(2) \
 	    MEASURE_DEF=$(MEASURE_LAYOUT)/$(1).def.new MEASURE_SPEF=$(MEASURE_LAYOUT)/$(1).spef.new \
 	    $(MEASURE_ENGINE) $(MEASURE_SOURCE)/stage_export.tcl > $(MEASURE_LOGS)/export_$(1).log 2>&1 \
@@ -90,7 +90,7 @@ $(MEASURE_LAYOUT)/signoff.spef: $(MEASURE_LAYOUT)/manifest.txt $(MEASURE_SOURCE)
 define measure_slacks
 $(MEASURE_LAYOUT)/$(1).slacks: $(3) $(4) $(MEASURE_SOURCE)/stage_slack.tcl $(MEASURE_SDC) $(KIT_OUT)/liberty.tcl
 	$(MEASURE_ENV) MEASURE_STAGE=$(1) MEASURE_CLOCKS=$(2) MEASURE_DEF=$(3) MEASURE_SPEF=$(4) \
-	    MEASURE_SDC=$(MEASURE_SDC) MEASURE_SLACKS=$$@ \
+	    MEASURE_SDC=$(MEASURE_SDC) MEASURE_SLACKS=$$@ $(5) \
 	    $(MEASURE_TIMER) $(MEASURE_SOURCE)/stage_slack.tcl > $(MEASURE_LOGS)/slack_$(1).log 2>&1 \
 	    || { grep 'stage_slack' $(MEASURE_LOGS)/slack_$(1).log; exit 1; }
 	@grep '^stage_slack' $(MEASURE_LOGS)/slack_$(1).log
@@ -100,7 +100,11 @@ endef
 $(eval $(call measure_slacks,place,ideal,$(MEASURE_LAYOUT)/place.def,$(MEASURE_LAYOUT)/place.spef))
 $(eval $(call measure_slacks,cts,propagated,$(MEASURE_LAYOUT)/cts.def,$(MEASURE_LAYOUT)/cts.spef))
 $(eval $(call measure_slacks,grt,propagated,$(MEASURE_LAYOUT)/grt.def,$(MEASURE_LAYOUT)/grt.spef))
-$(eval $(call measure_slacks,signoff,propagated,$(MEASURE_LAYOUT)/final.def,$(MEASURE_LAYOUT)/signoff.spef))
+$(eval $(call measure_slacks,signoff,propagated,$(MEASURE_LAYOUT)/final.def,$(MEASURE_LAYOUT)/signoff.spef,\
+    MEASURE_PATH_NETS=$(MEASURE_LAYOUT)/signoff.nets MEASURE_PATH_COUNT=1000))
+
+$(MEASURE_LAYOUT)/signoff.nets: $(MEASURE_LAYOUT)/signoff.slacks
+	@test -s $@ || { echo "measure: FAIL $@ not written"; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Layer RC
@@ -132,6 +136,38 @@ measure-grt: $(MEASURE_GRT_SLACKS) $(MEASURE_SIGNOFF_SLACKS)
 	$(MEASURE_PYTHON) $(MEASURE_SOURCE)/slack_compare.py correlation --worst 1000 --within 15 --share 90 \
 	    --stage $(MEASURE_GRT_SLACKS) --signoff $(MEASURE_SIGNOFF_SLACKS) \
 	    --source $(measure_source) --table $(MEASURE_GRT_TABLE)
+
+# The nets of the worst 1,000 paths at sign-off, as estimated after global
+# route and as extracted, give the kit its global-route estimate scale.
+MEASURE_ESTIMATE_TABLE ?= $(MEASURE_TABLES)/grt_rc.txt
+
+MEASURE_PATH_NETS      ?= $(MEASURE_LAYOUT)/signoff.nets
+
+measure-estimate: $(MEASURE_PATH_NETS) $(MEASURE_LAYOUT)/grt.spef $(MEASURE_LAYOUT)/signoff.spef
+	$(MEASURE_PYTHON) $(MEASURE_SOURCE)/estimate_rc.py --nets $(MEASURE_PATH_NETS) \
+	    --estimate $(MEASURE_LAYOUT)/grt.spef --extracted $(MEASURE_LAYOUT)/signoff.spef \
+	    --scale-file $(KIT_OUT)/global_route_rc.tcl --source $(measure_source) --table $(MEASURE_ESTIMATE_TABLE)
+
+# Wire length by layer of the global routes against the detailed routes of
+# the same layout, for the run records
+MEASURE_LENGTHS_TABLE ?= $(MEASURE_TABLES)/lengths.txt
+MEASURE_LENGTHS_GRT   ?= $(MEASURE_LAYOUT)/grt.odb
+
+measure-lengths: $(MEASURE_LAYOUT)/manifest.txt $(MEASURE_REPO)/tools/route_lengths.tcl
+	@mkdir -p $(MEASURE_LOGS) $(MEASURE_TABLES)
+	@LENGTHS_KIND=global LENGTHS_INPUT=$(MEASURE_LENGTHS_GRT) LENGTHS_TABLE=$(MEASURE_LOGS)/lengths_grt.txt \
+	    $(MEASURE_ENGINE) $(MEASURE_REPO)/tools/route_lengths.tcl > $(MEASURE_LOGS)/lengths_grt.log 2>&1; \
+	    status=$$?; grep '^route_lengths' $(MEASURE_LOGS)/lengths_grt.log; exit $$status
+	@LENGTHS_KIND=detailed LENGTHS_INPUT=$(MEASURE_LAYOUT)/final.def LENGTHS_LEFS="$(FLOW_LEFS)" \
+	    LENGTHS_TABLE=$(MEASURE_LOGS)/lengths_drt.txt \
+	    $(MEASURE_ENGINE) $(MEASURE_REPO)/tools/route_lengths.tcl > $(MEASURE_LOGS)/lengths_drt.log 2>&1; \
+	    status=$$?; grep '^route_lengths' $(MEASURE_LOGS)/lengths_drt.log; exit $$status
+	@{ echo "# wire length by layer, global route against detailed route, um"; \
+	   printf 'source {%s}\n' $(measure_source); \
+	   join -a1 -a2 -e 0 -o 0,1.2,2.2 $(MEASURE_LOGS)/lengths_grt.txt $(MEASURE_LOGS)/lengths_drt.txt \
+	   | awk '{g += $$2; d += $$3; printf "layer %-3s grt_um %10.1f drt_um %10.1f\n", $$1, $$2, $$3} \
+	          END {printf "total all grt_um %10.1f drt_um %10.1f ratio %.3f\n", g, d, g / d}'; } > $(MEASURE_LENGTHS_TABLE)
+	@cat $(MEASURE_LENGTHS_TABLE)
 
 # ---------------------------------------------------------------------------
 # Stage margins
@@ -169,12 +205,12 @@ measure-util: $(MEASURE_LAYOUT)/manifest.txt
 # All targets and the kit's tables
 # ---------------------------------------------------------------------------
 
-MEASURE_CHECKS = measure-rc measure-grt measure-margins measure-slvt measure-util
+MEASURE_CHECKS = measure-rc measure-grt measure-estimate measure-lengths measure-margins measure-slvt measure-util
 
 # The layout is copied once, then each check runs on that copy even after
 # another missed, since the kit's tables need all three measured tables.
 measure: $(MEASURE_LAYOUT)/manifest.txt
-	@rm -f $(addprefix $(MEASURE_TABLES)/,layer_rc.txt grt.txt margins.txt)
+	@rm -f $(addprefix $(MEASURE_TABLES)/,layer_rc.txt grt.txt grt_rc.txt margins.txt)
 	@status=0; \
 	for target in $(MEASURE_CHECKS); do \
 	    echo "== $$target"; \
@@ -185,7 +221,7 @@ measure: $(MEASURE_LAYOUT)/manifest.txt
 
 measure-kit: $(addprefix $(MEASURE_TABLES)/,layer_rc.txt grt.txt margins.txt) $(KIT_SCRIPTS)/correlation.tcl
 	tclsh $(KIT_SCRIPTS)/correlation.tcl $(MEASURE_TABLES) $(KIT_OUT)
-	cat $(KIT_OUT)/correlation.txt $(KIT_OUT)/margins_measured.txt
+	cat $(KIT_OUT)/correlation.txt $(KIT_OUT)/margins_measured.txt $(MEASURE_TABLES)/grt_rc.txt
 
 # ---------------------------------------------------------------------------
 # Failing cases
@@ -204,13 +240,15 @@ endef
 # Each check must fail on a bad input and on a missing one, each for the
 # reason that the case gives. The layer RC check must first pass on the
 # values that it measured, so that the scaled layer alone makes it fail.
-measure-cases: $(MEASURE_TABLES)/layer_rc.txt $(addprefix $(MEASURE_LAYOUT)/,place.slacks cts.slacks grt.slacks signoff.slacks)
+measure-cases: $(MEASURE_TABLES)/layer_rc.txt $(addprefix $(MEASURE_LAYOUT)/,place.slacks cts.slacks grt.slacks signoff.slacks) \
+               $(MEASURE_PATH_NETS)
 	@mkdir -p $(MEASURE_CASES)
 	$(MEASURE_TESTS)/measure_rc_scaled.sh $(MEASURE_TABLES)/layer_rc.txt $(MEASURE_CASES)/layer_rc_refit.tcl M7 1.0
 	$(MEASURE_TESTS)/measure_rc_scaled.sh $(MEASURE_TABLES)/layer_rc.txt $(MEASURE_CASES)/layer_rc_scaled.tcl M7 1.2
 	$(MEASURE_TESTS)/measure_grt_garbled.sh $(MEASURE_LAYOUT)/signoff.slacks $(MEASURE_CASES)/signoff_garbled.slacks
 	$(MEASURE_TESTS)/measure_margins_zero.sh $(KIT_OUT)/margins.txt $(MEASURE_CASES)/margins_zero.txt grt
 	$(MEASURE_TESTS)/measure_util_thinned.sh $(MEASURE_LAYOUT)/floorplan.def $(MEASURE_CASES)/floorplan_thinned.def
+	$(MEASURE_TESTS)/measure_estimate_unknown_net.sh $(MEASURE_PATH_NETS) $(MEASURE_CASES)/unknown_net.nets no_such_net
 	@echo "== control rc_refit"
 	@$(MEASURE_MAKE) measure-rc MEASURE_REFRESH=0 MEASURE_LAYER_RC=$(MEASURE_CASES)/layer_rc_refit.tcl \
 	    MEASURE_RC_TABLE=$(MEASURE_CASES)/layer_rc_refit.txt > $(MEASURE_CASES)/rc_refit.log 2>&1 \
@@ -227,5 +265,9 @@ measure-cases: $(MEASURE_TABLES)/layer_rc.txt $(addprefix $(MEASURE_LAYOUT)/,pla
 	    MEASURE_MARGINS_TABLE=$(MEASURE_CASES)/margins.txt,^FAIL margin grt:)
 	$(call measure_case,slvt_over_cap,measure-slvt MEASURE_NETLIST=$(MEASURE_TESTS)/slvt_over_cap.v,^slvt_cap: 3 of 8)
 	$(call measure_case,slvt_missing,measure-slvt MEASURE_NETLIST=$(MEASURE_CASES)/no_such_netlist.v,FAIL missing input)
+	$(call measure_case,estimate_unknown_net,measure-estimate MEASURE_PATH_NETS=$(MEASURE_CASES)/unknown_net.nets \
+	    MEASURE_ESTIMATE_TABLE=$(MEASURE_CASES)/grt_rc.txt,^estimate_rc: FAIL 1 nets of the worst paths have no estimate parasitics: no_such_net)
+	$(call measure_case,lengths_missing,measure-lengths MEASURE_LENGTHS_GRT=$(MEASURE_CASES)/no_such_grt.odb \
+	    MEASURE_LENGTHS_TABLE=$(MEASURE_CASES)/lengths.txt,^route_lengths: FAIL missing input)
 	$(call measure_case,util_thinned,measure-util MEASURE_FLOORPLAN_DEF=$(MEASURE_CASES)/floorplan_thinned.def,^FAIL utilization:)
 	@echo "measure-cases: every check failed on its bad inputs"

@@ -14,7 +14,7 @@ foreach name {MEASURE_KIT MEASURE_ODB MEASURE_ESTIMATE MEASURE_DEF MEASURE_SPEF}
     }
 }
 set kit $::env(MEASURE_KIT)
-foreach file [list $::env(MEASURE_ODB) $kit/liberty.tcl $kit/layer_rc.tcl] {
+foreach file [list $::env(MEASURE_ODB) $kit/liberty.tcl $kit/layer_rc.tcl $kit/global_route_rc.tcl] {
     if {![file readable $file]} {
         error "missing input $file"
     }
@@ -49,6 +49,9 @@ write_def $::env(MEASURE_DEF)
 # ---------------------------------------------------------------------------
 
 source $kit/layer_rc.tcl
+if {$::env(MEASURE_ESTIMATE) eq "global_routing"} {
+    source $kit/global_route_rc.tcl
+}
 estimate_parasitics -$::env(MEASURE_ESTIMATE) -spef_file $::env(MEASURE_SPEF)
 
 foreach file [list $::env(MEASURE_DEF) $::env(MEASURE_SPEF)] {

@@ -131,6 +131,42 @@ foreach row $rows {
 close $out
 file rename -force $::env(MEASURE_SLACKS).new $::env(MEASURE_SLACKS)
 
+# Nets of the worst paths, whose estimates the global-route table compares
+# with extraction
+if {[info exists ::env(MEASURE_PATH_NETS)] && $::env(MEASURE_PATH_NETS) ne ""} {
+    set nets [dict create]
+    foreach row [lrange $rows 0 [expr {$::env(MEASURE_PATH_COUNT) - 1}]] {
+        set endpoint [get_pins -quiet [lindex $row 0]]
+        if {$endpoint eq ""} {
+            set endpoint [get_ports [lindex $row 0]]
+        }
+        set path [lindex [find_timing_paths -to $endpoint -path_delay max -group_path_count 1] 0]
+        if {$path eq ""} {
+            error "no path to [lindex $row 0]"
+        }
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[string first / [get_full_name $pin]] < 0} {
+                set net [get_nets -quiet [get_full_name $pin]]
+            } else {
+                set net [get_nets -quiet -of_objects $pin]
+            }
+            if {$net ne ""} {
+                dict set nets [get_full_name $net] 1
+            }
+        }
+    }
+    if {![dict size $nets]} {
+        error "no nets on the worst paths"
+    }
+    set out [open $::env(MEASURE_PATH_NETS).new w]
+    puts $out "# nets of the worst $::env(MEASURE_PATH_COUNT) setup paths at stage $stage: [dict size $nets]"
+    puts $out [join [lsort [dict keys $nets]] \n]
+    close $out
+    file rename -force $::env(MEASURE_PATH_NETS).new $::env(MEASURE_PATH_NETS)
+    puts "stage_slack: [dict size $nets] nets on the worst $::env(MEASURE_PATH_COUNT) paths"
+}
+
 # Worst path of each group, for the run records
 with_output_to_variable paths {
     report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1
