@@ -73,7 +73,8 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_stamp,sdc_$(mode),$(HANDOF
     $(HANDOFF_ODB) $(HANDOFF_REPO)/constraints/$(HANDOFF_TOP).$(mode).sdc /opt/signoff/sdc.tcl \
     $(HANDOFF_SOURCE)/resolve_sdc.tcl $(sort $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBS_$(corner)))))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_stamp,lib_$(corner),$(HANDOFF_STAMPS)/spef.sha \
-    $(HANDOFF_STAMPS)/sdc_func.sha $(HANDOFF_ODB) $(HANDOFF_SOURCE)/timing_model.tcl $(HANDOFF_LIBS_$(corner)))))
+    $(HANDOFF_STAMPS)/sdc_func.sha $(HANDOFF_ODB) $(HANDOFF_SOURCE)/timing_model.tcl $(HANDOFF_SOURCE)/liberty_margin.py \
+    $(HANDOFF_LIBS_$(corner)))))
 
 # ---------------------------------------------------------------------------
 # Views
@@ -119,14 +120,21 @@ endef
 
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
 
+# The model's tables are then moved to the block's own timing of each port
+# wherever they lay on the optimistic side of it.
 define handoff_lib
 $(HANDOFF_OUT)/$(HANDOFF_TOP)_$(1).lib: $(HANDOFF_STAMPS)/lib_$(1).sha | $(HANDOFF_SPEFS) $(HANDOFF_OUT)/$(HANDOFF_TOP).func.sdc
 	@mkdir -p $(HANDOFF_LOGS)
 	@echo "handoff: timing abstract at $(1)"
 	@cd $(HANDOFF_OUT) && HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))" \
 	    HANDOFF_SPEF=$(HANDOFF_OUT)/$(HANDOFF_TOP)_$(1).spef HANDOFF_SDC=$(HANDOFF_OUT)/$(HANDOFF_TOP).func.sdc \
-	    HANDOFF_LIB=$$@ $(PNR) $(HANDOFF_SOURCE)/timing_model.tcl > $(HANDOFF_LOGS)/lib_$(1).log 2>&1 \
+	    HANDOFF_LIB=$$@ HANDOFF_MODEL=$(HANDOFF_LOGS)/lib_$(1).model HANDOFF_TIMED=$(HANDOFF_LOGS)/lib_$(1).timed \
+	    $(PNR) $(HANDOFF_SOURCE)/timing_model.tcl > $(HANDOFF_LOGS)/lib_$(1).log 2>&1 \
 	    || { tail -5 $(HANDOFF_LOGS)/lib_$(1).log; exit 1; }
+	@$(HANDOFF_PYTHON) $(HANDOFF_SOURCE)/liberty_margin.py --model $(HANDOFF_LOGS)/lib_$(1).model \
+	    --timed $(HANDOFF_LOGS)/lib_$(1).timed --out $$@.new | tee $(HANDOFF_LOGS)/margin_$(1).log \
+	    | sed 's/^liberty_margin:/liberty_margin: $(1)/'; test $$$${PIPESTATUS[0]} -eq 0
+	@mv $$@.new $$@
 endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lib,$(corner))))
