@@ -98,6 +98,8 @@ def read_slacks(path):
     return slacks
 
 
+# A port whose slack through the abstract is better than flat timing fails
+# the check. Pessimistic deviations are counted against the target.
 def compare(args):
     flat = read_slacks(args.flat)
     abstract = read_slacks(args.abstract)
@@ -109,7 +111,9 @@ def compare(args):
     checks += [(1, "hold")] if "hold" in args.checks else []
     skipped = set(args.skip)
     worst = {kind: (0.0, None) for _, kind in checks}
-    misses = []
+    optimistic = []
+    beyond = []
+    unmatched = []
     timed = 0
     for port in sorted(flat):
         for index, kind in checks:
@@ -122,14 +126,17 @@ def compare(args):
             if flat_slack is None and abstract_slack is None:
                 continue
             if flat_slack is None or abstract_slack is None:
-                misses.append(f"{port} {kind}: flat {flat_slack}, abstract {abstract_slack}")
+                unmatched.append(f"{port} {kind}: flat {flat_slack}, abstract {abstract_slack}")
                 continue
             timed += 1
             deviation = abstract_slack - flat_slack
-            if abs(deviation) > abs(worst[kind][0]) or worst[kind][1] is None:
+            if worst[kind][1] is None or deviation > worst[kind][0]:
                 worst[kind] = (deviation, port)
-            if abs(deviation) > max(args.within_ps, args.within_pct / 100.0 * abs(flat_slack)):
-                misses.append(f"{port} {kind}: flat {flat_slack:.2f} ps, abstract {abstract_slack:.2f} ps")
+            line = f"{port} {kind}: flat {flat_slack:.2f} ps, abstract {abstract_slack:.2f} ps"
+            if deviation > args.tolerance_ps:
+                optimistic.append((deviation, f"{line}, optimistic by {deviation:.2f} ps"))
+            elif -deviation > max(args.within_ps, args.within_pct / 100.0 * abs(flat_slack)):
+                beyond.append((-deviation, f"{line}, pessimistic by {-deviation:.2f} ps"))
     if timed == 0:
         fail(f"{args.corner}: no port is timed")
     unknown = [entry for entry in skipped
@@ -138,13 +145,25 @@ def compare(args):
         fail(f"{args.corner}: no such port or check to leave out: {' '.join(sorted(unknown))}")
 
     for kind, (deviation, port) in worst.items():
-        print(f"check_liberty: {args.corner} {kind}: worst deviation {deviation:+.2f} ps at {port}")
-    for miss in misses[:50]:
-        print(f"check_liberty: {args.corner} {miss}")
-    if misses:
-        fail(f"{args.corner}: {len(misses)} port slacks differ by more than {args.within_ps} ps "
-             f"and {args.within_pct}%")
-    print(f"check_liberty: PASS {args.corner}, {timed} port slacks within {args.within_ps} ps or {args.within_pct}%")
+        print(f"check_liberty: {args.corner} {kind}: most optimistic deviation {deviation:+.2f} ps at {port}")
+    if beyond:
+        beyond.sort(reverse=True)
+        print(f"check_liberty: {args.corner} target missed: {len(beyond)} port slacks pessimistic by more than "
+              f"{args.within_ps} ps and {args.within_pct}%, worst {beyond[0][0]:.2f} ps")
+        for _, entry in beyond[:args.listed]:
+            print(f"check_liberty: {args.corner} {entry}")
+    else:
+        print(f"check_liberty: {args.corner} target met: no port slack pessimistic by more than "
+              f"{args.within_ps} ps and {args.within_pct}%")
+    for entry in unmatched[:50]:
+        print(f"check_liberty: {args.corner} {entry}")
+    for _, entry in sorted(optimistic, reverse=True)[:50]:
+        print(f"check_liberty: {args.corner} {entry}")
+    if unmatched or optimistic:
+        fail(f"{args.corner}: {len(optimistic)} port slacks better through the abstract than flat by more "
+             f"than {args.tolerance_ps} ps, {len(unmatched)} timed on one side only")
+    print(f"check_liberty: PASS {args.corner}, no port slack of {timed} better through the abstract than "
+          f"flat by more than {args.tolerance_ps} ps")
 
 
 parser = argparse.ArgumentParser()
@@ -167,9 +186,11 @@ comparison.add_argument("--flat", required=True)
 comparison.add_argument("--abstract", required=True)
 comparison.add_argument("--corner", required=True)
 comparison.add_argument("--checks", default="setup,hold")
+comparison.add_argument("--tolerance-ps", type=float, default=0.05)
 comparison.add_argument("--within-ps", type=float, default=1.0)
 comparison.add_argument("--within-pct", type=float, default=1.0)
 comparison.add_argument("--skip", action="append", default=[], metavar="PORT:CHECK")
+comparison.add_argument("--listed", type=int, default=10)
 comparison.set_defaults(run=compare)
 
 arguments = parser.parse_args()

@@ -189,7 +189,9 @@ handoff-check-link:
 # Flat timing of the routed netlist against the abstract in a wrapper, at
 # each corner, under the resolved functional constraints with the budgets
 # counted from the clock port. Setup is compared at SS and TT, hold at TT
-# and FF.
+# and FF. A port slack better through the abstract than flat by more than
+# 0.05 ps fails. Pessimistic deviations beyond 1 ps and 1% are listed
+# against the target.
 HANDOFF_COMPARE_SS = setup
 HANDOFF_COMPARE_TT = setup,hold
 HANDOFF_COMPARE_FF = hold
