@@ -260,19 +260,23 @@ define handoff_case
 endef
 
 # Each check must fail on a damaged view, and the LEF and SPEF checks on a
-# missing one, each for the reason that the case gives.
+# missing one, each for the reason that the case gives. The Liberty cases
+# cut one port's constraint tables, which makes that port optimistic.
 handoff-cases: $(HANDOFF_VIEWS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/flat_$(corner).slack)
-	@mkdir -p $(HANDOFF_CASES)
+	@mkdir -p $(HANDOFF_CASES)/setup_reduced $(HANDOFF_CASES)/hold_reduced
 	$(HANDOFF_TESTS)/handoff_lef_moved_pin.sh $(HANDOFF_OUT)/$(HANDOFF_TOP).lef $(HANDOFF_CASES)/moved_pin.lef clk 0.108
-	$(HANDOFF_TESTS)/handoff_lib_scaled.sh $(HANDOFF_OUT)/$(HANDOFF_TOP)_SS.lib $(HANDOFF_CASES)/scaled_SS.lib in_valid 1.5
+	$(HANDOFF_TESTS)/handoff_lib_scaled.sh $(HANDOFF_OUT)/$(HANDOFF_TOP)_SS.lib $(HANDOFF_CASES)/scaled_SS.lib in_valid 0.9
+	$(HANDOFF_TESTS)/handoff_lib_scaled.sh $(HANDOFF_OUT)/$(HANDOFF_TOP)_FF.lib $(HANDOFF_CASES)/scaled_FF.lib 'scan_in[13]' 0.8
 	$(HANDOFF_TESTS)/handoff_netlist_unknown_cell.sh $(HANDOFF_OUT)/$(HANDOFF_TOP).v $(HANDOFF_CASES)/unknown_cell.v \
 	    input364 NOSUCHBUF_ASAP7_75t_R
 	$(HANDOFF_TESTS)/handoff_spef_dropped_net.sh $(HANDOFF_OUT)/$(HANDOFF_TOP)_SS.spef $(HANDOFF_CASES)/dropped_net_SS.spef \
 	    net4690
 	$(call handoff_case,lef_moved_pin,handoff-check-lef HANDOFF_CHECK_LEF=$(HANDOFF_CASES)/moved_pin.lef,^check_lef: pin clk: )
 	$(call handoff_case,lef_missing,handoff-check-lef HANDOFF_CHECK_LEF=$(HANDOFF_CASES)/no_such.lef,^check_lef: FAIL cannot read)
-	$(call handoff_case,lib_scaled,handoff-check-liberty HANDOFF_CHECK_LIB_SS=$(HANDOFF_CASES)/scaled_SS.lib \
-	    HANDOFF_ABSTRACT_SLACKS=$(HANDOFF_CASES),^check_liberty: SS in_valid setup: )
+	$(call handoff_case,lib_setup_reduced,handoff-check-liberty HANDOFF_CHECK_LIB_SS=$(HANDOFF_CASES)/scaled_SS.lib \
+	    HANDOFF_ABSTRACT_SLACKS=$(HANDOFF_CASES)/setup_reduced,^check_liberty: SS in_valid setup: .* optimistic by )
+	$(call handoff_case,lib_hold_reduced,handoff-check-liberty HANDOFF_CHECK_LIB_FF=$(HANDOFF_CASES)/scaled_FF.lib \
+	    HANDOFF_ABSTRACT_SLACKS=$(HANDOFF_CASES)/hold_reduced,^check_liberty: FF scan_in.13. hold: .* optimistic by )
 	$(call handoff_case,link_unknown_cell,handoff-check-link HANDOFF_CHECK_NETLIST=$(HANDOFF_CASES)/unknown_cell.v,^check_link: FAIL .*unknown_cell.v does not link)
 	$(call handoff_case,spef_dropped_net,handoff-check-spef HANDOFF_CHECK_SPEFS=$(HANDOFF_CASES)/dropped_net_SS.spef,^check_spef: .*no D_NET for net4690 )
 	$(call handoff_case,spef_missing,handoff-check-spef HANDOFF_CHECK_SPEFS=$(HANDOFF_CASES)/no_such.spef,^check_spef: FAIL cannot read)

@@ -6,7 +6,9 @@
 # tests/cases/handoff_lib_scaled.sh LIB OUT PIN FACTOR
 #
 # Writes a copy of the timing abstract with every table value in the group
-# of PIN multiplied by FACTOR. The Liberty check must then fail on PIN.
+# of PIN multiplied by FACTOR. An input's group holds its setup and hold
+# constraints, so a FACTOR below one makes PIN optimistic, and the Liberty
+# check must then fail on it.
 set -euo pipefail
 
 lib=$1
