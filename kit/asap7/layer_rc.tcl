@@ -179,7 +179,7 @@ if {$estimate_calibration ne ""} {
         } else {
             set estimate_scale [format %.4f [expr {$applied * $extracted / $estimated}]]
         }
-        set estimate_source "calibration, [dict get $fields nets] nets"
+        set estimate_source "calibration"
     }
     close $channel
     if {$estimate_source eq "no calibration"} {
