@@ -51,11 +51,7 @@ write_timing_model -library_name ${top}_$corner -cell_name $top $written
 # report on paths through an adder's carry-to-sum arc, so every port is
 # timed here again and the margin step raises whatever table lies below.
 set port_clock [dict create]
-set port_load  [dict create]
 foreach line [split $constraints \n] {
-    if {[regexp {^set_load -pin_load (\S+) \[get_ports \{([^\}]+)\}\]$} $line -> load port]} {
-        dict set port_load $port $load
-    }
     if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{([^\}]+)\}\]$} \
             $line -> direction clock port]} {
         dict set port_clock $port [list $direction $clock]
@@ -66,7 +62,6 @@ if {[dict size $port_clock] == 0} {
 }
 
 # Ports are timed from their clock's edge at the clock port, as the arcs are.
-# The loads of the outputs stay those of the constraints.
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 set timed_inputs {}
@@ -89,8 +84,10 @@ if {$timed_inputs eq "" || $timed_outputs eq ""} {
 # its wire. Early paths are therefore timed with the wires of the data and
 # clock ports taken as ideal, which leaves early arrivals in the abstract
 # below those of flat timing instead of above them.
-set clock_slews {10 20 40}
-set data_slews  {5 10 20 40 80}
+# Points between the table indices as well, where interpolation errs most
+set clock_slews  {10 15 20 30 40}
+set data_slews   {5 10 20 40 80}
+set output_loads {0 3 7 10 15 20 25 30 40 60}
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -109,6 +106,15 @@ foreach port [concat $timed_inputs $clock_ports] {
         set_assigned_delay -net -min -from [get_ports $port] -to $loads 0
         dict set wire_loads $port $loads
     }
+}
+
+# A path end lives only until the next search, so its slack is read at once.
+proc worst_slack {args} {
+    set paths [find_timing_paths {*}$args -group_path_count 1]
+    if {$paths eq ""} {
+        return ""
+    }
+    return [get_property [lindex $paths 0] slack]
 }
 
 proc set_port_slew {port slew} {
@@ -133,15 +139,14 @@ foreach clock_slew $clock_slews {
         foreach port $timed_inputs {
             set period [get_property [get_clocks [lindex [dict get $port_clock $port] 1]] period]
             foreach transition {rise fall} {
-                set setup [find_timing_paths -${transition}_from [get_ports $port] -path_delay max -group_path_count 1]
-                set hold  [find_timing_paths -${transition}_from [get_ports $port] -path_delay min -group_path_count 1]
+                set setup [worst_slack -${transition}_from [get_ports $port] -path_delay max]
+                set hold  [worst_slack -${transition}_from [get_ports $port] -path_delay min]
                 if {$setup ne ""} {
                     puts $table [format "%s setup %s %g %g %.4f" $port $transition $clock_slew $data_slew \
-                        [expr {$period - [get_property [lindex $setup 0] slack]}]]
+                        [expr {$period - $setup}]]
                 }
                 if {$hold ne ""} {
-                    puts $table [format "%s hold %s %g %g %.4f" $port $transition $clock_slew $data_slew \
-                        [expr {-[get_property [lindex $hold 0] slack]}]]
+                    puts $table [format "%s hold %s %g %g %.4f" $port $transition $clock_slew $data_slew [expr {-$hold}]]
                 }
             }
         }
@@ -150,25 +155,27 @@ foreach clock_slew $clock_slews {
 
 # Clock-to-output delays, not derated
 # The model writes these arcs without the block's derate, and the tile's
-# derate reaches them as it does any cell arc.
+# derate reaches them as it does any cell arc. The tile's load is not known,
+# so the outputs are timed over a range of loads.
 unset_timing_derate
 foreach clock_slew $clock_slews {
     foreach port $clock_ports {
         set_port_slew $port $clock_slew
     }
-    foreach port $timed_outputs {
-        set load [expr {[dict exists $port_load $port] ? [dict get $port_load $port] : 0}]
-        set period [get_property [get_clocks [lindex [dict get $port_clock $port] 1]] period]
-        foreach transition {rise fall} {
-            set late  [find_timing_paths -${transition}_to [get_ports $port] -path_delay max -group_path_count 1]
-            set early [find_timing_paths -${transition}_to [get_ports $port] -path_delay min -group_path_count 1]
-            if {$late ne ""} {
-                puts $table [format "%s late %s %g %g %.4f" $port $transition $clock_slew $load \
-                    [expr {$period - [get_property [lindex $late 0] slack]}]]
-            }
-            if {$early ne ""} {
-                puts $table [format "%s early %s %g %g %.4f" $port $transition $clock_slew $load \
-                    [get_property [lindex $early 0] slack]]
+    foreach load $output_loads {
+        set_load -pin_load $load [get_ports $timed_outputs]
+        foreach port $timed_outputs {
+            set period [get_property [get_clocks [lindex [dict get $port_clock $port] 1]] period]
+            foreach transition {rise fall} {
+                set late  [worst_slack -${transition}_to [get_ports $port] -path_delay max]
+                set early [worst_slack -${transition}_to [get_ports $port] -path_delay min]
+                if {$late ne ""} {
+                    puts $table [format "%s late %s %g %g %.4f" $port $transition $clock_slew $load \
+                        [expr {$period - $late}]]
+                }
+                if {$early ne ""} {
+                    puts $table [format "%s early %s %g %g %.4f" $port $transition $clock_slew $load $early]
+                }
             }
         }
     }
