@@ -164,6 +164,10 @@ def compare(args):
              f"than {args.tolerance_ps} ps, {len(unmatched)} timed on one side only")
     print(f"check_liberty: PASS {args.corner}, no port slack of {timed} better through the abstract than "
           f"flat by more than {args.tolerance_ps} ps")
+    if args.target and beyond:
+        print(f"check_liberty: MISS {args.corner}: {len(beyond)} port slacks pessimistic by more than "
+              f"{args.within_ps} ps and {args.within_pct}%, worst {beyond[0][0]:.2f} ps")
+        sys.exit(1)
 
 
 parser = argparse.ArgumentParser()
@@ -191,6 +195,8 @@ comparison.add_argument("--within-ps", type=float, default=1.0)
 comparison.add_argument("--within-pct", type=float, default=1.0)
 comparison.add_argument("--skip", action="append", default=[], metavar="PORT:CHECK")
 comparison.add_argument("--listed", type=int, default=10)
+comparison.add_argument("--target", action="store_true",
+                        help="also fail on pessimism beyond --within-ps and --within-pct")
 comparison.set_defaults(run=compare)
 
 arguments = parser.parse_args()

@@ -73,7 +73,7 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_stamp,sdc_$(mode),$(HANDOF
     $(HANDOFF_ODB) $(HANDOFF_REPO)/constraints/$(HANDOFF_TOP).$(mode).sdc /opt/signoff/sdc.tcl \
     $(HANDOFF_SOURCE)/resolve_sdc.tcl $(sort $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBS_$(corner)))))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_stamp,lib_$(corner),$(HANDOFF_STAMPS)/spef.sha \
-    $(HANDOFF_STAMPS)/sdc_func.sha $(HANDOFF_ODB) $(HANDOFF_SOURCE)/timing_model.tcl $(HANDOFF_SOURCE)/liberty_margin.py \
+    $(HANDOFF_STAMPS)/sdc_func.sha $(HANDOFF_ODB) $(HANDOFF_SOURCE)/timing_model.tcl $(HANDOFF_SOURCE)/liberty_margin.py $(HANDOFF_SOURCE)/handoff.mk \
     $(HANDOFF_LIBS_$(corner)))))
 
 # ---------------------------------------------------------------------------
@@ -121,7 +121,12 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
 
 # The model's tables are then moved to the block's own timing of each port
-# wherever they lay on the optimistic side of it.
+# wherever they lay on the optimistic side of it. The layout engine, which
+# does that timing, reads an output buffer up to 0.9 ps faster than the
+# sign-off timer into loads beyond the block's own (HB1xp67 into 25 fF), so
+# the late clock-to-output tables carry 1 ps more.
+HANDOFF_LATE_GUARD = 1.0
+
 define handoff_lib
 $(HANDOFF_OUT)/$(HANDOFF_TOP)_$(1).lib: $(HANDOFF_STAMPS)/lib_$(1).sha | $(HANDOFF_SPEFS) $(HANDOFF_OUT)/$(HANDOFF_TOP).func.sdc
 	@mkdir -p $(HANDOFF_LOGS)
@@ -132,7 +137,7 @@ $(HANDOFF_OUT)/$(HANDOFF_TOP)_$(1).lib: $(HANDOFF_STAMPS)/lib_$(1).sha | $(HANDO
 	    $(PNR) $(HANDOFF_SOURCE)/timing_model.tcl > $(HANDOFF_LOGS)/lib_$(1).log 2>&1 \
 	    || { tail -5 $(HANDOFF_LOGS)/lib_$(1).log; exit 1; }
 	@$(HANDOFF_PYTHON) $(HANDOFF_SOURCE)/liberty_margin.py --model $(HANDOFF_LOGS)/lib_$(1).model \
-	    --timed $(HANDOFF_LOGS)/lib_$(1).timed --out $$@.new | tee $(HANDOFF_LOGS)/margin_$(1).log \
+	    --timed $(HANDOFF_LOGS)/lib_$(1).timed --late-guard $(HANDOFF_LATE_GUARD) --out $$@.new | tee $(HANDOFF_LOGS)/margin_$(1).log \
 	    | sed 's/^liberty_margin:/liberty_margin: $(1)/'; test $$$${PIPESTATUS[0]} -eq 0
 	@mv $$@.new $$@
 endef
@@ -160,8 +165,9 @@ HANDOFF_CHECK_LIB_TT  ?= $(HANDOFF_OUT)/$(HANDOFF_TOP)_TT.lib
 HANDOFF_CHECK_LIB_FF  ?= $(HANDOFF_OUT)/$(HANDOFF_TOP)_FF.lib
 HANDOFF_ABSTRACT_SLACKS ?= $(HANDOFF_CHECKS)
 
-.PHONY: handoff-check-lef handoff-check-liberty handoff-check-link handoff-check-spef
-HANDOFF_CHECK_TARGETS = handoff-check-lef handoff-check-liberty handoff-check-link handoff-check-spef
+.PHONY: handoff-check-lef handoff-check-liberty handoff-check-liberty-target handoff-check-link handoff-check-spef
+HANDOFF_CHECK_TARGETS = handoff-check-lef handoff-check-liberty handoff-check-liberty-target handoff-check-link \
+                        handoff-check-spef
 
 # Every check runs, whatever the others found.
 handoff-check:
@@ -233,14 +239,17 @@ endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_slack,$(corner))))
 
-handoff-check-liberty: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/flat_$(corner).slack \
+# The first target fails on any port that the abstract times better than
+# flat timing. The second also fails on pessimism beyond 1 ps and 1%, the
+# abstract's accuracy target.
+handoff-check-liberty handoff-check-liberty-target: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/flat_$(corner).slack \
                        $(HANDOFF_ABSTRACT_SLACKS)/abstract_$(corner).slack)
 	@status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
 	    case $$corner in SS) checks=$(HANDOFF_COMPARE_SS);; TT) checks=$(HANDOFF_COMPARE_TT);; *) checks=$(HANDOFF_COMPARE_FF);; esac; \
 	    $(HANDOFF_PYTHON) $(HANDOFF_SOURCE)/check_liberty.py compare --corner $$corner --checks $$checks \
 	        --flat $(HANDOFF_CHECKS)/flat_$$corner.slack --abstract $(HANDOFF_ABSTRACT_SLACKS)/abstract_$$corner.slack \
-	        $(HANDOFF_COMPARE_SKIP) || status=1; \
+	        $(HANDOFF_COMPARE_SKIP) $(if $(filter %-target,$@),--target) || status=1; \
 	done; \
 	exit $$status
 
@@ -263,10 +272,11 @@ endef
 # missing one, each for the reason that the case gives. The Liberty cases
 # cut one port's constraint tables, which makes that port optimistic.
 handoff-cases: $(HANDOFF_VIEWS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/flat_$(corner).slack)
-	@mkdir -p $(HANDOFF_CASES)/setup_reduced $(HANDOFF_CASES)/hold_reduced
+	@mkdir -p $(HANDOFF_CASES)/setup_reduced $(HANDOFF_CASES)/hold_reduced $(HANDOFF_CASES)/setup_raised
 	$(HANDOFF_TESTS)/handoff_lef_moved_pin.sh $(HANDOFF_OUT)/$(HANDOFF_TOP).lef $(HANDOFF_CASES)/moved_pin.lef clk 0.108
 	$(HANDOFF_TESTS)/handoff_lib_scaled.sh $(HANDOFF_OUT)/$(HANDOFF_TOP)_SS.lib $(HANDOFF_CASES)/scaled_SS.lib in_valid 0.9
 	$(HANDOFF_TESTS)/handoff_lib_scaled.sh $(HANDOFF_OUT)/$(HANDOFF_TOP)_FF.lib $(HANDOFF_CASES)/scaled_FF.lib 'scan_in[13]' 0.8
+	$(HANDOFF_TESTS)/handoff_lib_scaled.sh $(HANDOFF_OUT)/$(HANDOFF_TOP)_SS.lib $(HANDOFF_CASES)/raised_SS.lib in_valid 1.5
 	$(HANDOFF_TESTS)/handoff_netlist_unknown_cell.sh $(HANDOFF_OUT)/$(HANDOFF_TOP).v $(HANDOFF_CASES)/unknown_cell.v \
 	    input364 NOSUCHBUF_ASAP7_75t_R
 	$(HANDOFF_TESTS)/handoff_spef_dropped_net.sh $(HANDOFF_OUT)/$(HANDOFF_TOP)_SS.spef $(HANDOFF_CASES)/dropped_net_SS.spef \
@@ -277,6 +287,8 @@ handoff-cases: $(HANDOFF_VIEWS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CH
 	    HANDOFF_ABSTRACT_SLACKS=$(HANDOFF_CASES)/setup_reduced,^check_liberty: SS in_valid setup: .* optimistic by )
 	$(call handoff_case,lib_hold_reduced,handoff-check-liberty HANDOFF_CHECK_LIB_FF=$(HANDOFF_CASES)/scaled_FF.lib \
 	    HANDOFF_ABSTRACT_SLACKS=$(HANDOFF_CASES)/hold_reduced,^check_liberty: FF scan_in.13. hold: .* optimistic by )
+	$(call handoff_case,lib_setup_raised,handoff-check-liberty-target HANDOFF_CHECK_LIB_SS=$(HANDOFF_CASES)/raised_SS.lib \
+	    HANDOFF_ABSTRACT_SLACKS=$(HANDOFF_CASES)/setup_raised,^check_liberty: SS in_valid setup: .* pessimistic by )
 	$(call handoff_case,link_unknown_cell,handoff-check-link HANDOFF_CHECK_NETLIST=$(HANDOFF_CASES)/unknown_cell.v,^check_link: FAIL .*unknown_cell.v does not link)
 	$(call handoff_case,spef_dropped_net,handoff-check-spef HANDOFF_CHECK_SPEFS=$(HANDOFF_CASES)/dropped_net_SS.spef,^check_spef: .*no D_NET for net4690 )
 	$(call handoff_case,spef_missing,handoff-check-spef HANDOFF_CHECK_SPEFS=$(HANDOFF_CASES)/no_such.spef,^check_spef: FAIL cannot read)

@@ -186,11 +186,14 @@ def apply(args):
     edits = []
     summary = {}
     for (port, kind, transition), (shortfall, table) in needs.items():
-        if shortfall <= 0:
+        guard = args.late_guard if kind == "late" else 0.0
+        if shortfall <= 0 and guard <= 0:
             continue
-        step = math.ceil(shortfall * 100 - 1e-9) / 100 * ARC[kind][2]
+        step = (math.ceil(max(shortfall, 0.0) * 100 - 1e-9) / 100 + guard) * ARC[kind][2]
         rows = [[value + step for value in row] for row in table.values]
         edits.append((table.span, format_values(rows)))
+        if shortfall <= 0:
+            continue
         count, worst, worst_port = summary.get(kind, (0, 0.0, None))
         summary[kind] = (count + 1, max(worst, shortfall), port if shortfall > worst else worst_port)
 
@@ -204,11 +207,15 @@ def apply(args):
         timed = sum(1 for key in needs if key[1] == kind)
         detail = f", worst {worst:.2f} ps at {port}" if count else ""
         print(f"liberty_margin: {kind}: {count} of {timed} tables moved{detail}")
+    if args.late_guard > 0:
+        late = sum(1 for key in needs if key[1] == "late")
+        print(f"liberty_margin: late: all {late} tables carry {args.late_guard:.2f} ps more")
 
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--model", required=True)
 parser.add_argument("--timed", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--late-guard", type=float, default=0.0)
 arguments = parser.parse_args()
 apply(arguments)

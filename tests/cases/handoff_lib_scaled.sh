@@ -8,7 +8,8 @@
 # Writes a copy of the timing abstract with every table value in the group
 # of PIN multiplied by FACTOR. An input's group holds its setup and hold
 # constraints, so a FACTOR below one makes PIN optimistic, and the Liberty
-# check must then fail on it.
+# check must then fail on it. A FACTOR well above one makes it pessimistic
+# beyond the accuracy target, on which the target's check must fail.
 set -euo pipefail
 
 lib=$1
