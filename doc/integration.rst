@@ -76,10 +76,17 @@ layout and the flat timing of the block, as listed below.
    LEF            Outline and every pin (layer, shape and position) against the
                   final DEF
    Liberty        Slack of every port path against flat timing of the block at the
-                  same corner, within 1 ps or 1%
+                  same corner: never better by more than 0.05 ps, and within
+                  1 ps or 1% as the accuracy target
    Netlists       Both netlists link against the LEF and Liberty views
    SPEF           Every net of the netlist is covered
    ============== ================================================================
+
+The abstracts of release 1.1 are never optimistic under the drivers and
+loads of the block's constraints, and are pessimistic beyond the accuracy
+target at some ports (up to 8.7 ps of input setup and 8.1 ps of ``scan_in``
+hold). The views README (section 3.3) lists that pessimism by port kind and
+how the block's derate reaches each kind of arc.
 
 3. Outline and pins
 ===================
@@ -155,8 +162,8 @@ shift period from their own ports.
 
 The constraints derate cell and net delays by 5% (late 1.05, early 0.95) and
 the SRAM macros by 10%, because the macros have a typical view only. In the
-layout of the last full sign-off run (run 29), the ``clk`` tree had an
-insertion delay of 211.7 ps at SS and a skew of 23.5 ps.
+layout of the last full sign-off run (run 33), the ``clk`` tree had an
+insertion delay of 211.8 ps at SS and a skew of 22.2 ps.
 
 5.2 Port budgets
 ----------------
@@ -315,7 +322,7 @@ real memories:
 
 * timing of every path into or out of a macro at the SS and FF corners, which
   uses the typical view with a 10% derate,
-* the block's power (78.1 mW at TT with the workload's activity in run 29)
+* the block's power (78.1 mW at TT with the workload's activity in run 33)
   and its static IR drop, which use the assumed macro powers,
 * DRC and LVS of the block, in which the macros are abstracts without layout,
 * the block's function, which is simulated with the project's own models of
