@@ -213,3 +213,48 @@ Excerpt of the run's log::
    ================================ ========== ==========
 
 The routed layout is in ``doc/images/gadulka_cse_routed.png`` (run 32).
+
+5. Measurement and views of run 33
+==================================
+
+``make measure`` on the same saved layout passed every check: layer RC of
+M2 to M7 within 0.1% (R) and 1.7% (C), the global-route correlation above,
+the stage margins (0.68%, 0.61% and 1.20% of the endpoints beyond 170, 40
+and 15 ps), 4.0% SLVT cells and 52.03% starting utilization. Its tables are
+the kit's calibration tables, and every value in them held, so the set-up
+generated from them equals the one that built run 32. A rebuild of run 32
+from those tables gave a byte-identical final DEF.
+
+The hand-off views were built again from run 32's layout with the timing
+abstract of views README section 3, whose tables are moved to the block's
+own timing of each port and whose clock-to-output tables carry 1 ps more.
+``make handoff-check`` then gave the results below, and ``make
+handoff-cases`` failed every check on its damaged view.
+
+.. table:: Hand-off checks, run 32's layout
+
+   ================================= ======================================================
+   Check                             Result
+   ================================= ======================================================
+   ``handoff-check-lef``             PASS, outline of 6 vertices, 798 pins
+   ``handoff-check-liberty``         PASS at SS, TT and FF, no port slack better than flat
+                                     timing by more than 0.05 ps (most optimistic -0.13,
+                                     -0.04 and -0.05 ps)
+   ``handoff-check-liberty-target``  MISS, 428, 294 and 8 port slacks more than 1 ps and
+                                     1% below flat timing, worst 8.65 ps (``hwdata[13]``
+                                     setup, SS)
+   ``handoff-check-link``            PASS, 58,823 cells of 247 masters, 796 ports
+   ``handoff-check-spef``            PASS, 62,313 connected nets in each SPEF
+   ================================= ======================================================
+
+On release 1.0's views the same optimism check fails at 43 ports at SS
+(worst 5.81 ps at ``in_valid``), 387 at TT and 305 at FF.
+
+6. Not done
+===========
+
+The per-layer split still differs (M2 carries 35 um of global route for
+every 58 um detailed), and the 80 endpoints outside 15 ps are not studied
+further. The output guard of section 5 was sized from one stronger driver
+and load (``BUFx6f_ASAP7_75t_R``, 25 fF) on release 1.0's layout and was
+not measured again on run 32's.
