@@ -255,6 +255,6 @@ On release 1.0's views the same optimism check fails at 43 ports at SS
 
 The per-layer split still differs (M2 carries 35 um of global route for
 every 58 um detailed), and the 80 endpoints outside 15 ps are not studied
-further. The output guard of section 5 was sized from one stronger driver
+further. The 1 ps output guard was sized from one stronger driver
 and load (``BUFx6f_ASAP7_75t_R``, 25 fF) on release 1.0's layout and was
 not measured again on run 32's.
