@@ -95,9 +95,9 @@ are those of the runs of section 2.
        every mode, every path between clocks timed or bounded in ``func`` and
        ``shift``), ``crossings`` (no unlisted crossing in either mode, with
        ``scan_en`` taken as 0) and ``slack`` (hold in ``shift`` +9.5 ps at FF),
-       full run 29. Floorplan check of run 28's placed layout: 16 chains of one
+       full run 34. Floorplan check of run 34's placed layout: 16 chains of one
        clock each, 6 synchronizers with adjacent stages, no chain ending on a
-       first stage. Scan shift of run 28's final netlist: 16 of 16 chains.
+       first stage. Scan shift of run 34's final netlist: 16 of 16 chains.
    * - DR-7
      - medium
      - A fabric reset on the edge at which the core samples the configuration
@@ -133,7 +133,7 @@ are those of the runs of section 2.
      - Sub-word and misaligned transfers get an ERROR response. ``htrans[0]``
        is listed as an unread input with its reason.
      - ``ahb`` with sub-word, misaligned, IDLE, BUSY and SEQ transfers. Sign-
-       off ``structure``, full run 29: 7 of 7 items, with ``htrans[0]`` among
+       off ``structure``, full run 34: 7 of 7 items, with ``htrans[0]`` among
        the 9 listed unread inputs.
    * - SR-1
      - high
@@ -204,7 +204,7 @@ are those of the runs of section 2.
        carries a complete set.
      - ``fabric_reset`` with ``hresetn`` falling 0 to 7 ``fclk`` cycles into a
        COMMIT. The core used the old set at 0 cycles and the new set at 1 to 7,
-       and never a mixed one. Sign-off ``crossings``, full run 29 (208
+       and never a mixed one. Sign-off ``crossings``, full run 34 (208
        qualified crossings from ``u_cdc.config_hold``). The race itself is not
        simulated, since the simulator cannot reproduce it. It rests on the hold
        register's load enable, which in ``cse_cdc`` is the accepted COMMIT
@@ -215,8 +215,9 @@ are those of the runs of section 2.
 
 The rows rest on the runs below. The testbench ran on the frozen RTL
 (0b0cd79), through the sign-off bench check as ``make bench`` runs it. The
-floorplan check and the scan shift ran on saved copies of the placed layout,
-final netlist and chain file of run 28, the layout that run 29 judged.
+floorplan check, the scan shift and the sign-off command ran in run 34,
+``make signoff`` in a clean clone of release 1.1, on one layout, which is
+byte-identical to run 32's that run 33 judged and recorded.
 
 .. table:: Runs
 
@@ -224,16 +225,16 @@ final netlist and chain file of run 28, the layout that run 29 judged.
    Run                                              Inputs                            Result
    ================================================ ================================= ===================================
    Testbench, ten runs (sign-off ``bench``)         RTL 0b0cd79, bench at 13546d7     10 of 10 ``BENCH PASS``
-   Full sign-off run 29 (``runs/runs.rst``)         Layout of RTL 0b0cd79 at d253c3b  29 checks passed,
+   Full sign-off in run 34 (``runs/runs.rst``)      Layout of RTL 0b0cd79 at df1f111  30 checks passed,
                                                                                       ``SIGNOFF PASS``
-   Floorplan check (``checks/floorplan_check.tcl``, Placed layout of run 28           55 of 55 items passed
+   Floorplan check (``checks/floorplan_check.tcl``, Placed layout of run 34           55 of 55 items passed
    the check of ``make floorplan-check``)
    Scan shift (``scripts/scan_shift.sh``, the       Final netlist and chain file of   16 of 16 chains passed
-   check of ``make scan-shift``)                    run 28
+   check of ``make scan-shift``)                    run 34
    ``python3 model/bank_conflicts.py 1 112``        Model of the sorted map only      Table printed, no verdict
    ================================================ ================================= ===================================
 
-In run 29 the sign-off ``gatesim`` check also ran the ten testbench runs on the
+In run 34 the sign-off ``gatesim`` check also ran the ten testbench runs on the
 synthesized and the final netlists, and all 20 passed. The unit testbenches in
 ``tests/units`` have no make target and were not run for this table, so no
 row rests on them.

@@ -54,4 +54,6 @@ not give. Each run has a record in this folder.
    31  Release clone, --release       signoff  +87.5     0          +9.5    0        0     8,282     r10_release.rst
    32  Estimates scaled at grt        final    +84.2     0          +10.3   0        0     8,285     r11_estimate.rst
    33  Sign-off of run 32, recorded   signoff  +86.3     0          +9.5    0        0     8,285     r11_estimate.rst
+   34  Release clone, make signoff    signoff  +86.3     0          +9.5    0        0     8,285     r12_release.rst
+   35  Release clone, --release       signoff  +86.3     0          +9.5    0        0     8,285     r12_release.rst
    === ============================== ======== ========= ========== ======= ======== ===== ========= ===================

@@ -11,48 +11,50 @@ around the integrator.
 
 ![Routed layout](doc/images/gadulka_cse_routed.png)
 
-**Signed off.** The full sign-off run of the final layout (run 29, both
+**Signed off.** The full sign-off run of the final layout (run 33, both
 modes at SS, TT and FF, recorded into `runs/signoff.csv`) ended in
-`SIGNOFF PASS` with 29 checks passed. Two of the project's own targets are
-missed and stand in `signoff/pending`: the global-route correlation and the
-timing abstract's port slacks against flat timing (see below). The level is
-flat, so its sign-off timing is already flat timing.
+`SIGNOFF PASS` with 29 checks passed. One of the project's own targets is
+missed and stands in `signoff/pending`: the timing abstract's accuracy
+against flat timing, which it misses on the pessimistic side only (see
+below). The level is flat, so its sign-off timing is already flat timing.
 
-**Release 1.0 is commit d253c3b.** A clean clone of it, with an empty build
-folder, rebuilt the same layout and views with `make signoff` (run 30) and
-passed `signoff run signoff/gadulka_cse.toml --release` (run 31, `SIGNOFF
-PASS`, 30 checks). `make signoff` itself exits with 2, since two of the
-project's own checks miss: the global-route correlation and the timing
-abstract's comparison with flat timing, both listed below and in
-`signoff/pending` (`runs/r10_release.rst`).
+**Release 1.1 is commit df1f111.** A clean clone of it, with an empty build
+folder, rebuilt the layout and views of run 32 with `make signoff` (run 34)
+and passed `signoff run signoff/gadulka_cse.toml --release` (run 35,
+`SIGNOFF PASS`). `make signoff` itself exits with 2, since the abstract's
+accuracy target (`make handoff-check-liberty-target`) misses, as listed
+below and in `signoff/pending` (`runs/r12_release.rst`). Release 1.0
+(commit d253c3b, runs 29 to 31) is superseded.
 
 ## Targets and results
 
-The table gives each target of the specification against run 29, the
-sign-off of run 28's layout (`runs/r09_closure.rst`), or against the
-project's own script named in the last column, run on the same saved
-layout. That layout is built by the sources of commit d253c3b, whose kit
-calibration tables come from run 29's own measurement.
+The table gives each target of the specification against run 34, the
+`make signoff` of the release clone, which ran the sign-off command and the
+project's own checks on one layout (`runs/r12_release.rst`). That layout is
+byte-identical to run 32's, which run 33 signed off and recorded
+(`runs/r11_estimate.rst`), and its kit calibration tables come from run 33's
+own measurement.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock | 1.0 GHz core, 400 MHz fabric | 1.0 ns and 2.5 ns in `func`, 10 ns in `shift` | constraints, sign-off `sdc` PASS |
-| Setup slack, SS, 5% OCV, 30/75 ps uncertainty | no negative slack | +87.5 ps (`func`), +343.5 ps (`shift`) | sign-off `slack` PASS, run 29 |
-| Hold slack, SS and FF, 10 ps uncertainty | no negative slack | +9.5 ps at FF, +22.0 ps at SS | sign-off `slack` PASS, run 29 |
-| Port budgets (400, 500, 550, 1,100 ps) | from the mean clock arrival | port skew 14.0 ps | sign-off `sdc`, `clocks` PASS, run 29 |
-| Size | about 48,000 cells | 48,248 at the first synthesis (run 2), 49,686 now | sign-off `size` PASS, run 29 |
-| Die area | at most 45,300 um2 | 45,244 um2 | sign-off `goals` PASS, run 29 |
-| Starting utilization | 52% over the L | 52.03% | `make measure-util`, run 29 |
-| SLVT share | at most 25% of cells | 4.0% (2,327 of 58,768) | `make measure-slvt`, run 29 |
-| Static IR drop, per rail | at most 2% | 1.44% (worst rail), bumps 50 um apart on M9 | sign-off `ir` PASS, run 29 (estimate: SRAM views are typical only) |
-| Layer RC against OpenRCX | within 5% per layer | M2 to M7 within 0.1% (R) and 1.7% (C) | `make measure-rc`, run 29 |
-| Global route against extracted slack | 15 ps on 90% of the worst 1,000 | **84.5%** | `make measure-grt`, run 29; open |
-| Stage margins (placement 170, tree 40, global route 15 ps) | under 2% of endpoints beyond | 0.66%, 0.58%, 0.43% | `make measure-margins`, run 29 |
-| Full box, first input to drain start | under 1,300 cycles | 1,230 (random order), 964 (lattice order) | testbench `workload` and `orders`; sign-off `goals` PASS |
-| Force-pipeline ready to first record | at most 6 cycles | 0 | sign-off `goals` PASS (`bench_drain_latency_cycles`), run 29 |
-| DRC (kit deck) and LVS | no class beyond a stock block's | no DRC marker beyond the stock classes, LVS clean (SRAMs as black boxes) | sign-off `drc`, `lvs` PASS, run 29 |
-| Routing | no marker, no open or short | 0 markers | sign-off `routing` PASS, run 29 |
-| Timing abstract | port slacks within 1 ps or 1% of flat timing | **worst 5.8 ps** (setup, `in_valid`, SS) | `make handoff-check`, run 29's layout; open |
+| Setup slack, SS, 5% OCV, 30/75 ps uncertainty | no negative slack | +86.3 ps (`func`), +343.5 ps (`shift`) | sign-off `slack` PASS, run 34 |
+| Hold slack, SS and FF, 10 ps uncertainty | no negative slack | +9.5 ps at FF, +22.0 ps at SS | sign-off `slack` PASS, run 34 |
+| Port budgets (400, 500, 550, 1,100 ps) | from the mean clock arrival | port skew 12.6 ps | sign-off `sdc`, `clocks` PASS, run 34 |
+| Size | about 48,000 cells | 48,248 at the first synthesis (run 2), 49,686 now | sign-off `size` PASS, run 34 |
+| Die area | at most 45,300 um2 | 45,244 um2 | sign-off `goals` PASS, run 34 |
+| Starting utilization | 52% over the L | 52.03% | `make measure-util`, run 34 |
+| SLVT share | at most 25% of cells | 4.0% (2,326 of 58,814) | `make measure-slvt`, run 34 |
+| Static IR drop, per rail | at most 2% | 1.44% (worst rail), bumps 50 um apart on M9 | sign-off `ir` PASS, run 34 (estimate: SRAM views are typical only) |
+| Layer RC against OpenRCX | within 5% per layer | M2 to M7 within 0.1% (R) and 1.7% (C) | `make measure-rc`, run 34 |
+| Global route against extracted slack | 15 ps on 90% of the worst 1,000 | 92.0% | `make measure-grt`, run 34 |
+| Stage margins (placement 170, tree 40, global route 15 ps) | under 2% of endpoints beyond | 0.68%, 0.61%, 1.20% | `make measure-margins`, run 34 |
+| Full box, first input to drain start | under 1,300 cycles | worst 1,243 (random order, testbench `orders`), 964 (lattice order) | sign-off `bench` and `goals` PASS, run 34 |
+| Force-pipeline ready to first record | at most 6 cycles | 0 | sign-off `goals` PASS (`bench_drain_latency_cycles`), run 34 |
+| DRC (kit deck) and LVS | no class beyond a stock block's | no DRC marker beyond the stock classes, LVS clean (SRAMs as black boxes) | sign-off `drc`, `lvs` PASS, run 34 |
+| Routing | no marker, no open or short | 0 markers | sign-off `routing` PASS, run 34 |
+| Timing abstract, never optimistic | no port slack better than flat timing | none better by more than 0.05 ps | `make handoff-check-liberty`, run 34 |
+| Timing abstract, accuracy | port slacks within 1 ps or 1% of flat timing | **428, 294 and 8 ports** beyond at SS, TT, FF, worst 8.65 ps, all pessimistic | `make handoff-check-liberty-target`, run 34; open |
 
 ## Documents
 
@@ -85,7 +87,7 @@ where everything is written.
 | `make layout` | Clock tree, routing, the ECO stage, fill, DEF and GDS |
 | `make handoff` | Hand-off views in `build/handoff` (GDS, LEF, Liberty, netlists, SPEF, SDC, manifest) and their checks |
 | `make signoff` | Layout, hand-off views, the sign-off command, and the project's own checks |
-| `make measure` | Utilization, SLVT share, layer RC, global-route correlation and stage margins |
+| `make measure` | Utilization, SLVT share, layer RC, global-route correlation, the global-route estimate scale, route lengths by layer and stage margins |
 | `make scan-shift` | Shift through every scan chain of the routed netlist |
 | `make equiv` | Equivalence of the synthesized and placed netlists to the RTL |
 | `make ci` | What continuous integration runs (`.ci/run`) |
@@ -107,21 +109,29 @@ Closed: the function and its testbench (ten runs, mutants 30 of 30 and 20 of
 synthesized and final netlists to the RTL, clock-domain crossings, structure,
 timing in `func` and `shift` at SS, TT and FF, electrical limits, clocks,
 power grid and static drop, DRC, LVS and routing, placement and macros, the
-four-state reset check, the scan shift through all 16 chains, the stage
-margins and the other measured targets but one, and the hand-off views
-(`make handoff`) with three of their four checks. The RTL is frozen at
+four-state reset check, the scan shift through all 16 chains, every measured
+target including the global-route correlation, and the hand-off views
+(`make handoff`) with four of their five checks. The RTL is frozen at
 commit 0b0cd79 with `NUM_CELLS` = 112; the frozen outline is a 212.652 x
 212.760 um bounding box with a 70.848 x 85.320 um notch, 39,199 um2 over the
 L at 52% utilization (`runs/r08_rtl_freeze.rst`).
 
-Open, each in `signoff/pending` with its figure and cause:
+The global-route correlation closed in release 1.1 (84.5% in release 1.0,
+92.0% now). The global routes were never longer than the detailed ones: the
+24% of run record 9 came from a per-net report that adds a gcell to each
+wire, and by layer the two agree within 0.6%. The estimate read the nets of
+the worst paths 5.1% heavy, and now takes the layer capacitance scaled to
+extraction on those nets (`runs/r11_estimate.rst`, kit README section 4).
 
-- Global-route correlation: 84.5% of the worst 1,000 endpoints within 15 ps
-  (target 90%). The estimates overstate short nets, and the global routes
-  are 24% longer than the detailed ones, so sign-off reads the quantizers'
-  multipliers 11 to 12 ps better than global route. Two attempts (a smaller
-  layer reserve, estimates from the extraction rules) did not close it.
-- Timing abstract: 3, 8 and 8 port slacks at SS, TT and FF lie more than
-  1 ps and 1% from flat timing of the routed block, worst 5.8 ps of setup
-  at `in_valid` and 2.9 ps of hold at `scan_in[13]`, all optimistic. The
-  tile must keep that much margin at those ports or time them flat.
+Open, in `signoff/pending` with its figure and cause:
+
+- Timing abstract accuracy: no port is optimistic under the block's drivers
+  and loads, but 428, 294 and 8 port slacks at SS, TT and FF lie more than
+  1 ps and 1% below flat timing, worst 8.65 ps of setup at `hwdata[13]`
+  and 8.06 ps of hold at `scan_in[10]`. The pessimism is carried on
+  purpose: 1 ps on every clock-to-output arc, because the layout engine
+  that times the ports again reads output buffers up to 0.9 ps faster than
+  the sign-off timer, ideal port wires on early paths, and the model's own
+  setup tables of `hwdata` and `haddr` (`views/README.rst`, section 3.3).
+  The tile loses that much slack at those ports unless it times the block
+  flat.
