@@ -97,7 +97,7 @@ takes the nets that the target judges. The scale is 0.9517, from run 29.
 The scaled estimates act in the tree stage's hold repair on a global route,
 in the global-route stage's repairs and in its reports. Global route itself
 is unchanged: the same 0.57 um gcells, no overflow after 3 rounds (6 tracks
-on 6 edges before the last), 2.5 s against 3.2 s on run 28's tree, and
+on 6 edges before the last), 3.2 s against 2.5 s on run 28's tree, and
 0.6% shorter than the detailed routes again, as below.
 
 .. table:: Wire length by layer, run 32 layout (um)
