@@ -18,6 +18,7 @@ include flow/flow.mk
 -include scripts/measure/measure.mk
 -include scripts/handoff/handoff.mk
 -include scripts/integration.mk
+-include scripts/power/power.mk
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -145,4 +146,5 @@ help:
 	@echo "make signoff          sign-off command and the project's own checks on the layout"
 	@echo "make handoff          hand-off views of the routed block in build/handoff, and their checks"
 	@echo "make integration-tables  pin, strap and scan chain tables of the integration notes"
+	@echo "make power-breakdown  power and cell area by unit, kind, clock gate and stage"
 	@echo "make ci               what continuous integration runs"
