@@ -656,6 +656,18 @@ def main():
     report.append(table("d3. Final cells by the stage whose database first holds their name",
                         ["First in", "Class", "Cells", "Area um2", "Power mW"], rows))
 
+    rows = []
+    previous = None
+    for stage, (stage_masters, stage_cells) in zip(args.stages, stages):
+        names = [name for name, master in stage_cells.items()
+                 if master_kind(master, stage_masters[master][2]) not in ("tap/fill/decap", "macro")]
+        stage_area = sum(area(name, stage_masters, stage_cells) for name in names)
+        change = f"{stage_area - previous:+,.1f}" if previous is not None else ""
+        rows.append([stage, f"{len(names):,}", um2(stage_area), change])
+        previous = stage_area
+    report.append(table("d4. Standard cells of each stage database (no taps, fill or macros)",
+                        ["Stage", "Cells", "Area um2", "Change"], rows))
+
     repair_classes = defaultdict(list)
     for name in transparent:
         repair_classes[(name_class(name, cells[name], masters[cells[name]][2]), served[name])].append(name)
@@ -663,7 +675,7 @@ def main():
     for (label, served_unit), names in sorted(repair_classes.items(), key=lambda item: -sums(item[1])[2]):
         count, cell_area, watts = sums(names)
         rows.append([label, served_unit, f"{count:,}", um2(cell_area), mw(watts)])
-    report.append(table("d4. Repair buffers by the unit whose cells they feed", ["Class", "Feeds", "Cells",
+    report.append(table("d5. Repair buffers by the unit whose cells they feed", ["Class", "Feeds", "Cells",
                                                                                  "Area um2", "Power mW"], rows))
 
     # ---------------------------------------------------------------------
