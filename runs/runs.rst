@@ -57,3 +57,7 @@ not give. Each run has a record in this folder.
    34  Release clone, make signoff    signoff  +86.3     0          +9.5    0        0     8,285     r12_release.rst
    35  Release clone, --release       signoff  +86.3     0          +9.5    0        0     8,285     r12_release.rst
    === ============================== ======== ========= ========== ======= ======== ===== ========= ===================
+
+The record "Runs 32 and 33: Power and Cell-Area Breakdown" breaks down the
+power and cell area of run 32's layout as signed off in run 33, and adds no
+run.
