@@ -134,11 +134,17 @@ export MAX_ROUTING_LAYER     = M7
 
 # Repairs keep 10 ps of hold in hand at FF, for the wires still to come.
 # Setup margins of the clock tree and global route stages come from the
-# kit set-up and are given by route.mk for each stage. The repairs of both
-# stages aim SETUP_TARGET above that margin, so that the block keeps the
-# setup slack of its signed-off layout (+78 ps at SS, run 23) as its own
-# margin for the tile. At the stage margins alone, one port path captured
-# by an early leaf ended 34 ps lower (layout of 22:05).
+# kit set-up and are given by route.mk for each stage. The repairs aim at
+# that margin and no higher: the constraints already hold the
+# specification's 5% derate and 30 ps of uncertainty, and 60 ps more bought
+# 0.06 mW and 2 um2 (flow README, section 6).
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
-export SETUP_TARGET       = 60
+export SETUP_TARGET       = 0
+
+# Power recovery after the ECO downsizes a cell only where every path
+# through it keeps RECOVERY_SLACK at SS, and takes a cell back where an
+# endpoint loses more than RECOVERY_LOSS, so that the stage margins still
+# hold on the recovered layout (ps).
+export RECOVERY_SLACK = 100
+export RECOVERY_LOSS  = 5

@@ -10,18 +10,20 @@ FLOW_CTS_INPUTS       = $(FLOW_STAMPS)/place.sha $(FLOW_SOURCE)/cts_prepare.tcl 
                         $(FLOW_REPO)/tools/tools.mk
 FLOW_GRT_INPUTS       = $(FLOW_STAMPS)/cts.sha $(FLOW_SOURCE)/global_route.tcl $(FLOW_SOURCE)/global_route_repair.tcl
 FLOW_ROUTE_INPUTS     = $(FLOW_STAMPS)/grt.sha
-FLOW_ECO_INPUTS       = $(FLOW_STAMPS)/route.sha $(FLOW_SOURCE)/eco.tcl
-FLOW_FINAL_INPUTS     = $(FLOW_STAMPS)/eco.sha $(FLOW_SOURCE)/gds_pins.py
+FLOW_ECO_INPUTS       = $(FLOW_STAMPS)/route.sha $(FLOW_SOURCE)/eco.tcl $(FLOW_SOURCE)/routed.tcl
+FLOW_RECOVERY_INPUTS  = $(FLOW_STAMPS)/eco.sha $(FLOW_SOURCE)/recovery.tcl
+FLOW_FINAL_INPUTS     = $(FLOW_STAMPS)/recovery.sha $(FLOW_SOURCE)/gds_pins.py
 FLOW_STAGE_REPORT     = $(FLOW_SOURCE)/stage_report.tcl $(FLOW_REPO)/scripts/clock_report.tcl
 
 $(eval $(call flow_stamp,cts,$(FLOW_CTS_INPUTS)))
 $(eval $(call flow_stamp,grt,$(FLOW_GRT_INPUTS)))
 $(eval $(call flow_stamp,route,$(FLOW_ROUTE_INPUTS)))
 $(eval $(call flow_stamp,eco,$(FLOW_ECO_INPUTS)))
+$(eval $(call flow_stamp,recovery,$(FLOW_RECOVERY_INPUTS)))
 $(eval $(call flow_stamp,final,$(FLOW_FINAL_INPUTS)))
 $(eval $(call flow_stamp,cts_report,$(FLOW_STAMPS)/cts.sha $(FLOW_STAGE_REPORT)))
 $(eval $(call flow_stamp,grt_report,$(FLOW_STAMPS)/grt.sha $(FLOW_STAGE_REPORT)))
-$(eval $(call flow_stamp,route_report,$(FLOW_STAMPS)/eco.sha $(FLOW_STAGE_REPORT)))
+$(eval $(call flow_stamp,route_report,$(FLOW_STAMPS)/recovery.sha $(FLOW_STAGE_REPORT)))
 $(eval $(call flow_stamp,final_report,$(FLOW_STAMPS)/final.sha $(FLOW_STAGE_REPORT) $(FLOW_REPO)/scripts/layout_image.tcl))
 
 # ---------------------------------------------------------------------------
@@ -38,22 +40,31 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha | $(FLOW_RESULTS)/4_cts.odb
 	$(FLOW_MAKE) do-grt SETUP_SLACK_MARGIN=$(KIT_SETUP_MARGIN_GRT) PRE_GLOBAL_ROUTE_TCL=$(FLOW_SOURCE)/global_route.tcl \
 	    POST_GLOBAL_ROUTE_TCL=$(FLOW_SOURCE)/global_route_repair.tcl
 
-# The router's database is kept as 5_2_detailed_route.odb, and the ECO
-# writes 5_2_route.odb, the name that the flow's fill step reads.
+# The router's database is kept as 5_2_detailed_route.odb, the ECO writes
+# 5_2_eco.odb, and the power recovery 5_2_route.odb, the name that the
+# flow's fill step reads.
 $(FLOW_RESULTS)/5_2_detailed_route.odb: $(FLOW_STAMPS)/route.sha | $(FLOW_RESULTS)/5_1_grt.odb
 	$(FLOW_MAKE) do-5_2_route
 	mv $(FLOW_RESULTS)/5_2_route.odb $@
 
 # Router markers and timing repaired on the routed database
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/eco.sha | $(FLOW_RESULTS)/5_2_detailed_route.odb
+$(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_STAMPS)/eco.sha | $(FLOW_RESULTS)/5_2_detailed_route.odb
 	@mkdir -p $(FLOW_BUILD)/reports
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_INPUT=5_2_detailed_route.odb \
-	    ECO_OUTPUT=$(FLOW_RESULTS)/5_2_route.new.odb ECO_REPORT=$(FLOW_BUILD)/reports/eco.txt > /dev/null \
+	    ECO_OUTPUT=$(FLOW_RESULTS)/5_2_eco.new.odb ECO_REPORT=$(FLOW_BUILD)/reports/eco.txt > /dev/null \
 	    || { grep -A50 '^eco: FAIL' $(FLOW_LOGS)/5_2_eco.log || tail -20 $(FLOW_LOGS)/5_2_eco.log; exit 1; }
-	mv $(FLOW_RESULTS)/5_2_route.new.odb $@
+	mv $(FLOW_RESULTS)/5_2_eco.new.odb $@
 	cat $(FLOW_BUILD)/reports/eco.txt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.sha | $(FLOW_RESULTS)/5_2_route.odb
+# Downsizing where the slack allows, after the ECO
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/recovery.sha | $(FLOW_RESULTS)/5_2_eco.odb
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SOURCE)/recovery.tcl RUN_LOG_NAME_STEM=5_2_recovery RECOVERY_INPUT=5_2_eco.odb \
+	    RECOVERY_OUTPUT=$(FLOW_RESULTS)/5_2_route.new.odb RECOVERY_REPORT=$(FLOW_BUILD)/reports/recovery.txt > /dev/null \
+	    || { grep -A50 '^recovery: FAIL' $(FLOW_LOGS)/5_2_recovery.log || tail -20 $(FLOW_LOGS)/5_2_recovery.log; exit 1; }
+	mv $(FLOW_RESULTS)/5_2_route.new.odb $@
+	cat $(FLOW_BUILD)/reports/recovery.txt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/recovery.sha | $(FLOW_RESULTS)/5_2_route.odb
 	$(FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The final database and DEF are written before extraction, which drops
@@ -97,7 +108,7 @@ $(eval $(call flow_report,cts,4_cts.odb,4_cts.sdc,placement,4_1_cts.log))
 $(eval $(call flow_report,grt,5_1_grt.odb,5_1_grt.sdc,global_routing,5_1_grt.log,\
     STAGE_ROUTER_LOG=$(FLOW_LOGS)/5_1_grt.log))
 $(eval $(call flow_report,route,5_route.odb,5_route.sdc,extract,5_2_route.log 5_3_fillcell.log,\
-    STAGE_DRC=$(FLOW_BUILD)/reports/eco_drc.rpt))
+    STAGE_DRC=$(FLOW_BUILD)/reports/recovery_drc.rpt))
 $(eval $(call flow_report,final,6_final.odb,6_final.sdc,extract,6_1_fill.log 6_report.log))
 
 # Pictures come from the DEF in the viewer.
@@ -128,9 +139,12 @@ flow-clock-case: flow-cts
 	grep '^clock_report: FAIL .*4_no_such_stage.odb does not exist' $(FLOW_BUILD)/clock_case.log
 
 # The ECO must fail on a port pin under an obstruction, which no rerouting
-# mends, and on a missing database.
+# mends, and on a missing database. The power recovery must refuse the
+# same database, which it would otherwise route around the marker.
 ECO_CASE = $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SOURCE)/eco.tcl ECO_ROUNDS=2 \
            ECO_OUTPUT=$(FLOW_BUILD)/eco_case.odb ECO_REPORT=$(FLOW_BUILD)/eco_case.txt
+RECOVERY_CASE = $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SOURCE)/recovery.tcl \
+                RECOVERY_OUTPUT=$(FLOW_BUILD)/recovery_case.odb RECOVERY_REPORT=$(FLOW_BUILD)/recovery_case.txt
 
 .PHONY: flow-eco-case
 flow-eco-case: $(FLOW_RESULTS)/5_2_detailed_route.odb
@@ -140,6 +154,9 @@ flow-eco-case: $(FLOW_RESULTS)/5_2_detailed_route.odb
 	    | grep '^  Short on M6, net:fp_data\[0\] obstruction:'
 	! $(ECO_CASE) RUN_LOG_NAME_STEM=eco_case_missing ECO_INPUT=5_no_such_stage.odb > $(FLOW_BUILD)/eco_case.log 2>&1
 	grep '^eco: FAIL .*5_no_such_stage.odb does not exist' $(FLOW_BUILD)/eco_case.log
+	! $(RECOVERY_CASE) RUN_LOG_NAME_STEM=recovery_case_blocked RECOVERY_INPUT=5_2_blocked_port.odb \
+	    > $(FLOW_BUILD)/recovery_case.log 2>&1
+	grep '^recovery: FAIL [0-9]* real router markers on the input' $(FLOW_BUILD)/recovery_case.log
 
 # ---------------------------------------------------------------------------
 # Static drop
