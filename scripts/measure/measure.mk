@@ -29,7 +29,8 @@ MEASURE_ENV      = MEASURE_KIT=$(KIT_OUT) MEASURE_LEFS="$(FLOW_LEFS)"
 # Show a script's own lines, not the tools' messages, then its status.
 measure_show = status=$$?; grep -v '^\[\(INFO\|WARNING\)' $(1); exit $$status
 
-.PHONY: measure measure-rc measure-grt measure-estimate measure-lengths measure-margins measure-slvt measure-util measure-kit measure-cases measure-force
+.PHONY: measure measure-rc measure-grt measure-estimate measure-lengths measure-margins measure-hold measure-slvt measure-util \
+        measure-kit measure-cases measure-force
 measure-force:
 
 # ---------------------------------------------------------------------------
@@ -86,22 +87,27 @@ $(MEASURE_LAYOUT)/signoff.spef: $(MEASURE_LAYOUT)/manifest.txt $(MEASURE_SOURCE)
 # Endpoint slacks
 # ---------------------------------------------------------------------------
 
-# $(call measure_slacks,STAGE,CLOCKS,DEF,SPEF)
+# $(call measure_slacks,NAME,STAGE,CHECK,CLOCKS,DEF,SPEF)
 define measure_slacks
-$(MEASURE_LAYOUT)/$(1).slacks: $(3) $(4) $(MEASURE_SOURCE)/stage_slack.tcl $(MEASURE_SDC) $(KIT_OUT)/liberty.tcl
-	$(MEASURE_ENV) MEASURE_STAGE=$(1) MEASURE_CLOCKS=$(2) MEASURE_DEF=$(3) MEASURE_SPEF=$(4) \
-	    MEASURE_SDC=$(MEASURE_SDC) MEASURE_SLACKS=$$@ $(5) \
+$(MEASURE_LAYOUT)/$(1).slacks: $(5) $(6) $(MEASURE_SOURCE)/stage_slack.tcl $(MEASURE_SDC) $(KIT_OUT)/liberty.tcl
+	$(MEASURE_ENV) MEASURE_STAGE=$(2) MEASURE_CHECK=$(3) MEASURE_CLOCKS=$(4) MEASURE_DEF=$(5) MEASURE_SPEF=$(6) \
+	    MEASURE_SDC=$(MEASURE_SDC) MEASURE_SLACKS=$$@ $(7) \
 	    $(MEASURE_TIMER) $(MEASURE_SOURCE)/stage_slack.tcl > $(MEASURE_LOGS)/slack_$(1).log 2>&1 \
 	    || { grep 'stage_slack' $(MEASURE_LOGS)/slack_$(1).log; exit 1; }
 	@grep '^stage_slack' $(MEASURE_LOGS)/slack_$(1).log
 endef
 
 # Placement times ideal clocks; every later stage has its tree.
-$(eval $(call measure_slacks,place,ideal,$(MEASURE_LAYOUT)/place.def,$(MEASURE_LAYOUT)/place.spef))
-$(eval $(call measure_slacks,cts,propagated,$(MEASURE_LAYOUT)/cts.def,$(MEASURE_LAYOUT)/cts.spef))
-$(eval $(call measure_slacks,grt,propagated,$(MEASURE_LAYOUT)/grt.def,$(MEASURE_LAYOUT)/grt.spef))
-$(eval $(call measure_slacks,signoff,propagated,$(MEASURE_LAYOUT)/final.def,$(MEASURE_LAYOUT)/signoff.spef,\
+$(eval $(call measure_slacks,place,place,setup,ideal,$(MEASURE_LAYOUT)/place.def,$(MEASURE_LAYOUT)/place.spef))
+$(eval $(call measure_slacks,cts,cts,setup,propagated,$(MEASURE_LAYOUT)/cts.def,$(MEASURE_LAYOUT)/cts.spef))
+$(eval $(call measure_slacks,grt,grt,setup,propagated,$(MEASURE_LAYOUT)/grt.def,$(MEASURE_LAYOUT)/grt.spef))
+$(eval $(call measure_slacks,signoff,signoff,setup,propagated,$(MEASURE_LAYOUT)/final.def,$(MEASURE_LAYOUT)/signoff.spef,\
     MEASURE_PATH_NETS=$(MEASURE_LAYOUT)/signoff.nets MEASURE_PATH_COUNT=1000))
+
+# Hold at FF from the tree on, on the same parasitics as setup
+$(eval $(call measure_slacks,cts.hold,cts,hold,propagated,$(MEASURE_LAYOUT)/cts.def,$(MEASURE_LAYOUT)/cts.spef))
+$(eval $(call measure_slacks,grt.hold,grt,hold,propagated,$(MEASURE_LAYOUT)/grt.def,$(MEASURE_LAYOUT)/grt.spef))
+$(eval $(call measure_slacks,signoff.hold,signoff,hold,propagated,$(MEASURE_LAYOUT)/final.def,$(MEASURE_LAYOUT)/signoff.spef))
 
 $(MEASURE_LAYOUT)/signoff.nets: $(MEASURE_LAYOUT)/signoff.slacks
 	@test -s $@ || { echo "measure: FAIL $@ not written"; exit 1; }
@@ -182,6 +188,22 @@ measure-margins: $(addprefix $(MEASURE_LAYOUT)/,place.slacks cts.slacks grt.slac
 	    --signoff $(MEASURE_LAYOUT)/signoff.slacks --source $(measure_source) --table $(MEASURE_MARGINS_TABLE)
 
 # ---------------------------------------------------------------------------
+# Hold margins
+# ---------------------------------------------------------------------------
+
+# Only endpoints below 20 ps of hold slack at the stage or at sign-off are
+# counted, twice the first margin (slack_compare.py gives the reason).
+MEASURE_HOLD_WINDOW  := 20
+MEASURE_HOLD_MARGINS ?= $(KIT_OUT)/hold_margins.txt
+MEASURE_HOLD_SIGNOFF ?= $(MEASURE_LAYOUT)/signoff.hold.slacks
+MEASURE_HOLD_TABLE   ?= $(MEASURE_TABLES)/hold_margins.txt
+
+measure-hold: $(addprefix $(MEASURE_LAYOUT)/,cts.hold.slacks grt.hold.slacks) $(MEASURE_HOLD_SIGNOFF)
+	$(MEASURE_PYTHON) $(MEASURE_SOURCE)/slack_compare.py hold --limit 2 --window $(MEASURE_HOLD_WINDOW) \
+	    --margins $(MEASURE_HOLD_MARGINS) $(foreach stage,cts grt,--stage $(stage)=$(MEASURE_LAYOUT)/$(stage).hold.slacks) \
+	    --signoff $(MEASURE_HOLD_SIGNOFF) --source $(measure_source) --table $(MEASURE_HOLD_TABLE)
+
+# ---------------------------------------------------------------------------
 # SLVT share and utilization
 # ---------------------------------------------------------------------------
 
@@ -205,12 +227,12 @@ measure-util: $(MEASURE_LAYOUT)/manifest.txt
 # All targets and the kit's tables
 # ---------------------------------------------------------------------------
 
-MEASURE_CHECKS = measure-rc measure-grt measure-estimate measure-lengths measure-margins measure-slvt measure-util
+MEASURE_CHECKS = measure-rc measure-grt measure-estimate measure-lengths measure-margins measure-hold measure-slvt measure-util
 
 # The layout is copied once, then each check runs on that copy even after
 # another missed, since the kit's tables need all three measured tables.
 measure: $(MEASURE_LAYOUT)/manifest.txt
-	@rm -f $(addprefix $(MEASURE_TABLES)/,layer_rc.txt grt.txt grt_rc.txt margins.txt)
+	@rm -f $(addprefix $(MEASURE_TABLES)/,layer_rc.txt grt.txt grt_rc.txt margins.txt hold_margins.txt)
 	@status=0; \
 	for target in $(MEASURE_CHECKS); do \
 	    echo "== $$target"; \
@@ -241,12 +263,14 @@ endef
 # reason that the case gives. The layer RC check must first pass on the
 # values that it measured, so that the scaled layer alone makes it fail.
 measure-cases: $(MEASURE_TABLES)/layer_rc.txt $(addprefix $(MEASURE_LAYOUT)/,place.slacks cts.slacks grt.slacks signoff.slacks) \
-               $(MEASURE_PATH_NETS)
+               $(addprefix $(MEASURE_LAYOUT)/,cts.hold.slacks grt.hold.slacks signoff.hold.slacks) $(MEASURE_PATH_NETS)
 	@mkdir -p $(MEASURE_CASES)
 	$(MEASURE_TESTS)/measure_rc_scaled.sh $(MEASURE_TABLES)/layer_rc.txt $(MEASURE_CASES)/layer_rc_refit.tcl M7 1.0
 	$(MEASURE_TESTS)/measure_rc_scaled.sh $(MEASURE_TABLES)/layer_rc.txt $(MEASURE_CASES)/layer_rc_scaled.tcl M7 1.2
 	$(MEASURE_TESTS)/measure_grt_garbled.sh $(MEASURE_LAYOUT)/signoff.slacks $(MEASURE_CASES)/signoff_garbled.slacks
 	$(MEASURE_TESTS)/measure_margins_zero.sh $(KIT_OUT)/margins.txt $(MEASURE_CASES)/margins_zero.txt grt
+	$(MEASURE_TESTS)/measure_hold_shifted.sh $(MEASURE_LAYOUT)/signoff.hold.slacks $(MEASURE_CASES)/signoff_hold_shifted.slacks \
+	    100 15
 	$(MEASURE_TESTS)/measure_util_thinned.sh $(MEASURE_LAYOUT)/floorplan.def $(MEASURE_CASES)/floorplan_thinned.def
 	$(MEASURE_TESTS)/measure_estimate_unknown_net.sh $(MEASURE_PATH_NETS) $(MEASURE_CASES)/unknown_net.nets no_such_net
 	@echo "== control rc_refit"
@@ -263,6 +287,12 @@ measure-cases: $(MEASURE_TABLES)/layer_rc.txt $(addprefix $(MEASURE_LAYOUT)/,pla
 	    MEASURE_GRT_TABLE=$(MEASURE_CASES)/grt.txt,^slack_compare: FAIL .*unparsed line)
 	$(call measure_case,margins_zero,measure-margins MEASURE_MARGINS=$(MEASURE_CASES)/margins_zero.txt \
 	    MEASURE_MARGINS_TABLE=$(MEASURE_CASES)/margins.txt,^FAIL margin grt:)
+	$(call measure_case,hold_shifted,measure-hold MEASURE_HOLD_SIGNOFF=$(MEASURE_CASES)/signoff_hold_shifted.slacks \
+	    MEASURE_HOLD_TABLE=$(MEASURE_CASES)/hold_shifted.txt,^FAIL hold margin grt:)
+	$(call measure_case,hold_setup_table,measure-hold MEASURE_HOLD_SIGNOFF=$(MEASURE_LAYOUT)/signoff.slacks \
+	    MEASURE_HOLD_TABLE=$(MEASURE_CASES)/hold_setup_table.txt,^slack_compare: FAIL .*setup slacks where hold slacks)
+	$(call measure_case,hold_missing,measure-hold MEASURE_HOLD_MARGINS=$(MEASURE_CASES)/no_such_hold_margins.txt \
+	    MEASURE_HOLD_TABLE=$(MEASURE_CASES)/hold_missing.txt,^slack_compare: FAIL cannot read)
 	$(call measure_case,slvt_over_cap,measure-slvt MEASURE_NETLIST=$(MEASURE_TESTS)/slvt_over_cap.v,^slvt_cap: 3 of 8)
 	$(call measure_case,slvt_missing,measure-slvt MEASURE_NETLIST=$(MEASURE_CASES)/no_such_netlist.v,FAIL missing input)
 	$(call measure_case,estimate_unknown_net,measure-estimate MEASURE_PATH_NETS=$(MEASURE_CASES)/unknown_net.nets \

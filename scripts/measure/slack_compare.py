@@ -14,16 +14,18 @@ def fail(message):
     sys.exit(1)
 
 
-def read_slacks(path):
+def read_slacks(path, check="setup"):
     slacks = {}
     try:
         text = open(path)
     except OSError as error:
         fail(f"cannot read {path}: {error.strerror}")
     with text:
-        header = text.readline()
-        if not re.match(r"# stage \S+, setup slack \(ps\) of \d+ endpoints", header):
+        header = re.match(r"# stage \S+, (\w+) slack \(ps\) of \d+ endpoints", text.readline())
+        if not header:
             fail(f"{path}: no slack header")
+        if header[1] != check:
+            fail(f"{path}: {header[1]} slacks where {check} slacks are compared")
         for number, line in enumerate(text, 2):
             words = line.split()
             if len(words) != 2:
@@ -56,6 +58,13 @@ def read_margins(path):
 
 def percentiles(values, points):
     return {point: float(numpy.percentile(values, point)) for point in points}
+
+
+def common_endpoints(name, stage, signoff, unmatched):
+    common = [endpoint for endpoint in signoff if endpoint in stage]
+    if len(common) < (1.0 - unmatched / 100.0) * len(signoff):
+        fail(f"{name}: only {len(common)} of {len(signoff)} sign-off endpoints have a slack at the stage")
+    return common
 
 
 # ---------------------------------------------------------------------------
@@ -123,9 +132,7 @@ def margins(options):
             fail(f"{options.margins} has no margin for stage {name}")
         margin = assumed[name]
         stage = read_slacks(path)
-        common = [endpoint for endpoint in signoff if endpoint in stage]
-        if len(common) < (1.0 - options.unmatched / 100.0) * len(signoff):
-            fail(f"{name}: only {len(common)} of {len(signoff)} sign-off endpoints have a slack at the stage")
+        common = common_endpoints(name, stage, signoff, options.unmatched)
         loss = numpy.array([stage[endpoint] - signoff[endpoint] for endpoint in common])
         beyond = int(numpy.sum(loss > margin))
         share = 100.0 * beyond / len(loss)
@@ -145,6 +152,73 @@ def margins(options):
                     f"loss_max_ps {spread[100]:.1f}")
     with open(options.table, "w") as table:
         table.write("# setup slack lost from each stage to sign-off, all constrained endpoints\n")
+        table.write(f"source {{{options.source}}}\n")
+        table.write("\n".join(rows) + "\n")
+    return passed
+
+
+# ---------------------------------------------------------------------------
+# Hold margins
+# ---------------------------------------------------------------------------
+
+# Only endpoints whose hold slack lies below the window at the stage or at
+# sign-off are counted. The repair acts only below its margin, and a loss
+# matters only where it brings an endpoint near zero. The many endpoints of
+# wide hold slack sit on long paths, whose loss grows with their length and
+# would set the margin for the short paths that need it. An endpoint left
+# out kept at least the window's hold at sign-off, and every one that came
+# near zero there is counted.
+def hold(options):
+    assumed = read_margins(options.margins)
+    signoff = read_slacks(options.signoff, "hold")
+    print(f"Sign-off hold slack at FF: worst {min(signoff.values()):+.1f} ps over {len(signoff)} endpoints")
+    passed = True
+    rows = []
+    for entry in options.stage:
+        name, _, path = entry.partition("=")
+        if name not in assumed:
+            fail(f"{options.margins} has no hold margin for stage {name}")
+        margin = assumed[name]
+        if margin >= options.window:
+            fail(f"{name}: hold margin {margin:g} ps is not below the window of {options.window:g} ps")
+        stage = read_slacks(path, "hold")
+        common = common_endpoints(name, stage, signoff, options.unmatched)
+        near = [endpoint for endpoint in common if min(stage[endpoint], signoff[endpoint]) < options.window]
+        if not near:
+            fail(f"{name}: no endpoint below {options.window:g} ps of hold slack")
+        loss = numpy.array([stage[endpoint] - signoff[endpoint] for endpoint in near])
+        beyond = int(numpy.sum(loss > margin))
+        share = 100.0 * beyond / len(loss)
+        spread = percentiles(loss, (50, 98, 100))
+        ok = share < options.limit
+        passed = passed and ok
+        print(f"{'PASS' if ok else 'FAIL'} hold margin {name}: {beyond} of {len(loss)} endpoints ({share:.2f}%) "
+              f"below {options.window:g} ps lose more than {margin:g} ps to sign-off, target under "
+              f"{options.limit:g}%; loss median {spread[50]:+.1f}, 98th percentile {spread[98]:+.1f}, "
+              f"largest {spread[100]:+.1f} ps")
+
+        # Every constrained endpoint, for information
+        every = numpy.array([stage[endpoint] - signoff[endpoint] for endpoint in common])
+        every_spread = percentiles(every, (50, 98, 100))
+        every_beyond = int(numpy.sum(every > margin))
+        print(f"  of all {len(every)} endpoints, {every_beyond} ({100.0 * every_beyond / len(every):.2f}%) lose more "
+              f"than {margin:g} ps; loss median {every_spread[50]:+.1f}, 98th percentile {every_spread[98]:+.1f}, "
+              f"largest {every_spread[100]:+.1f} ps; worst hold slack at the stage {min(stage.values()):+.1f} ps")
+        bands = [options.window, 50.0, 100.0, numpy.inf]
+        for low, high in zip([-numpy.inf] + bands[:-1], bands):
+            band = numpy.array([stage[endpoint] - signoff[endpoint] for endpoint in common
+                                if low <= stage[endpoint] < high])
+            label = f"below {high:g} ps" if low == -numpy.inf else \
+                (f"{low:g} to {high:g} ps" if numpy.isfinite(high) else f"{low:g} ps and above")
+            if len(band):
+                print(f"    hold slack at the stage {label:>15}: {len(band):5d} endpoints, loss 98th percentile "
+                      f"{numpy.percentile(band, 98):+.1f}, largest {band.max():+.1f} ps")
+        rows.append(f"hold {name} margin_ps {margin:g} window_ps {options.window:g} endpoints {len(loss)} "
+                    f"beyond {beyond} share_pct {share:.2f} limit_pct {options.limit:g} "
+                    f"loss_p50_ps {spread[50]:.1f} loss_p98_ps {spread[98]:.1f} loss_max_ps {spread[100]:.1f}")
+    with open(options.table, "w") as table:
+        table.write(f"# hold slack at FF lost from each stage to sign-off, endpoints below {options.window:g} ps "
+                    "at the stage or at sign-off\n")
         table.write(f"source {{{options.source}}}\n")
         table.write("\n".join(rows) + "\n")
     return passed
@@ -173,8 +247,19 @@ def main():
     stages.add_argument("--source", required=True)
     stages.add_argument("--table", required=True)
 
+    holds = commands.add_parser("hold")
+    holds.add_argument("--stage", action="append", required=True, help="NAME=SLACKS")
+    holds.add_argument("--signoff", required=True)
+    holds.add_argument("--margins", required=True)
+    holds.add_argument("--window", type=float, required=True)
+    holds.add_argument("--limit", type=float, default=2.0)
+    holds.add_argument("--unmatched", type=float, default=1.0)
+    holds.add_argument("--source", required=True)
+    holds.add_argument("--table", required=True)
+
     options = parser.parse_args()
-    passed = correlation(options) if options.command == "correlation" else margins(options)
+    command = {"correlation": correlation, "margins": margins, "hold": hold}[options.command]
+    passed = command(options)
     sys.exit(0 if passed else 1)
 
 

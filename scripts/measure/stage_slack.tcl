@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# stage_slack.tcl : setup slack of every endpoint at one stage
+# stage_slack.tcl : setup or hold slack of every endpoint
 # ---------------------------------------------------------------------------
 
 # Any error ends the run with exit 1, so a missing input never passes.
@@ -9,18 +9,26 @@ if {[catch {
 # Inputs
 # ---------------------------------------------------------------------------
 
-foreach name {MEASURE_STAGE MEASURE_KIT MEASURE_LEFS MEASURE_DEF MEASURE_SPEF MEASURE_SDC
-              MEASURE_CLOCKS MEASURE_SLACKS} {
+foreach name {MEASURE_STAGE MEASURE_CHECK MEASURE_KIT MEASURE_LEFS MEASURE_DEF MEASURE_SPEF
+              MEASURE_SDC MEASURE_CLOCKS MEASURE_SLACKS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "$name is not set"
     }
 }
 set stage       $::env(MEASURE_STAGE)
+set check       $::env(MEASURE_CHECK)
 set kit         $::env(MEASURE_KIT)
 set inputs      [concat $::env(MEASURE_LEFS) $::env(MEASURE_DEF) $::env(MEASURE_SPEF) \
                         $::env(MEASURE_SDC) $kit/liberty.tcl]
 if {$::env(MEASURE_CLOCKS) ni {ideal propagated}} {
     error "clocks '$::env(MEASURE_CLOCKS)' unknown"
+}
+if {$check ni {setup hold}} {
+    error "check '$check' unknown"
+}
+set path_nets [expr {[info exists ::env(MEASURE_PATH_NETS)] && $::env(MEASURE_PATH_NETS) ne ""}]
+if {$path_nets && $check ne "setup"} {
+    error "nets of the worst paths are taken from setup paths only"
 }
 foreach file $inputs {
     if {![file readable $file]} {
@@ -39,8 +47,10 @@ foreach lef $::env(MEASURE_LEFS) {
     read_lef $lef
 }
 
-# Macros take the Liberty of the same name from the kit's macro folder.
-set libraries [concat $kit_liberty(SS,RVT) $kit_liberty(SS,LVT) $kit_liberty(SS,SLVT)]
+# Setup is judged at SS and hold at FF. Macros take the Liberty of the same
+# name from the kit's macro folder, their one view for both corners.
+set corner [dict get {setup SS hold FF} $check]
+set libraries [concat $kit_liberty($corner,RVT) $kit_liberty($corner,LVT) $kit_liberty($corner,SLVT)]
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
         if {[$master isBlock]} {
@@ -110,21 +120,22 @@ puts "stage_slack: parasitics on every switching driver with loads ($unloaded un
 # ---------------------------------------------------------------------------
 
 # Unconstrained endpoints carry an infinite slack and are left out.
+set property [dict get {setup slack_max hold slack_min} $check]
 set rows {}
 foreach pin [sta::endpoints] {
-    set slack [get_property $pin slack_max]
+    set slack [get_property $pin $property]
     if {[string is double -strict $slack] && abs($slack) < 1e6} {
         lappend rows [list [get_full_name $pin] $slack]
     }
 }
 if {![llength $rows]} {
-    error "no constrained setup endpoint"
+    error "no constrained $check endpoint"
 }
 
 # One line an endpoint, worst first, in ps as the constraints are
 set rows [lsort -real -index 1 $rows]
 set out [open $::env(MEASURE_SLACKS).new w]
-puts $out "# stage $stage, setup slack (ps) of [llength $rows] endpoints, [llength [sta::endpoints]] in all"
+puts $out "# stage $stage, $check slack (ps) of [llength $rows] endpoints, [llength [sta::endpoints]] in all"
 foreach row $rows {
     puts $out [format "%-60s %10.2f" {*}$row]
 }
@@ -133,7 +144,7 @@ file rename -force $::env(MEASURE_SLACKS).new $::env(MEASURE_SLACKS)
 
 # Nets of the worst paths, whose estimates the global-route table compares
 # with extraction
-if {[info exists ::env(MEASURE_PATH_NETS)] && $::env(MEASURE_PATH_NETS) ne ""} {
+if {$path_nets} {
     set nets [dict create]
     foreach row [lrange $rows 0 [expr {$::env(MEASURE_PATH_COUNT) - 1}]] {
         set endpoint [get_pins -quiet [lindex $row 0]]
@@ -167,14 +178,19 @@ if {[info exists ::env(MEASURE_PATH_NETS)] && $::env(MEASURE_PATH_NETS) ne ""} {
     puts "stage_slack: [dict size $nets] nets on the worst $::env(MEASURE_PATH_COUNT) paths"
 }
 
-# Worst path of each group, for the run records
-with_output_to_variable paths {
-    report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1
+# Worst path of each group, for the run records. The report runs in a
+# scope of its own and swallows its errors, so its words are made here and
+# an empty report fails.
+set report [list report_checks -path_delay [dict get {setup max hold min} $check] -group_path_count 1 \
+                -fields {fanout cap slew} -digits 1]
+with_output_to_variable paths $report
+if {[string trim $paths] eq ""} {
+    error "no path report"
 }
 set out [open [file rootname $::env(MEASURE_SLACKS)].paths w]
 puts $out $paths
 close $out
-puts [format "stage_slack: %s, %d endpoints, worst %.1f ps" $stage [llength $rows] [lindex $rows 0 1]]
+puts [format "stage_slack: %s %s, %d endpoints, worst %.1f ps" $stage $check [llength $rows] [lindex $rows 0 1]]
 
 } message]} {
     puts "stage_slack: FAIL $message"
