@@ -13,7 +13,7 @@ KIT_SLVT_LIMIT ?= 25
 KIT_SLVT_CAP   := tclsh $(KIT_SCRIPTS)/slvt_cap.tcl
 
 KIT_FILES := $(KIT_OUT)/cells.mk $(KIT_OUT)/liberty.mk $(KIT_OUT)/layer_rc.tcl $(KIT_OUT)/global_route_rc.tcl \
-             $(KIT_OUT)/margins.mk
+             $(KIT_OUT)/margins.mk $(KIT_OUT)/hold_margins.mk
 
 .PHONY: kit kit-clean
 kit: $(KIT_FILES)
@@ -47,8 +47,8 @@ $(KIT_OUT)/layer_rc.tcl $(KIT_OUT)/global_route_rc.tcl &: $(KIT_SCRIPTS)/layer_r
         $(KIT_CALIBRATION_GRT_RC)
 	tclsh $< $(KIT_PLATFORM) $(KIT_OUT) $(KIT_CALIBRATION_RC) $(KIT_CALIBRATION_GRT_RC)
 
-$(KIT_OUT)/margins.mk: $(KIT_SCRIPTS)/margins.tcl $(KIT_CALIBRATION_MARGINS)
+$(KIT_OUT)/margins.mk $(KIT_OUT)/hold_margins.mk &: $(KIT_SCRIPTS)/margins.tcl $(KIT_CALIBRATION_MARGINS)
 	tclsh $< $(KIT_OUT) $(KIT_CALIBRATION_MARGINS)
 
-# Make variables of the set-up: KIT_CELLS_*, KIT_LIB_*, KIT_SETUP_MARGIN_*
--include $(KIT_OUT)/cells.mk $(KIT_OUT)/liberty.mk $(KIT_OUT)/margins.mk
+# Make variables of the set-up: KIT_CELLS_*, KIT_LIB_*, KIT_SETUP_MARGIN_*, KIT_HOLD_MARGIN_*
+-include $(KIT_OUT)/cells.mk $(KIT_OUT)/liberty.mk $(KIT_OUT)/margins.mk $(KIT_OUT)/hold_margins.mk

@@ -1,17 +1,20 @@
 # ---------------------------------------------------------------------------
-# margins.tcl : setup margins by flow stage
+# margins.tcl : setup and hold margins by flow stage
 # ---------------------------------------------------------------------------
 #
 # tclsh margins.tcl OUT_DIR [CALIBRATION]
 #
 # A stage's margin is the slack that fewer than 2% of endpoints lose
-# between that stage and sign-off. The values below are the first ones.
-# A calibration table of a routed block raises each margin above the 98th
-# percentile of the loss that it measured.
+# between that stage and sign-off. The values below are the first ones,
+# for a block without a routed layout.
 
 lassign $argv out calibration
 
-set margins {
+# ---------------------------------------------------------------------------
+# First values
+# ---------------------------------------------------------------------------
+
+set setup_margins {
     place  50  "Placement times ideal clocks. The tree then brings skew (about 30 ps\
                 for a BUFx12 tree on M5 at 50,000 cells), the 5% derate on the\
                 unshared part of a 300 ps tree (about 15 ps), and hold buffers that\
@@ -33,14 +36,24 @@ set margins {
                 global route, so this is expected to fall."
 }
 
-# Calibration: where the measured share beyond the margin in force reached
-# the limit, the measured 98th percentile with a tenth added, rounded up to
-# 5 ps, where that is more than the first value. The tenth covers the shift
-# of the distribution that a changed margin brings: at the 98th percentile
-# plus 1 ps, the next layout missed by 0.45 and 0.11 points. A margin that
-# held keeps its value, so that a table measured on a layout built with it
-# gives back the same set-up.
-set measured {}
+set hold_margins {
+    cts    10  "Hold is repaired at FF once the tree is built, on a global route of\
+                its database. The stage cannot see routed wire, coupling or the\
+                moves of later detailed placement, which shift short paths by a few\
+                picoseconds. The first value is the flow's hold margin, 1% of a 1 GHz\
+                period, which no measurement had set."
+    grt    10  "Global route already has the wires. What remains is extraction\
+                against its estimate and the last detailed placement. The first\
+                value is that of the tree stage."
+}
+
+# ---------------------------------------------------------------------------
+# Calibration table
+# ---------------------------------------------------------------------------
+
+# Setup rows are 'stage', hold rows 'hold', both as slack_compare.py of the
+# measurement writes them.
+set measured [dict create stage {} hold {}]
 set measured_source "source not given"
 if {$calibration ne ""} {
     set channel [open $calibration]
@@ -50,67 +63,101 @@ if {$calibration ne ""} {
         if {[string trim $line] eq "" || [string match #* $line]} {
             continue
         }
+        if {[catch {llength $line}] || [lindex $line 0] ni {source stage hold}} {
+            error "margins.tcl: $calibration:$number: unparsed line: $line"
+        }
         if {[lindex $line 0] eq "source"} {
             set measured_source [lindex $line 1]
             continue
         }
         set fields [lrange $line 2 end]
-        if {[lindex $line 0] ne "stage" || ![dict exists $fields loss_p98_ps]} {
-            error "margins.tcl: $calibration:$number: unparsed line: $line"
+        if {[llength $fields] % 2 != 0} {
+            error "margins.tcl: $calibration:$number: unpaired values: $line"
         }
-        foreach key {margin_ps share_pct limit_pct} {
+        foreach key {margin_ps endpoints share_pct loss_p50_ps loss_p98_ps loss_max_ps} {
             if {![dict exists $fields $key]} {
                 error "margins.tcl: $calibration:$number: no $key: $line"
             }
         }
-        dict set measured [lindex $line 1] $fields
+        dict set measured [lindex $line 0] [lindex $line 1] $fields
     }
     close $channel
 }
-set calibrated {}
-foreach {stage value reason} $margins {
-    if {[dict exists $measured $stage]} {
-        set fields [dict get $measured $stage]
-        set p98 [dict get $fields loss_p98_ps]
-        set held [dict get $fields margin_ps]
-        if {[dict exists $fields loss_p50_ps] && [dict exists $fields loss_max_ps]} {
-            set reason "$reason Measured at $held ps: [dict get $fields share_pct]% of\
-                        [dict get $fields endpoints] endpoints beyond, loss median\
-                        [dict get $fields loss_p50_ps] ps, 98th percentile $p98 ps, largest\
-                        [dict get $fields loss_max_ps] ps ($measured_source)."
+
+# ---------------------------------------------------------------------------
+# Calibration rule
+# ---------------------------------------------------------------------------
+
+# A measured stage takes the 98th percentile of its loss with a tenth
+# added, rounded up to the step, whether that lowers or raises it. The
+# tenth covers the shift of the distribution that a changed margin brings:
+# at the 98th percentile plus 1 ps the next layout missed by 0.45 and 0.11
+# points. Setup steps by 5 ps. Hold steps by 1 ps, because its margin is
+# about 10 ps and each picosecond of it costs delay cells on every short
+# path, so a 5 ps step would add up to half the margin for rounding alone.
+# A margin never goes below zero, since the stage would then hand on
+# violations in the hope that sign-off reads them better.
+proc calibrate {first measured kind step source} {
+    set calibrated {}
+    set stages {}
+    foreach {stage value reason} $first {
+        lappend stages $stage
+        if {[dict exists $measured $kind $stage]} {
+            set fields [dict get $measured $kind $stage]
+            set p98    [dict get $fields loss_p98_ps]
+            set held   [dict get $fields margin_ps]
+            set window [expr {[dict exists $fields window_ps] ? " below [dict get $fields window_ps] ps of slack" : ""}]
+            set reason "$reason Measured at $held ps on [dict get $fields endpoints] endpoints$window:\
+                        [dict get $fields share_pct]% lost more, loss median [dict get $fields loss_p50_ps] ps,\
+                        98th percentile $p98 ps, largest [dict get $fields loss_max_ps] ps ($source)."
+            # Counted in hundredths of a ps, since in floating point 10.0 ps and
+            # a tenth comes to just over 11 and would round up to 12.
+            set tenths [expr {round($p98 * 10)}]
+            set next   [expr {max(0, -((-$tenths * 11) / (100 * $step)) * $step)}]
+            if {$next < $held} {
+                set change "lowered from $held ps"
+            } elseif {$next > $held} {
+                set change "raised from $held ps"
+            } else {
+                set change "unchanged"
+            }
+            set reason "$reason Set to $next ps by the calibration ($change, first value $value ps):\
+                        the 98th percentile with a tenth added, rounded up to $step ps."
+            set value $next
         }
-        if {[dict get $fields share_pct] < [dict get $fields limit_pct]} {
-            if {$held > $value} {
-                set reason "$reason Held at $held ps, where [dict get $fields share_pct]% of\
-                            endpoints lost more in the calibration."
-                set value $held
-            }
-        } else {
-            set raised [expr {int(ceil($p98 * 1.1 / 5.0)) * 5}]
-            if {$raised > $value} {
-                set reason "$reason Raised from $value ps to $raised ps by the calibration, whose\
-                            98th percentile of the loss was $p98 ps."
-                set value $raised
-            }
+        lappend calibrated $stage $value $reason
+    }
+    foreach stage [dict keys [dict get $measured $kind]] {
+        if {$stage ni $stages} {
+            error "margins.tcl: calibration has a $kind row for stage $stage, which has no margin"
         }
     }
-    lappend calibrated $stage $value $reason
+    return $calibrated
 }
-set margins $calibrated
+
+# ---------------------------------------------------------------------------
+# Outputs
+# ---------------------------------------------------------------------------
+
+# $name.tcl, $name.mk and $name.txt, each a line a stage
+proc write_margins {out name variable margins} {
+    set tcl   [open $out/$name.tcl w]
+    set mk    [open $out/$name.mk w]
+    set table [open $out/$name.txt w]
+    puts $tcl "# Generated by kit/asap7/margins.tcl (ps)"
+    puts $mk  "# Generated by kit/asap7/margins.tcl (ps)"
+    puts $table [format "# %-6s %5s  %s" stage ps reason]
+    foreach {stage value reason} $margins {
+        set reason [regsub -all {\s+} $reason " "]
+        puts $tcl "set kit_${variable}($stage) $value"
+        puts $mk  "KIT_[string toupper $variable]_[string toupper $stage] := $value"
+        puts $table [format "%-8s %5d  %s" $stage $value $reason]
+    }
+    close $tcl
+    close $mk
+    close $table
+}
 
 file mkdir $out
-set tcl [open $out/margins.tcl w]
-set mk  [open $out/margins.mk w]
-set table [open $out/margins.txt w]
-puts $tcl "# Generated by kit/asap7/margins.tcl (ps)"
-puts $mk  "# Generated by kit/asap7/margins.tcl (ps)"
-puts $table [format "# %-6s %5s  %s" stage ps reason]
-foreach {stage value reason} $margins {
-    set reason [regsub -all {\s+} $reason " "]
-    puts $tcl "set kit_setup_margin($stage) $value"
-    puts $mk  "KIT_SETUP_MARGIN_[string toupper $stage] := $value"
-    puts $table [format "%-8s %5d  %s" $stage $value $reason]
-}
-close $tcl
-close $mk
-close $table
+write_margins $out margins setup_margin [calibrate $setup_margins $measured stage 5 $measured_source]
+write_margins $out hold_margins hold_margin [calibrate $hold_margins $measured hold 1 $measured_source]
