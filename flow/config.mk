@@ -132,8 +132,8 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
-# Repairs keep 10 ps of hold in hand at FF, for the wires still to come.
-# Setup margins of the clock tree and global route stages come from the
+# The ECO keeps 10 ps of hold in hand at FF when it repairs a violation.
+# Setup and hold margins of the tree and global route stages come from the
 # kit set-up and are given by route.mk for each stage. The repairs of both
 # stages aim SETUP_TARGET above that margin, so that the block keeps the
 # setup slack of its signed-off layout (+78 ps at SS, run 23) as its own

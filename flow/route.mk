@@ -28,15 +28,15 @@ $(eval $(call flow_stamp,final_report,$(FLOW_STAMPS)/final.sha $(FLOW_STAGE_REPO
 # Stages
 # ---------------------------------------------------------------------------
 
-# The repairs after the tree and at global route keep the kit's setup
-# margin of the stage.
+# The repairs after the tree and at global route keep the kit's setup and
+# hold margins of the stage.
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha | $(FLOW_RESULTS)/3_place.odb
-	$(FLOW_MAKE) do-cts SETUP_SLACK_MARGIN=$(KIT_SETUP_MARGIN_CTS)
+	$(FLOW_MAKE) do-cts SETUP_SLACK_MARGIN=$(KIT_SETUP_MARGIN_CTS) HOLD_SLACK_MARGIN=$(KIT_HOLD_MARGIN_CTS)
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha | $(FLOW_RESULTS)/4_cts.odb
 	rm -f $(FLOW_BUILD)/reports/asap7/gadulka_cse/base/congestion*.rpt
-	$(FLOW_MAKE) do-grt SETUP_SLACK_MARGIN=$(KIT_SETUP_MARGIN_GRT) PRE_GLOBAL_ROUTE_TCL=$(FLOW_SOURCE)/global_route.tcl \
-	    POST_GLOBAL_ROUTE_TCL=$(FLOW_SOURCE)/global_route_repair.tcl
+	$(FLOW_MAKE) do-grt SETUP_SLACK_MARGIN=$(KIT_SETUP_MARGIN_GRT) HOLD_SLACK_MARGIN=$(KIT_HOLD_MARGIN_GRT) \
+	    PRE_GLOBAL_ROUTE_TCL=$(FLOW_SOURCE)/global_route.tcl POST_GLOBAL_ROUTE_TCL=$(FLOW_SOURCE)/global_route_repair.tcl
 
 # The router's database is kept as 5_2_detailed_route.odb, and the ECO
 # writes 5_2_route.odb, the name that the flow's fill step reads.
