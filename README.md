@@ -87,7 +87,7 @@ where everything is written.
 | `make layout` | Clock tree, routing, the ECO stage, fill, DEF and GDS |
 | `make handoff` | Hand-off views in `build/handoff` (GDS, LEF, Liberty, netlists, SPEF, SDC, manifest) and their checks |
 | `make signoff` | Layout, hand-off views, the sign-off command, and the project's own checks |
-| `make measure` | Utilization, SLVT share, layer RC, global-route correlation, the global-route estimate scale, route lengths by layer and stage margins |
+| `make measure` | Utilization, SLVT share, layer RC, global-route correlation, the global-route estimate scale, route lengths by layer, and setup and hold stage margins |
 | `make scan-shift` | Shift through every scan chain of the routed netlist |
 | `make equiv` | Equivalence of the synthesized and placed netlists to the RTL |
 | `make ci` | What continuous integration runs (`.ci/run`) |
