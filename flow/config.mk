@@ -132,10 +132,10 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
-# Repairs keep 10 ps of hold in hand at FF, for the wires still to come.
-# Setup margins of the clock tree and global route stages come from the
+# The ECO keeps 10 ps of hold in hand at FF when it repairs a violation.
+# Setup and hold margins of the tree and global route stages come from the
 # kit set-up and are given by route.mk for each stage. The repairs aim at
-# that margin and no higher: the constraints already hold the
+# the setup margin and no higher: the constraints already hold the
 # specification's 5% derate and 30 ps of uncertainty, and 60 ps more bought
 # 0.06 mW and 2 um2 (flow README, section 6).
 export HOLD_SLACK_MARGIN  = 10
