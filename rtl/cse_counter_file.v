@@ -9,6 +9,7 @@ module cse_counter_file #(
     input  wire                   reset,
     input  wire                   clear,
     input  wire                   hold,
+    input  wire                   test_enable,
 
     // lane updates from the quantizer output
     input  wire [1:0]             update_valid,
@@ -90,6 +91,8 @@ module cse_counter_file #(
             reg              filled;
             wire             prefix_write;
             wire [WIDTH-1:0] prefix_value;
+            wire             bump = ~hold & (select0[i] | select1[i]);
+            wire             entry_clk;
             wire [4:0]       low_sum = {1'b0, value[3:0]} + {3'd0, select0[i] & select1[i], select0[i] ^ select1[i]};
             wire [WIDTH-5:0] high_plus = value[WIDTH-1:4] + {{(WIDTH-5){1'b0}}, 1'b1};
             wire [WIDTH-1:0] bumped = {low_sum[4] ? high_plus : value[WIDTH-1:4], low_sum[3:0]};
@@ -105,20 +108,29 @@ module cse_counter_file #(
                 assign prefix_odd_select[i] = prefix_read_pair[i/2];
             end
 
-            always @(posedge clk) begin
+            // One gate per entry. The last branch below is reached only on a
+            // count, since the gate opens for nothing else.
+            cse_clock_gate entry_gate (
+                .clk         (clk),
+                .enable      (clear_copy[i/8] | prefix_write | bump),
+                .test_enable (test_enable),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
                 if (clear_copy[i/8]) begin
                     value <= {WIDTH{1'b0}};
                 end else if (prefix_write) begin
                     value <= prefix_value;
-                end else if (!hold && (select0[i] || select1[i])) begin
+                end else begin
                     value <= bumped;
                 end
             end
 
-            always @(posedge clk) begin
+            always @(posedge entry_clk) begin
                 if (clear_copy[i/8]) begin
                     filled <= 1'b0;
-                end else if (!hold && (select0[i] || select1[i])) begin
+                end else if (bump) begin
                     filled <= 1'b1;
                 end
             end

@@ -265,6 +265,7 @@ module gadulka_cse #(
         .reset             (reset_front),
         .clear             (clear[0]),
         .hold              (hold),
+        .test_enable       (scan_en),
         .update_valid      (update_valid),
         .update_key0       (lane0_key),
         .update_key1       (lane1_key),
