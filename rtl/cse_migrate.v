@@ -7,6 +7,7 @@ module cse_migrate #(
 ) (
     input          clk,
     input          core_reset,
+    input          test_enable,
     input  [1:0]   accept_keep,
     input  [1:0]   class_valid,
     input  [1:0]   dep_valid,
@@ -108,29 +109,52 @@ module cse_migrate #(
     // Up to two words enter per cycle and one leaves. The queue never holds
     // more than four: it only grows while it is empty at the start of a
     // cycle, and each word beyond the first uses up a waiting half.
-    reg  [255:0] queue_data [0:3];
-    reg  [2:0]   queue_face [0:3];
-    reg  [3:0]   queue_upper;
-    reg  [1:0]   queue_read;
-    reg  [1:0]   queue_write;
-    reg  [2:0]   queue_count;
+    reg  [1:0]    queue_read;
+    reg  [1:0]    queue_write;
+    reg  [2:0]    queue_count;
+    wire [1023:0] queue_data;
+    wire [11:0]   queue_face;
+    wire [3:0]    queue_upper;
 
-    wire         write_go = (queue_count != 3'd0);
-    wire [1:0]   word1_slot = word0 ? queue_write + 2'd1 : queue_write;
-    wire [1:0]   push_count = {1'b0, word0} + {1'b0, word1};
+    wire          write_go = (queue_count != 3'd0);
+    wire [1:0]    word1_slot = word0 ? queue_write + 2'd1 : queue_write;
+    wire [1:0]    push_count = {1'b0, word0} + {1'b0, word1};
 
-    always @(posedge clk) begin
-        if (word0) begin
-            queue_data[queue_write] <= {word0_high, word0_low};
-            queue_face[queue_write] <= word0_face;
-            queue_upper[queue_write] <= word0_upper;
+    genvar s;
+
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : queue_slot
+            reg  [255:0] data;
+            reg  [2:0]   face;
+            reg          upper;
+            wire         word0_load = word0 & (queue_write == s);
+            wire         word1_load = word1 & (word1_slot == s);
+            wire         slot_clk;
+
+            cse_clock_gate slot_gate (
+                .clk         (clk),
+                .enable      (word0_load | word1_load),
+                .test_enable (test_enable),
+                .gated_clk   (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                if (word1_load) begin
+                    data <= {lane1, pair_b};
+                    face <= face1;
+                    upper <= 1'b1;
+                end else begin
+                    data <= {word0_high, word0_low};
+                    face <= word0_face;
+                    upper <= word0_upper;
+                end
+            end
+
+            assign queue_data[s * 256 +: 256] = data;
+            assign queue_face[s * 3 +: 3] = face;
+            assign queue_upper[s] = upper;
         end
-        if (word1) begin
-            queue_data[word1_slot] <= {lane1, pair_b};
-            queue_face[word1_slot] <= face1;
-            queue_upper[word1_slot] <= 1'b1;
-        end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (core_reset) begin
@@ -184,7 +208,7 @@ module cse_migrate #(
     wire         buffer_room = read_pending ? (buffer_count == 3'd0) : (buffer_count <= 3'd2);
     wire         read_go = ~write_go & read_found & buffer_room;
 
-    wire [2:0]   write_face = queue_face[queue_read];
+    wire [2:0]   write_face = queue_face[queue_read * 3 +: 3];
     wire [5:0]   write_addr = tail_table[write_face * 6 +: 6];
     wire [5:0]   read_addr = head_table[read_face * 6 +: 6];
 
@@ -198,14 +222,22 @@ module cse_migrate #(
         .ce    (ram_ce),
         .we    (ram_we),
         .addr  (ram_addr),
-        .wdata (queue_data[queue_read]),
+        .wdata (queue_data[queue_read * 256 +: 256]),
         .rdata (ram_rdata)
     );
 
-    always @(posedge clk) begin
-        if (write_go) begin
-            word_upper[write_addr] <= queue_upper[queue_read];
-        end
+    // One gate for the whole table, since a write sets a single bit.
+    wire         upper_clk;
+
+    cse_clock_gate upper_gate (
+        .clk         (clk),
+        .enable      (write_go),
+        .test_enable (test_enable),
+        .gated_clk   (upper_clk)
+    );
+
+    always @(posedge upper_clk) begin
+        word_upper[write_addr] <= queue_upper[queue_read];
     end
 
     always @(posedge clk) begin
@@ -260,6 +292,17 @@ module cse_migrate #(
     // Per-face state
     // -----------------------------------------------------------------------
 
+    // The head pointers share one gate on read_go. The face that is read
+    // comes out of the round robin, too late for a gate of each face.
+    wire         head_clk;
+
+    cse_clock_gate head_gate (
+        .clk         (clk),
+        .enable      (core_reset | read_go),
+        .test_enable (test_enable),
+        .gated_clk   (head_clk)
+    );
+
     genvar g;
 
     generate
@@ -288,13 +331,18 @@ module cse_migrate #(
 
             wire [FLIGHT_BITS-1:0] flight_words = (pair_full & ~flush_wait) ? flight_floor : flight_ceil;
             wire [FLIGHT_BITS+3:0] demand = {{FLIGHT_BITS{1'b0}}, words} + {4'd0, flight_words};
+            wire pair_clk;
+            wire tail_clk;
 
-            always @(posedge clk) begin
-                if (fill0) begin
-                    pair_data <= lane0;
-                end else if (fill1) begin
-                    pair_data <= lane1;
-                end
+            cse_clock_gate pair_gate (
+                .clk         (clk),
+                .enable      (fill0 | fill1),
+                .test_enable (test_enable),
+                .gated_clk   (pair_clk)
+            );
+
+            always @(posedge pair_clk) begin
+                pair_data <= fill0 ? lane0 : lane1;
             end
 
             // words: stored, queued and waiting halves; stored: in the macro
@@ -304,20 +352,40 @@ module cse_migrate #(
                     flush_wait <= 1'b0;
                     words <= 4'd0;
                     stored <= 4'd0;
-                    head <= FIRST;
-                    tail <= FIRST;
                 end else begin
                     pair_full <= full_next;
                     flush_wait <= full_next & (dep_last | (flush_wait & ~hit0 & ~hit1));
                     words <= words + {3'd0, reserve} - {3'd0, freed};
                     if (written) begin
                         stored <= stored + 4'd1;
-                        tail <= (tail == LAST) ? FIRST : tail + 6'd1;
                     end
                     if (freed) begin
                         stored <= stored - 4'd1;
-                        head <= (head == LAST) ? FIRST : head + 6'd1;
                     end
+                end
+            end
+
+            // FIFO pointers
+            cse_clock_gate tail_gate (
+                .clk         (clk),
+                .enable      (core_reset | written),
+                .test_enable (test_enable),
+                .gated_clk   (tail_clk)
+            );
+
+            always @(posedge tail_clk) begin
+                if (core_reset) begin
+                    tail <= FIRST;
+                end else begin
+                    tail <= (tail == LAST) ? FIRST : tail + 6'd1;
+                end
+            end
+
+            always @(posedge head_clk) begin
+                if (core_reset) begin
+                    head <= FIRST;
+                end else if (read_face == CODE) begin
+                    head <= (head == LAST) ? FIRST : head + 6'd1;
                 end
             end
 
@@ -335,8 +403,8 @@ module cse_migrate #(
     // Egress buffer and output register
     // -----------------------------------------------------------------------
 
-    reg  [127:0] buffer_data [0:3];
-    reg  [2:0]   buffer_face [0:3];
+    wire [511:0] buffer_data;
+    wire [11:0]  buffer_face;
     reg  [1:0]   buffer_read;
     reg  [1:0]   buffer_write;
 
@@ -349,16 +417,30 @@ module cse_migrate #(
     wire [1:0]   upper_slot = buffer_write + 2'd1;
 
     // read data registered straight from the macro
-    always @(posedge clk) begin
-        if (read_pending) begin
-            buffer_data[buffer_write] <= ram_rdata[127:0];
-            buffer_face[buffer_write] <= read_source;
-            if (read_upper) begin
-                buffer_data[upper_slot] <= ram_rdata[255:128];
-                buffer_face[upper_slot] <= read_source;
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : buffer_slot
+            reg  [127:0] data;
+            reg  [2:0]   face;
+            wire         lower_load = read_pending & (buffer_write == s);
+            wire         upper_load = read_pending & read_upper & (upper_slot == s);
+            wire         slot_clk;
+
+            cse_clock_gate slot_gate (
+                .clk         (clk),
+                .enable      (lower_load | upper_load),
+                .test_enable (test_enable),
+                .gated_clk   (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                data <= upper_load ? ram_rdata[255:128] : ram_rdata[127:0];
+                face <= read_source;
             end
+
+            assign buffer_data[s * 128 +: 128] = data;
+            assign buffer_face[s * 3 +: 3] = face;
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (core_reset) begin
@@ -382,10 +464,19 @@ module cse_migrate #(
         end
     end
 
-    always @(posedge clk) begin
-        if (take_record) begin
-            eg_data_reg <= buffer_data[buffer_read];
-        end
+    // take_record brings eg_ready straight from its port, so this gate's
+    // enable is timed from the port's input budget.
+    wire         egress_clk;
+
+    cse_clock_gate egress_gate (
+        .clk         (clk),
+        .enable      (take_record),
+        .test_enable (test_enable),
+        .gated_clk   (egress_clk)
+    );
+
+    always @(posedge egress_clk) begin
+        eg_data_reg <= buffer_data[buffer_read * 128 +: 128];
     end
 
     // The face tag is reset as well, so that no egress control output is
@@ -394,7 +485,7 @@ module cse_migrate #(
         if (core_reset) begin
             eg_face_reg <= 3'd0;
         end else if (take_record) begin
-            eg_face_reg <= buffer_face[buffer_read];
+            eg_face_reg <= buffer_face[buffer_read * 3 +: 3];
         end
     end
 

@@ -414,6 +414,7 @@ module gadulka_cse #(
     cse_migrate u_migrate (
         .clk         (clk),
         .core_reset  (reset_early),
+        .test_enable (scan_en),
         .accept_keep (in_keep & {2{in_valid & in_ready}}),
         .class_valid (class_valid),
         .dep_valid   (class_valid & lane_depart),

@@ -96,6 +96,7 @@ module cse_migrate_tb;
     ) dut (
         .clk         (clk),
         .core_reset  (core_reset),
+        .test_enable (1'b0),
         .accept_keep (accept_keep),
         .class_valid (class_valid),
         .dep_valid   (dep_valid),
