@@ -103,24 +103,40 @@ module cse_drain #(
     assign cell_select = lookup;
     assign walk = counts_final & (|remaining) & (~lookup_valid | cell_read);
 
-    always @(posedge clk) begin
+    wire remaining_clk;
+    wire lookup_clk;
+
+    cse_clock_gate remaining_gate (
+        .clk         (clk),
+        .enable      (reset | clear | load | walk),
+        .test_enable (test_enable),
+        .gated_clk   (remaining_clk)
+    );
+
+    cse_clock_gate lookup_gate (
+        .clk         (clk),
+        .enable      (reset | clear | walk | cell_read),
+        .test_enable (test_enable),
+        .gated_clk   (lookup_clk)
+    );
+
+    always @(posedge remaining_clk) begin
         if (reset || clear) begin
             remaining <= {NUM_CELLS{1'b0}};
+        end else if (load) begin
+            remaining <= occupied;
+        end else begin
+            remaining <= remaining & lower_set;
+        end
+    end
+
+    always @(posedge lookup_clk) begin
+        if (reset || clear || !walk) begin
             lookup_valid <= 1'b0;
             lookup <= {NUM_CELLS{1'b0}};
         end else begin
-            if (load) begin
-                remaining <= occupied;
-            end else if (walk) begin
-                remaining <= remaining & lower_set;
-            end
-            if (walk) begin
-                lookup_valid <= 1'b1;
-                lookup <= lowest;
-            end else if (cell_read) begin
-                lookup_valid <= 1'b0;
-                lookup <= {NUM_CELLS{1'b0}};
-            end
+            lookup_valid <= 1'b1;
+            lookup <= lowest;
         end
     end
 
