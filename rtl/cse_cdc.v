@@ -14,6 +14,7 @@ module cse_cdc (
     output [72:0]  status_bundle,
     input          clk,
     input          core_reset,
+    input          test_enable,
     output         cfg_valid,
     output [203:0] cfg_set,
     output [15:0]  cfg_commit_id,
@@ -119,13 +120,21 @@ module cse_cdc (
     // -----------------------------------------------------------------------
 
     reg  [207:0] pending_set;
+    wire         pending_clk;
 
     wire         config_take = config_request_sync & ~config_ack;
 
-    always @(posedge clk) begin
-        if (config_take) begin
-            pending_set <= config_hold;
-        end
+    // The set is taken through a clock gate that the synchronized request
+    // opens, which the crossing's qualified scheme allows for.
+    cse_clock_gate pending_gate (
+        .clk         (clk),
+        .enable      (config_take),
+        .test_enable (test_enable),
+        .gated_clk   (pending_clk)
+    );
+
+    always @(posedge pending_clk) begin
+        pending_set <= config_hold;
     end
 
     always @(posedge clk) begin
@@ -154,6 +163,7 @@ module cse_cdc (
     reg         total_overflow;
     reg  [15:0] total_dropped;
     reg  [72:0] status_hold;
+    wire        status_clk;
 
     wire        status_send = (total_steps != 17'd0) & ~status_request & ~status_ack_sync;
 
@@ -166,10 +176,15 @@ module cse_cdc (
     wire [16:0] dropped_sum = {1'b0, dropped_kept} + {1'b0, dropped_added};
 
     // No reset: loads only while the request and the acknowledge are low.
-    always @(posedge clk) begin
-        if (status_send) begin
-            status_hold <= {total_steps, total_commit, total_residents, total_departures, total_overflow, total_dropped};
-        end
+    cse_clock_gate status_gate (
+        .clk         (clk),
+        .enable      (status_send),
+        .test_enable (test_enable),
+        .gated_clk   (status_clk)
+    );
+
+    always @(posedge status_clk) begin
+        status_hold <= {total_steps, total_commit, total_residents, total_departures, total_overflow, total_dropped};
     end
 
     always @(posedge clk) begin

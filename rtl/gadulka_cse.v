@@ -476,6 +476,7 @@ module gadulka_cse #(
         .status_bundle   (status_bundle),
         .clk             (clk),
         .core_reset      (reset_egress),
+        .test_enable     (scan_en),
         .cfg_valid       (cfg_valid),
         .cfg_set         (cfg_set),
         .cfg_commit_id   (cfg_commit_id),

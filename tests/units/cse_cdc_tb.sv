@@ -86,6 +86,7 @@ module cse_cdc_tb;
         .status_bundle   (status_bundle),
         .clk             (clk),
         .core_reset      (core_reset),
+        .test_enable     (1'b0),
         .cfg_valid       (cfg_valid),
         .cfg_set         (cfg_set),
         .cfg_commit_id   (cfg_commit_id),
