@@ -66,14 +66,23 @@ read_sdc $::env(RESULTS_DIR)/1_synth.sdc
 # Clock gates
 # ---------------------------------------------------------------------------
 
-# A gate whose SE is on scan_en already is left alone. A tied SE is moved
-# to scan_en, so that every gated register shifts.
+# A gate whose SE is on scan_en already is left alone. Any other SE, tied
+# or on a buffer that the floorplan's repair put on scan_en, is moved to
+# scan_en, so that every gated register shifts. The gates are listed first,
+# since a tie or buffer left without a load is removed in the loop.
 set gates 0
 set moved 0
 
+set clock_gates {}
 foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend clock_gates $inst
+    }
+}
+
+foreach inst $clock_gates {
     set test_enable [$inst findITerm SE]
-    if {![string match ICG* [[$inst getMaster] getName]] || $test_enable eq "NULL"} {
+    if {$test_enable eq "NULL"} {
         continue
     }
     incr gates
@@ -85,8 +94,8 @@ foreach inst [$block getInsts] {
     $test_enable connect $scan_enable
     incr moved
     if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-        set tie [[lindex [$net getITerms] 0] getInst]
-        odb::dbInst_destroy $tie
+        set driver [[lindex [$net getITerms] 0] getInst]
+        odb::dbInst_destroy $driver
         odb::dbNet_destroy $net
     }
 }
