@@ -443,7 +443,50 @@ stays in the south region with the slave.
 
 Clock gates are ASAP7 integrated clock gate cells behind the ``cse_clock_gate``
 wrapper. Their test enable is driven by ``scan_en``, so every gated register
-shifts in ``shift`` mode.
+shifts in ``shift`` mode. A gated register is written on every edge of its
+gated clock, so the gate takes the place of its load multiplexer.
+
+Registers that hold their value in most cycles are gated. In the release 1.1
+power report (TT, activity of the sustained workload run, run 33) an ungated
+flop that rarely loads drew 1.15 to 1.2 uW, almost all of it at its clock pin,
+against 0.23 to 0.4 uW behind a gate. The block has 169 gates. The input
+register, the quantizer stages and configuration copies, the staging and
+scatter registers, the SRAM read captures, the drain output buffer and the
+active set use 30 of them, and the register groups below use the other 139.
+
+.. table:: Gated register groups
+
+   ===================== ================================== ======= ==========================================
+   Unit                  Registers                          Gates   Enable
+   ===================== ================================== ======= ==========================================
+   ``cse_counter_file``  ``value`` and ``filled`` of each   112     Step clear, prefix write of the entry, or
+                         entry                                      a count of the entry while ``hold`` is 0
+   ``cse_migrate``       Write queue slot: word, face and   4       A word written into the slot
+                         upper flag
+   ``cse_migrate``       Pairing register of each face      6       A record of lane 0 or 1 taken to wait
+                                                                    for its partner
+   ``cse_migrate``       Egress buffer slot: record, face   4       Macro read data written into the slot
+   ``cse_migrate``       ``eg_data`` register               1       ``take_record``
+   ``cse_migrate``       Upper-half table                   1       ``write_go``
+   ``cse_migrate``       Tail pointer of each face          6       Core reset or a write to the face
+   ``cse_migrate``       Head pointers of all faces         1       Core reset or ``read_go``
+   ``cse_drain``         Remaining-cell vector              1       Reset, clear, ``load`` or ``walk``
+   ``cse_drain``         Cell lookup and its valid bit      1       Reset, clear, ``walk`` or ``cell_read``
+   ``cse_cdc``           Pending set                        1       ``config_take``
+   ``cse_cdc``           Status hold register               1       ``status_send``
+   ===================== ================================== ======= ==========================================
+
+Each enable is formed from registers through a few gates, because a gate's
+clock arrives earlier than that of its registers. The enable of the ``eg_data``
+register is the exception, since ``take_record`` carries ``eg_ready`` from its
+port within the egress port budget. The head pointers share one gate on
+``read_go``, because the face that is read comes from the round robin too late
+for a gate of each face, and each head keeps a multiplexer on its face. The
+pending set's gate is opened by the synchronized request, as the qualified
+crossing of section 5.4 allows.
+
+The lane selects of the counter file load in every cycle but a scatter stall
+and are not gated.
 
 9. Sizes, margins and cycle budget
 ==================================
