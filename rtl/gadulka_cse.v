@@ -265,6 +265,7 @@ module gadulka_cse #(
         .reset             (reset_front),
         .clear             (clear[0]),
         .hold              (hold),
+        .test_enable       (scan_en),
         .update_valid      (update_valid),
         .update_key0       (lane0_key),
         .update_key1       (lane1_key),
@@ -413,6 +414,7 @@ module gadulka_cse #(
     cse_migrate u_migrate (
         .clk         (clk),
         .core_reset  (reset_early),
+        .test_enable (scan_en),
         .accept_keep (in_keep & {2{in_valid & in_ready}}),
         .class_valid (class_valid),
         .dep_valid   (class_valid & lane_depart),
@@ -474,6 +476,7 @@ module gadulka_cse #(
         .status_bundle   (status_bundle),
         .clk             (clk),
         .core_reset      (reset_egress),
+        .test_enable     (scan_en),
         .cfg_valid       (cfg_valid),
         .cfg_set         (cfg_set),
         .cfg_commit_id   (cfg_commit_id),
