@@ -136,8 +136,8 @@ export MAX_ROUTING_LAYER     = M7
 # Setup and hold margins of the tree and global route stages come from the
 # kit set-up and are given by route.mk for each stage. The repairs aim at
 # the setup margin and no higher: the constraints already hold the
-# specification's 5% derate and 30 ps of uncertainty, and 60 ps more bought
-# 0.06 mW and 2 um2 (flow README, section 6).
+# specification's 5% derate and 30 ps of uncertainty, and 60 ps more cost
+# 0.06 mW and no area (flow README, section 6).
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 export SETUP_TARGET       = 0
