@@ -200,14 +200,16 @@ foreach {edge ports layer_name direction at low high inward} $edges {
 
 # Tracks whose pin would touch a supply strap or a macro obstruction near
 # the edge are skipped. Neighbouring pins keep two tracks between them.
-# A pin keeps three pitches from a strap: at one spacing plus a width, the
-# router marked the line-end rules between 16 pins and the M5 and M6 straps.
+# A pin keeps three pitches from a strap, at its sides and beyond its inner
+# end: at one spacing plus a width, the router marked the line-end rules
+# between 16 pins and the M5 and M6 straps, and a strap that began 47 nm
+# past three pins' ends on the re-derived outline broke M5 spacing there.
 proc free_tracks {block layer direction at low high inward length} {
     set grid   [$block findTrackGrid $layer]
     set tracks [expr {$direction eq "vertical" ? [$grid getGridY] : [$grid getGridX]}]
     set margin [expr {3 * [$layer getPitch]}]
-    set near_low  [expr {$inward > 0 ? $at : $at - $length}]
-    set near_high [expr {$inward > 0 ? $at + $length : $at}]
+    set near_low  [expr {$inward > 0 ? $at : $at - $length - $margin}]
+    set near_high [expr {$inward > 0 ? $at + $length + $margin : $at}]
 
     # Supply shapes on the pin layer, and via arrays on the cut layers just
     # above and below it

@@ -115,18 +115,77 @@ if {[dict size $paired] != [dict size $seconds]} {
 
 # Flops are taken in stripes 10 um high, alternately west to east and east
 # to west, and each run of the stripes is cut into chains of equal length.
+# The flops behind one clock gate follow each other, placed at their mean
+# location, since a shift path between a gated branch and another branch
+# of the tree took hold buffers for their skew: 2,934 of 11,680 scan
+# inputs had them on the first layout with 169 gates.
 set stripe [expr {10 * $dbu}]
+
+proc unit_location {unit} {
+    set x 0
+    set y 0
+    foreach inst $unit {
+        set box [$inst getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {$y + [$box yMin]}]
+    }
+    list [expr {$x / [llength $unit]}] [expr {$y / [llength $unit]}]
+}
 
 proc serpentine {units stripe} {
     set keyed {}
     foreach unit $units {
-        set box [[lindex $unit 0] getBBox]
-        set x   [expr {([$box xMin] + [$box xMax]) / 2}]
-        set row [expr {[$box yMin] / $stripe}]
+        lassign [unit_location $unit] x y
+        set row [expr {$y / $stripe}]
         set x   [expr {$row % 2 ? -$x : $x}]
         lappend keyed [list $row $x $unit]
     }
     lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
+}
+
+# Clock gate that drives a flop's clock pin, or none
+proc clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
+
+# Units in serpentine order, those of one gate kept together
+proc ordered {units stripe} {
+    set gated {}
+    set blocks {}
+    foreach unit $units {
+        set gate [clock_gate [lindex $unit 0]]
+        if {$gate eq ""} {
+            lappend blocks [list $unit]
+        } else {
+            dict lappend gated $gate $unit
+        }
+    }
+    dict for {gate members} $gated {
+        lappend blocks [serpentine $members $stripe]
+    }
+    set keyed {}
+    set index 0
+    foreach block $blocks {
+        lassign [unit_location [concat {*}$block]] x y
+        set row [expr {$y / $stripe}]
+        set x   [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $x $index]
+        incr index
+    }
+    set result {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend result {*}[lindex $blocks [lindex $item 2]]
+    }
+    return $result
 }
 
 proc units_of {flops partner paired} {
@@ -148,7 +207,7 @@ set chain_count $::env(SCAN_CHAINS)
 set core_chains [expr {$chain_count - 1}]
 
 set chains {}
-set core_units [serpentine [units_of [dict get $domains clk] $partner $paired] $stripe]
+set core_units [ordered [units_of [dict get $domains clk] $partner $paired] $stripe]
 set core_flops [llength [dict get $domains clk]]
 set chain 0
 set done  0
@@ -169,7 +228,7 @@ set fabric_flops {}
 if {[dict exists $domains fclk]} {
     set fabric_flops [dict get $domains fclk]
 }
-dict set chains $core_chains [concat {*}[serpentine [units_of $fabric_flops $partner $paired] $stripe]]
+dict set chains $core_chains [concat {*}[ordered [units_of $fabric_flops $partner $paired] $stripe]]
 
 # ---------------------------------------------------------------------------
 # Stitching
