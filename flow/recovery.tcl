@@ -94,8 +94,18 @@ proc endpoint_slacks {} {
     return $slacks
 }
 
+# Slew and capacitance violations, with the case analysis on scan_en
+# lifted so that its buffer tree is judged as in shift
+proc electrical_violations {} {
+    shift_mode 1
+    with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
+    shift_mode 0
+    regexp -all {VIOLATED} $report
+}
+
 set area_before [cell_area]
 set slacks_before [endpoint_slacks]
+set electrical_before [electrical_violations]
 
 # ---------------------------------------------------------------------------
 # Candidates
@@ -174,8 +184,12 @@ foreach inst [$block getInsts] {
     if {$pin eq ""} {
         continue
     }
+    # Cells without a timed path, such as the scan enable's buffers under
+    # the functional case analysis, keep their size: their slew is not
+    # judged here, and downsized they broke the slew limit at the scan
+    # enable pins in shift (run 43).
     set slack [get_property $pin slack_max]
-    if {![string is double -strict $slack] || $slack < $floor_slack} {
+    if {![string is double -strict $slack] || abs($slack) > 1e6 || $slack < $floor_slack} {
         continue
     }
     set area [expr {[$master getWidth] * [$master getHeight]}]
@@ -359,6 +373,10 @@ if {[llength $real]} {
 if {[llength [violations $timing]]} {
     fail "violations after recovery and repair: [join [violations $timing] {, }]"
 }
+set electrical_after [electrical_violations]
+if {$electrical_after > $electrical_before} {
+    fail "slew and capacitance violations rose from $electrical_before to $electrical_after"
+}
 write_db $::env(RECOVERY_OUTPUT)
 
 set area_after [cell_area]
@@ -369,6 +387,7 @@ set rows [list \
         [slack_text [dict get $timing hold_wns]]] \
     [list "Hold WNS at FF, shift (ps)" [slack_text [dict get $timing_before shift_wns]] \
         [slack_text [dict get $timing shift_wns]]] \
+    [list "Slew and capacitance violations" $electrical_before $electrical_after] \
     [list "Cells downsized" - [llength $kept]] \
     [list "Cells restored" - $restored] \
     [list "Cells added by repair" - $cells_added] \

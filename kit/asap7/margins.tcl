@@ -88,16 +88,25 @@ if {$calibration ne ""} {
 # Calibration rule
 # ---------------------------------------------------------------------------
 
-# A measured stage takes the 98th percentile of its loss with a tenth
-# added, rounded up to the step, whether that lowers or raises it. The
-# tenth covers the shift of the distribution that a changed margin brings:
-# at the 98th percentile plus 1 ps the next layout missed by 0.45 and 0.11
-# points. Setup steps by 5 ps. Hold steps by 1 ps, because its margin is
-# about 10 ps and each picosecond of it costs delay cells on every short
-# path, so a 5 ps step would add up to half the margin for rounding alone.
-# A margin never goes below zero, since the stage would then hand on
-# violations in the hope that sign-off reads them better.
-proc calibrate {first measured kind step source} {
+# A measured stage whose margin lost more than the limit's share of
+# endpoints is raised to the 98th percentile of its loss with a guard,
+# rounded up to the step. A margin that held comes down to that value only
+# where it lies at least the band below the margin in force. The guard
+# covers the shift of the distribution that a changed margin brings: for
+# setup a tenth (at the 98th percentile plus 1 ps the next layout missed by
+# 0.45 and 0.11 points), for hold 2 ps, since lowering the hold margins
+# from 6 and 4 to 3 ps moved their 98th percentiles from 2.1 and 2.3 to 4.3
+# and 4.5 ps (runs 39 and 41). The band keeps a layout's own scatter from
+# moving the set-up that built it: the tree margin's 98th percentile read
+# 36.4, 31.0 and 24.5 ps on three layouts of one netlist and set-up (runs
+# 37, 39 and 41), so a table measured on a layout gives back the margins
+# that built it unless they are clearly too high or too low. Setup steps by
+# 5 ps with a band of 10 ps. Hold steps by 1 ps with a band of 3 ps,
+# because its margin is a few ps and each picosecond of it costs delay
+# cells on every short path. A margin never goes below zero.
+proc calibrate {first measured kind source} {
+    set rules {stage {5 10 tenth} hold {1 3 2}}
+    lassign [dict get $rules $kind] step band guard
     set calibrated {}
     set stages {}
     foreach {stage value reason} $first {
@@ -110,19 +119,28 @@ proc calibrate {first measured kind step source} {
             set reason "$reason Measured at $held ps on [dict get $fields endpoints] endpoints$window:\
                         [dict get $fields share_pct]% lost more, loss median [dict get $fields loss_p50_ps] ps,\
                         98th percentile $p98 ps, largest [dict get $fields loss_max_ps] ps ($source)."
+
             # Counted in hundredths of a ps, since in floating point 10.0 ps and
             # a tenth comes to just over 11 and would round up to 12.
             set tenths [expr {round($p98 * 10)}]
-            set next   [expr {max(0, -((-$tenths * 11) / (100 * $step)) * $step)}]
-            if {$next < $held} {
-                set change "lowered from $held ps"
-            } elseif {$next > $held} {
-                set change "raised from $held ps"
+            if {$guard eq "tenth"} {
+                set hundredths [expr {$tenths * 11}]
+                set guard_text "a tenth"
             } else {
-                set change "unchanged"
+                set hundredths [expr {($tenths + 10 * $guard) * 10}]
+                set guard_text "$guard ps"
+            }
+            set next [expr {max(0, -((-$hundredths) / (100 * $step)) * $step)}]
+            if {[dict get $fields share_pct] >= [dict get $fields limit_pct]} {
+                set change "raised from $held ps, which [dict get $fields share_pct]% of endpoints lost more than"
+            } elseif {$next <= $held - $band} {
+                set change "lowered from $held ps, which held"
+            } else {
+                set next   $held
+                set change "kept, since it held and the rule's value lies within $band ps of it"
             }
             set reason "$reason Set to $next ps by the calibration ($change, first value $value ps):\
-                        the 98th percentile with a tenth added, rounded up to $step ps."
+                        the 98th percentile with $guard_text added, rounded up to $step ps."
             set value $next
         }
         lappend calibrated $stage $value $reason
@@ -159,5 +177,5 @@ proc write_margins {out name variable margins} {
 }
 
 file mkdir $out
-write_margins $out margins setup_margin [calibrate $setup_margins $measured stage 5 $measured_source]
-write_margins $out hold_margins hold_margin [calibrate $hold_margins $measured hold 1 $measured_source]
+write_margins $out margins setup_margin [calibrate $setup_margins $measured stage $measured_source]
+write_margins $out hold_margins hold_margin [calibrate $hold_margins $measured hold $measured_source]
