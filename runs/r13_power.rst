@@ -15,7 +15,9 @@ clock gate, by clock-tree level and by the flow stage that added or resized
 each cell, as a baseline for power and area recovery. No layout or sign-off
 was run for it. The tables come from one call of ``make power-breakdown
 THREADS=4``, with ``POWER_STAGES`` set to the saved stage databases of run
-32 and ``POWER_SIGNOFF`` to the saved sign-off output of run 33.
+32 and ``POWER_SIGNOFF`` to the saved sign-off output of run 33. Run 32's
+flow had no power recovery stage and its ``5_2_route`` is the ECO's output,
+so the call is repeated now with ``POWER_STAGE_NAMES`` without ``5_2_eco``.
 
 The standard cells draw 17.37 mW of the block's 78.10 mW, and the nine
 SRAMs the rest. Every figure below is for the standard cells at TT unless a

@@ -32,7 +32,8 @@ STAGE_WORK = {
     "4_cts": "tree stage result",
     "5_1_grt": "global-route repair",
     "5_2_detailed_route": "detailed route",
-    "5_2_route": "ECO",
+    "5_2_eco": "ECO",
+    "5_2_route": "power recovery (the ECO where no 5_2_eco precedes it)",
     "6_final": "fill and final",
 }
 

@@ -22,8 +22,8 @@ POWER_PYTHON ?= $(or $(PYTHON),python3)
 POWER_MAKE    = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 POWER_CLOCKS      := clk fclk
-POWER_STAGE_NAMES := 1_synth 2_floorplan 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place \
-                     4_1_cts 4_cts 5_1_grt 5_2_detailed_route 5_2_route 6_final
+POWER_STAGE_NAMES ?= 1_synth 2_floorplan 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place \
+                     4_1_cts 4_cts 5_1_grt 5_2_detailed_route 5_2_eco 5_2_route 6_final
 POWER_FINAL        = $(lastword $(POWER_STAGE_NAMES))
 
 .PHONY: power-breakdown power-cases power-force
