@@ -43,6 +43,11 @@ foreach bterm [$block getBTerms] {
         set y [expr {$y - $inset}]
     }
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+
+    # Later repairs may otherwise take the buffer out and wire the port to
+    # its logic: the tree stage's setup repair removed hresetn's, and
+    # sign-off's port buffer check failed (run 45).
+    $inst setDoNotTouch 1
     incr moved
 }
 if {$moved == 0} {
