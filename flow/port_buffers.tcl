@@ -12,6 +12,38 @@ set dbu   [$block getDbUnitsPerMicron]
 set inset [expr {round(1.0 * $dbu)}]
 set die   [$block getDieArea]
 
+# An input that reaches its logic without a lone buffer gets one. The
+# flow's port buffering passed over hresetn, whose net the repair in timing
+# driven placement split into four loads, so that sign-off found the port
+# wired to logic (run 45).
+# Clock ports feed their trees instead.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set added 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"
+        || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [regexp {^(BUF|HB|INV)} [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    if {![llength $iterms]} {
+        continue
+    }
+    set name [string map {[ _ ] _} [$bterm getName]]
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${name}_port_buffer \
+        -net_name ${name}_buffered
+    incr added
+}
+puts "port_buffers: $added inputs given a buffer"
+
 set moved 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
