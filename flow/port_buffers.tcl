@@ -31,7 +31,7 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set iterms [$net getITerms]
-    if {[llength $iterms] == 1 && [regexp {^(BUF|HB|INV)} [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    if {[llength $iterms] == 1 && [regexp {^(BUF|HB|INV)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
         continue
     }
     if {![llength $iterms]} {
