@@ -12,11 +12,9 @@ set dbu   [$block getDbUnitsPerMicron]
 set inset [expr {round(1.0 * $dbu)}]
 set die   [$block getDieArea]
 
-# An input that reaches its logic without a lone buffer gets one. The
-# flow's port buffering passed over hresetn, whose net the repair in timing
-# driven placement split into four loads, so that sign-off found the port
-# wired to logic (run 45).
-# Clock ports feed their trees instead.
+# An input that reaches its logic without a lone buffer or inverter gets a
+# buffer, so that every input port keeps one. Clock ports feed their trees
+# instead.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -55,8 +53,9 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set inst [[lindex $iterms 0] getInst]
-    # Repair at placement may have sized a port buffer to a delay cell
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [$inst isFixed]} {
+    # Repair at placement may have sized a port buffer to a delay cell, or
+    # made it an inverter
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isFixed]} {
         continue
     }
 
@@ -77,7 +76,8 @@ foreach bterm [$block getBTerms] {
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
 
     # Later repairs may otherwise take the buffer out and wire the port to
-    # its logic: the tree stage's setup repair removed hresetn's, and
+    # its logic. On run 44 the lone inverter of hresetn, which this step
+    # then passed over, was taken out and the port drove four cells, which
     # sign-off's port buffer check failed (run 45).
     $inst setDoNotTouch 1
     incr moved
