@@ -97,15 +97,16 @@ if {$calibration ne ""} {
 # 0.45 and 0.11 points), for hold 2 ps, since lowering the hold margins
 # from 6 and 4 to 3 ps moved their 98th percentiles from 2.1 and 2.3 to 4.3
 # and 4.5 ps (runs 39 and 41). The band keeps a layout's own scatter from
-# moving the set-up that built it: the tree margin's 98th percentile read
-# 36.4, 31.0 and 24.5 ps on three layouts of one netlist and set-up (runs
-# 37, 39 and 41), so a table measured on a layout gives back the margins
-# that built it unless they are clearly too high or too low. Setup steps by
-# 5 ps with a band of 10 ps. Hold steps by 1 ps with a band of 3 ps,
+# moving the set-up that built it: two layouts of one netlist and set-up
+# (runs 44 and 48) gave the rule's values 35 and 25 ps for the tree's setup
+# and 6 and 4 ps for global-route hold, under margins of 35 and 7 ps in
+# force, so a table measured on a layout gives back the margins that built
+# it unless they are clearly too high or too low. Setup steps by 5 ps with
+# a band of 15 ps. Hold steps by 1 ps with a band of 4 ps,
 # because its margin is a few ps and each picosecond of it costs delay
 # cells on every short path. A margin never goes below zero.
 proc calibrate {first measured kind source} {
-    set rules {stage {5 10 tenth} hold {1 3 2}}
+    set rules {stage {5 15 tenth} hold {1 4 2}}
     lassign [dict get $rules $kind] step band guard
     set calibrated {}
     set stages {}
