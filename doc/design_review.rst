@@ -10,8 +10,9 @@ Gadulka-CSE Design Review
 The plan of the block was reviewed against the requirements by working concrete
 cases through it step by step and recomputing its budgets. Findings DR-1 to DR-9
 came from the plan, and SR-1 to SR-6 from a second review of the revised design.
-Every finding has been fixed in the design described in the Gadulka-CSE
-Specification.
+PR-1 to PR-6 came from the power and area recovery of release 1.2. Every
+finding has been fixed in the design described in the Gadulka-CSE
+Specification, except where its row says what stays open.
 
 1. Findings
 ===========
@@ -209,6 +210,69 @@ are those of the runs of section 2.
        simulated, since the simulator cannot reproduce it. It rests on the hold
        register's load enable, which in ``cse_cdc`` is the accepted COMMIT
        alone, with no ``hresetn`` term, and no check covers that structure.
+
+   * - PR-1
+     - medium
+     - The global-route estimate scale (0.9517) was fitted on the nets of run
+       29's worst paths and judged on run 32, whose synthesis and placement
+       equal run 28's, so release 1.1's 92.0% correlation and its stage
+       margins were not held out.
+     - The first full layouts of the gated netlist were measured with the
+       committed set-up before any refit (runs 37 and 39), and only then was
+       the calibration rule applied. The kit README, section 7, says how a
+       new block gets its scale and margins before it has a routed layout.
+     - ``make measure`` on runs 37 and 39: correlation 88.4% and 94.3%, the
+       lowered setup margins beyond 2% on both (run record 14, section 2).
+       The correlation target stays open (``signoff/pending``).
+   * - PR-2
+     - medium
+     - Stage margins only ratcheted: a margin that held kept its value, so
+       the placement margin stayed at 170 ps on a measured 98th percentile
+       of 131.4 ps.
+     - Margins follow the measured loss both ways, with a guard of a tenth
+       (setup) or 2 ps (hold) and a band within which a margin that held is
+       kept (kit README, section 5).
+     - ``make measure-margins`` and ``make measure-hold`` on run 48, built
+       with margins from run 41's table: all five under 2%, and run 48's own
+       table gives the same margins back (run record 14).
+       Run 41 showed the need for the hold guard: 3 ps margins left 3.51%
+       and 3.27% beyond.
+   * - PR-3
+     - low
+     - The tree and global-route repairs aimed 60 ps above their stage
+       margins, slack that the specification's derate and uncertainty do
+       not ask for.
+     - ``SETUP_TARGET`` is 0, with the reason in the flow README, section 6.
+     - Run 36 against run 32: +46.3 against +86.0 ps at SS for 0.056 mW
+       and no area. Sign-off of run 48 (run 49): no negative setup slack.
+   * - PR-4
+     - medium
+     - The README and the integration notes gave one power figure, which
+       hid that 35.0 of its 78.1 mW are the specification's assumed macro
+       power and 25.7 mW the memory libraries' clock-pin energy.
+     - Both give the split into standard cells, memory libraries and
+       assumed macro power, and the workload behind it.
+     - Sign-off power of runs 33 and 49 (Gadulka-CSE Integration Notes,
+       section 8.1).
+   * - PR-5
+     - high
+     - 5,416 flops that load through a multiplexer were clocked every cycle
+       and drew 6.08 mW of the 17.37 mW of standard-cell power (run 33).
+     - 139 clock gates behind ``cse_clock_gate`` (Gadulka-CSE
+       Specification, section 8), and scan chains that keep each gate's
+       flops together.
+     - The locked testbench (ten runs), mutants and coverage on the new RTL,
+       equivalence of the synthesized and final netlists, the scan shift
+       through all 16 chains, and sign-off power of run 49 (run record 14).
+   * - PR-6
+     - medium
+     - The power recovery stage downsized the buffers of ``scan_en``, which
+       have no timed path under the functional case analysis, and 93 scan
+       enable pins broke the slew limit in shift (run 43).
+     - Cells without a timed path keep their size, and the stage fails if
+       the slew and capacitance violations counted in shift rise.
+     - Sign-off ``electrical`` on run 49. The stage's previous version on
+       run 41's ECO output failed with the count rising from 0 to 93.
 
 2. Runs behind the table
 ========================

@@ -162,8 +162,8 @@ shift period from their own ports.
 
 The constraints derate cell and net delays by 5% (late 1.05, early 0.95) and
 the SRAM macros by 10%, because the macros have a typical view only. In the
-layout of the last full sign-off run (run 33), the ``clk`` tree had an
-insertion delay of 211.8 ps at SS and a skew of 22.2 ps.
+layout of the last full sign-off run (run 49), the ``clk`` tree had a mean
+insertion delay of 221.8 ps at SS and a skew of 33.2 ps.
 
 5.2 Port budgets
 ----------------
@@ -290,6 +290,40 @@ list (``gadulka_cse.scan_chains.txt``).
 8. Power feed and IR drop
 =========================
 
+8.1 Power
+---------
+
+The block's power is given at TT by sign-off, with the pin activity of the
+testbench's ``workload`` run on the final netlist. That run lasts
+10,909.5 ns (10,909 ``clk`` cycles), the block is busy (``u_seq.busy``) in
+67.2% of them, and each stage and sorted SRAM bank is enabled in 28.0% of
+the cycles, the FIFO SRAM in 0.26%. Every macro instance adds the
+specification's assumed macro power (4.0 mW for each 256x128 bank, 3.0 mW
+for the FIFO, 35.0 mW in all), and the memory libraries add their own
+energy, which is nearly all clock-pin energy on every edge, enabled or not.
+The split for both releases is given below.
+
+.. table:: Power at TT, workload activity (mW)
+
+   ================================== ============== ==============
+   Part                               Release 1.1    Release 1.2
+                                      (run 33)       (run 49)
+   ================================== ============== ==============
+   Standard cells                     17.37          10.62
+   of which clock tree                4.44           2.75
+   Memory libraries                   25.73          25.72
+   Assumed macro power                35.00          35.00
+   Block                              78.10          71.34
+   ================================== ============== ==============
+
+The memory figures rest on the SRAM views (section 9). Gating the memories'
+clocks while they are idle would remove most of their libraries' share on
+this workload, about 18 mW, as an estimate from those views. Release 1.2
+does not gate them.
+
+8.2 Feed and static drop
+------------------------
+
 The block is fed on its M9 straps alone, which are its supply pins. Its
 static drop analysis assumes the tile's bump sites above the block, 50 um
 apart for each rail, at (12.5 + 50i, 12.5 + 50j) um for VDD and
@@ -305,7 +339,7 @@ section 7.
    :end-before: .. end supply
 
 The drop limit of the block is 2% of the supply on each rail, measured from
-those feed points. Run 29 read 1.44% on the worst rail. The drop of the tile's
+those feed points. Run 49 read 1.35% on the worst rail. The drop of the tile's
 grid and bumps, between the bump and the block's M9 straps, adds to the
 block's own. The block's 2% is therefore its share of the chip's limit, and
 the tile must keep its own levels within the rest. A tile whose bump sites
@@ -322,8 +356,8 @@ real memories:
 
 * timing of every path into or out of a macro at the SS and FF corners, which
   uses the typical view with a 10% derate,
-* the block's power (78.1 mW at TT with the workload's activity in run 33)
-  and its static IR drop, which use the assumed macro powers,
+* the block's power (71.34 mW at TT with the workload's activity in run
+  49) and its static IR drop, which use the assumed macro powers,
 * DRC and LVS of the block, in which the macros are abstracts without layout,
 * the block's function, which is simulated with the project's own models of
   the two macros (a write replaces the whole word, and a read returns the word
@@ -354,3 +388,30 @@ run with its own data.
                                                                       ``make handoff-check``
    Tables of these notes        Every new block layout                ``make integration-tables``
    ============================ ===================================== ===============================
+
+11. Changes for the tile in release 1.2
+=======================================
+
+Release 1.2 gates 139 more register groups (Gadulka-CSE Specification,
+section 8), which took the synthesized standard-cell area from 6,728.2 to
+6,385.0 um2. At 52% starting utilization the outline was derived again with
+the same notch shares and pin order, so the tile sees the changes below.
+
+.. table:: Changes from release 1.1
+
+   ============================ ============================ ============================
+   Item                         Release 1.1                  Release 1.2
+   ============================ ============================ ============================
+   Bounding box (W x H)         212.652 x 212.760 um         210.816 x 210.600 um
+   Die area (bounding box)      45,244 um2                   44,398 um2
+   Notch (W x H)                70.848 x 85.320 um           70.308 x 84.240 um
+   Pins                         same edges, layers and order new positions along each edge
+   Views                        runs 32 and 33               the release 1.2 layout
+   Clock gates                  30                           169
+   ============================ ============================ ============================
+
+The pin positions, the supply straps and the scan chains of the new layout
+are in sections 3, 8 and 7. The LEF, Liberty, netlist and SPEF views must be
+taken again as a set, and the tile's floorplan, pin alignment to the
+integrator and its port timing must be redone with them. The chain order
+changed, since the flops behind one clock gate now follow each other.

@@ -56,6 +56,20 @@ not give. Each run has a record in this folder.
    33  Sign-off of run 32, recorded   signoff  +86.3     0          +9.5    0        0     8,285     r11_estimate.rst
    34  Release clone, make signoff    signoff  +86.3     0          +9.5    0        0     8,285     r12_release.rst
    35  Release clone, --release       signoff  +86.3     0          +9.5    0        0     8,285     r12_release.rst
+   36  Release 1.1 netlist, target 0  final    +45.0     0          +10.6   0        0     8,283     r14_recovery.rst
+   37  Clock gates, outline again     final    +54.8     0          +8.9    0        0     8,016     r14_recovery.rst
+   38  Run 37, small tree buffers     final    +50.7     0          +3.8    0        0     7,975     r14_recovery.rst
+   39  Run 37, chains by clock gate   final    +51.7     0          +7.3    0        0     7,805     r14_recovery.rst
+   40  Run 39, small tree buffers     final    +38.7     0          +6.2    0        0     7,749     r14_recovery.rst
+   41  Kit from run 39                final    +58.1     0          +5.7    0        0     7,809     r14_recovery.rst
+   42  Run 41, hold margins 10 ps     final    +58.2     0          +10.6   0        0     7,808     r14_recovery.rst
+   43  Sign-off of run 41, failed     signoff  +62.0     0          +5.7    0        0     7,811     r14_recovery.rst
+   44  Kit from run 41, margins rule  final    +50.2     0          +8.4    0        0     7,791     r14_recovery.rst
+   45  Sign-off of run 44, failed     signoff  +55.6     0          +6.8    0        0     7,793     r14_recovery.rst
+   46  Port buffers kept, not judged  final    +48.1     0          +8.1    0        0     7,786     r14_recovery.rst
+   47  Inputs buffered, stopped       place    -         -          -       -        -     -         r14_recovery.rst
+   48  Port inverters kept too        final    +53.1     0          +7.7    0        0     7,826     r14_recovery.rst
+   49  Sign-off of run 48, recorded   signoff  +56.6     0          +7.0    0        0     7,828     r14_recovery.rst
    === ============================== ======== ========= ========== ======= ======== ===== ========= ===================
 
 The record "Runs 32 and 33: Power and Cell-Area Breakdown" breaks down the

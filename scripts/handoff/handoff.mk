@@ -278,7 +278,7 @@ handoff-cases: $(HANDOFF_VIEWS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CH
 	$(HANDOFF_TESTS)/handoff_lib_scaled.sh $(HANDOFF_OUT)/$(HANDOFF_TOP)_FF.lib $(HANDOFF_CASES)/scaled_FF.lib 'scan_in[13]' 0.8
 	$(HANDOFF_TESTS)/handoff_lib_scaled.sh $(HANDOFF_OUT)/$(HANDOFF_TOP)_SS.lib $(HANDOFF_CASES)/raised_SS.lib in_valid 1.5
 	$(HANDOFF_TESTS)/handoff_netlist_unknown_cell.sh $(HANDOFF_OUT)/$(HANDOFF_TOP).v $(HANDOFF_CASES)/unknown_cell.v \
-	    input364 NOSUCHBUF_ASAP7_75t_R
+	    "$$(grep -m1 -o 'BUFx2_ASAP7_75t_R input[0-9]*' $(HANDOFF_OUT)/$(HANDOFF_TOP).v | cut -d' ' -f2)" NOSUCHBUF_ASAP7_75t_R
 	$(HANDOFF_TESTS)/handoff_spef_dropped_net.sh $(HANDOFF_OUT)/$(HANDOFF_TOP)_SS.spef $(HANDOFF_CASES)/dropped_net_SS.spef \
 	    net4690
 	$(call handoff_case,lef_moved_pin,handoff-check-lef HANDOFF_CHECK_LEF=$(HANDOFF_CASES)/moved_pin.lef,^check_lef: pin clk: )

@@ -6,55 +6,66 @@ the updated atom records of its home box, two per cycle, sorts the resident
 atoms by cell into a dense sorted store, streams the sorted box to the force
 pipeline with cell markers, and sends departing atoms to the six neighbour
 tiles through per-face FIFOs. It is one flat block on ASAP7 at 1.0 GHz (SS,
-0.63 V, 100 C) with about 50,000 cells and nine SRAM macros, laid out as an L
+0.63 V, 100 C) with about 46,000 cells and nine SRAM macros, laid out as an L
 around the integrator.
 
 ![Routed layout](doc/images/gadulka_cse_routed.png)
 
-**Signed off.** The full sign-off run of the final layout (run 33, both
+**Signed off.** The full sign-off run of the final layout (run 49, both
 modes at SS, TT and FF, recorded into `runs/signoff.csv`) ended in
 `SIGNOFF PASS` with 29 checks passed. One of the project's own targets is
 missed and stands in `signoff/pending`: the timing abstract's accuracy
 against flat timing, which it misses on the pessimistic side only (see
 below). The level is flat, so its sign-off timing is already flat timing.
 
-**Release 1.1 is commit df1f111.** A clean clone of it, with an empty build
-folder, rebuilt the layout and views of run 32 with `make signoff` (run 34)
-and passed `signoff run signoff/gadulka_cse.toml --release` (run 35,
-`SIGNOFF PASS`). `make signoff` itself exits with 2, since the abstract's
-accuracy target (`make handoff-check-liberty-target`) misses, as listed
-below and in `signoff/pending` (`runs/r12_release.rst`). Release 1.0
-(commit d253c3b, runs 29 to 31) is superseded.
+**Release 1.2 recovers power and area** on the same function, floorplan
+rules and constraints: 139 more clock gates, scan chains that keep each
+gate's flops together, repairs that aim at the stage margins alone, stage
+margins that follow measurement both ways, and a power recovery stage after
+the ECO (`runs/r14_recovery.rst`). Standard-cell power fell from 17.37 to
+10.62 mW at TT (38.9%) and cell area from 8,284.5 to 7,827.7 um2 (5.5%). The
+smaller netlist moved the starting utilization on the old outline to 49.4%,
+so the outline was derived again at 52%, which is a change for the tile
+(Gadulka-CSE Integration Notes, section 11). Its layout is run 48's, signed
+off in run 49; its release from a clean clone is still to be run. Release
+1.1 (commit df1f111, runs 32 to 35) is the last release.
 
 ## Targets and results
 
-The table gives each target of the specification against run 34, the
-`make signoff` of the release clone, which ran the sign-off command and the
-project's own checks on one layout (`runs/r12_release.rst`). That layout is
-byte-identical to run 32's, which run 33 signed off and recorded
-(`runs/r11_estimate.rst`), and its kit calibration tables come from run 33's
-own measurement.
+The table gives each target of the specification and of the recovery
+against run 49, the sign-off of run 48's layout, and the project's own
+checks run on the same layout (`runs/r14_recovery.rst`). Its kit
+calibration tables come from run 48's own measurement.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock | 1.0 GHz core, 400 MHz fabric | 1.0 ns and 2.5 ns in `func`, 10 ns in `shift` | constraints, sign-off `sdc` PASS |
-| Setup slack, SS, 5% OCV, 30/75 ps uncertainty | no negative slack | +86.3 ps (`func`), +343.5 ps (`shift`) | sign-off `slack` PASS, run 34 |
-| Hold slack, SS and FF, 10 ps uncertainty | no negative slack | +9.5 ps at FF, +22.0 ps at SS | sign-off `slack` PASS, run 34 |
-| Port budgets (400, 500, 550, 1,100 ps) | from the mean clock arrival | port skew 12.6 ps | sign-off `sdc`, `clocks` PASS, run 34 |
-| Size | about 48,000 cells | 48,248 at the first synthesis (run 2), 49,686 now | sign-off `size` PASS, run 34 |
-| Die area | at most 45,300 um2 | 45,244 um2 | sign-off `goals` PASS, run 34 |
-| Starting utilization | 52% over the L | 52.03% | `make measure-util`, run 34 |
-| SLVT share | at most 25% of cells | 4.0% (2,326 of 58,814) | `make measure-slvt`, run 34 |
-| Static IR drop, per rail | at most 2% | 1.44% (worst rail), bumps 50 um apart on M9 | sign-off `ir` PASS, run 34 (estimate: SRAM views are typical only) |
-| Layer RC against OpenRCX | within 5% per layer | M2 to M7 within 0.1% (R) and 1.7% (C) | `make measure-rc`, run 34 |
-| Global route against extracted slack | 15 ps on 90% of the worst 1,000 | 92.0% | `make measure-grt`, run 34 |
-| Stage margins (placement 170, tree 40, global route 15 ps) | under 2% of endpoints beyond | 0.68%, 0.61%, 1.20% | `make measure-margins`, run 34 |
-| Full box, first input to drain start | under 1,300 cycles | worst 1,243 (random order, testbench `orders`), 964 (lattice order) | sign-off `bench` and `goals` PASS, run 34 |
-| Force-pipeline ready to first record | at most 6 cycles | 0 | sign-off `goals` PASS (`bench_drain_latency_cycles`), run 34 |
-| DRC (kit deck) and LVS | no class beyond a stock block's | no DRC marker beyond the stock classes, LVS clean (SRAMs as black boxes) | sign-off `drc`, `lvs` PASS, run 34 |
-| Routing | no marker, no open or short | 0 markers | sign-off `routing` PASS, run 34 |
-| Timing abstract, never optimistic | no port slack better than flat timing | none better by more than 0.05 ps | `make handoff-check-liberty`, run 34 |
-| Timing abstract, accuracy | port slacks within 1 ps or 1% of flat timing | **428, 294 and 8 ports** beyond at SS, TT, FF, worst 8.65 ps, all pessimistic | `make handoff-check-liberty-target`, run 34; open |
+| Setup slack, SS, 5% OCV, 30/75 ps uncertainty | no negative slack | +56.6 ps (`func`), +90.7 ps (`shift`, path-delay group) | sign-off `slack` PASS, run 49 |
+| Hold slack, SS and FF, 10 ps uncertainty | no negative slack | +7.0 ps at FF, +20.7 ps at SS | sign-off `slack` PASS, run 49 |
+| Port budgets (400, 500, 550, 1,100 ps) | from the mean clock arrival | port skew 20.0 ps | sign-off `sdc`, `clocks` PASS, run 49 |
+| Size | about 48,000 cells | 48,248 at the first synthesis (run 2), 45,550 now | sign-off `size` PASS, run 49 |
+| Die area | at most 45,300 um2 | 44,398 um2 | sign-off `goals` PASS, run 49 |
+| Starting utilization | 52% over the L | 52.05% | `make measure-util`, run 48 |
+| SLVT share | at most 25% of cells | 2.5% (1,307 of 52,307) | `make measure-slvt`, run 48 |
+| Static IR drop, per rail | at most 2% | 1.35% (worst rail), bumps 50 um apart on M9 | sign-off `ir` PASS, run 49 (estimate: SRAM views are typical only) |
+| Standard-cell power, TT, workload | at most 15.7 mW (10% under release 1.1) | 10.62 mW (release 1.1: 17.37 mW) | sign-off `power`, run 49 |
+| Block power, TT, workload | as the split | 71.34 mW: standard cells 10.62, memory libraries 25.72, assumed macro power 35.00 | sign-off `power`, run 49 (memories: estimate) |
+| Cell area | at most 7,870 um2 (5% under release 1.1) | 7,827.7 um2 (release 1.1: 8,284.5 um2) | sign-off, run 49 |
+| Layer RC against OpenRCX | within 5% per layer | M2 to M7 within 0.1% (R) and 1.9% (C) | `make measure-rc`, run 48 |
+| Global route against extracted slack | 15 ps on 90% of the worst 1,000 | 93.4% | `make measure-grt`, run 48 |
+| Setup stage margins (placement 145, tree 35, global route 20 ps) | under 2% of endpoints beyond | 1.73%, 0.36%, 1.22% | `make measure-margins`, run 48 |
+| Hold stage margins (tree 7, global route 7 ps) | under 2% of endpoints below 20 ps beyond | 0.45%, 0.06% | `make measure-hold`, run 48 |
+| Full box, first input to drain start | under 1,300 cycles | worst 1,243 (random order, testbench `orders`), 964 (lattice order) | sign-off `bench` and `goals` PASS, run 49 |
+| Force-pipeline ready to first record | at most 6 cycles | 0 | sign-off `goals` PASS (`bench_drain_latency_cycles`), run 49 |
+| DRC (kit deck) and LVS | no class beyond a stock block's | no DRC marker beyond the stock classes, LVS clean (SRAMs as black boxes) | sign-off `drc`, `lvs` PASS, run 49 |
+| Routing | no marker, no open or short | 0 markers | sign-off `routing` PASS, run 49 |
+| Timing abstract, never optimistic | no port slack better than flat timing | none better by more than 0.05 ps | `make handoff-check-liberty`, run 48 |
+| Timing abstract, accuracy | port slacks within 1 ps or 1% of flat timing | **432, 346 and 2 ports** beyond at SS, TT, FF, worst 10.36 ps, all pessimistic | `make handoff-check-liberty-target`, run 48; open |
+
+The power figures are those of the testbench's `workload` run: 10,909.5 ns,
+the block busy in 67.2% of its cycles, the stage and sorted SRAMs enabled in
+28.0% and the FIFO SRAM in 0.26% of them (Gadulka-CSE Integration Notes,
+section 8.1).
 
 ## Documents
 
@@ -88,6 +99,7 @@ where everything is written.
 | `make handoff` | Hand-off views in `build/handoff` (GDS, LEF, Liberty, netlists, SPEF, SDC, manifest) and their checks |
 | `make signoff` | Layout, hand-off views, the sign-off command, and the project's own checks |
 | `make measure` | Utilization, SLVT share, layer RC, global-route correlation, the global-route estimate scale, route lengths by layer, and setup and hold stage margins |
+| `make power-breakdown` | Standard-cell power and area by unit, kind, clock gate, tree level and flow stage, from the layout and the sign-off power in `build/power` |
 | `make scan-shift` | Shift through every scan chain of the routed netlist |
 | `make equiv` | Equivalence of the synthesized and placed netlists to the RTL |
 | `make ci` | What continuous integration runs (`.ci/run`) |
@@ -110,28 +122,43 @@ synthesized and final netlists to the RTL, clock-domain crossings, structure,
 timing in `func` and `shift` at SS, TT and FF, electrical limits, clocks,
 power grid and static drop, DRC, LVS and routing, placement and macros, the
 four-state reset check, the scan shift through all 16 chains, every measured
-target including the global-route correlation, and the hand-off views
-(`make handoff`) with four of their five checks. The RTL is frozen at
-commit 0b0cd79 with `NUM_CELLS` = 112; the frozen outline is a 212.652 x
-212.760 um bounding box with a 70.848 x 85.320 um notch, 39,199 um2 over the
-L at 52% utilization (`runs/r08_rtl_freeze.rst`).
+target including the global-route correlation and the setup and hold stage
+margins, the hand-off views (`make handoff`) with four of their five checks,
+and the power and area targets of the recovery. The testbench and the model
+are locked at their release 1.1 content (`signoff lock` passes). The RTL of
+release 1.2 adds 139 clock gates to the frozen RTL of 0b0cd79 with
+`NUM_CELLS` = 112 (Gadulka-CSE Specification, section 8). The outline is a
+210.816 x 210.600 um bounding box with a 70.308 x 84.240 um notch, 38,475 um2
+over the L at 52% utilization.
 
-The global-route correlation closed in release 1.1 (84.5% in release 1.0,
-92.0% now). The global routes were never longer than the detailed ones: the
-24% of run record 9 came from a per-net report that adds a gcell to each
-wire, and by layer the two agree within 0.6%. The estimate read the nets of
-the worst paths 5.1% heavy, and now takes the layer capacitance scaled to
-extraction on those nets (`runs/r11_estimate.rst`, kit README section 4).
+The recovery is recorded in `runs/r13_power.rst` (the breakdown of release
+1.1) and `runs/r14_recovery.rst` (the fixes and what each gained). The
+global-route estimate scale and the stage margins of release 1.1 were
+measured on new layouts before any refit: the scale held within 0.7%, the
+lowered setup margins did not, and the kit's rule now moves margins both
+ways with a guard and a band (kit README, section 5).
+
+Weaknesses, listed in the run records:
+
+- The global-route correlation passes on the release layout (93.4%) but
+  scattered from 80.4% to 94.3% over five layouts of the same netlist, on
+  long buffered write-data nets and chains of full adders that one scale
+  cannot follow (kit README, section 4).
+- Sign-off's clock skew rose from 22.2 to 33.2 ps with the gated branches,
+  above the tree builder's bound of 30 ps, and hold at FF is +7.0 ps.
+- The memories' own clocks are not gated. On this workload that would save
+  about 18 mW of the 25.72 mW that the memory libraries give, an estimate on
+  the models' clock-pin energy.
+- The hold margins are measured in the `func` mode only.
 
 Open, in `signoff/pending` with its figure and cause:
 
 - Timing abstract accuracy: no port is optimistic under the block's drivers
-  and loads, but 428, 294 and 8 port slacks at SS, TT and FF lie more than
-  1 ps and 1% below flat timing, worst 8.65 ps of setup at `hwdata[13]`
-  and 8.06 ps of hold at `scan_in[10]`. The pessimism is carried on
-  purpose: 1 ps on every clock-to-output arc, because the layout engine
-  that times the ports again reads output buffers up to 0.9 ps faster than
-  the sign-off timer, ideal port wires on early paths, and the model's own
-  setup tables of `hwdata` and `haddr` (`views/README.rst`, section 3.3).
-  The tile loses that much slack at those ports unless it times the block
-  flat.
+  and loads, but 432, 346 and 2 port slacks at SS, TT and FF lie more than
+  1 ps and 1% below flat timing, worst 10.36 ps of setup at `hsize[1]` and
+  3.45 ps of hold at `in_valid`. The pessimism is carried on purpose: 1 ps
+  on every clock-to-output arc, because the layout engine that times the
+  ports again reads output buffers up to 0.9 ps faster than the sign-off
+  timer, and the model's own setup tables of the AHB-Lite inputs
+  (`views/README.rst`, section 3.3). The tile loses that much slack at those
+  ports unless it times the block flat.
