@@ -277,28 +277,31 @@ are those of the runs of section 2.
 2. Runs behind the table
 ========================
 
-The rows rest on the runs below. The testbench ran on the frozen RTL
-(0b0cd79), through the sign-off bench check as ``make bench`` runs it. The
-floorplan check, the scan shift and the sign-off command ran in run 34,
-``make signoff`` in a clean clone of release 1.1, on one layout, which is
-byte-identical to run 32's that run 33 judged and recorded.
+The rows rest on the runs below. The testbench ran on the RTL of release
+1.2 (fd00c6d: the frozen RTL of 0b0cd79 with 139 more clock gates), through
+the sign-off bench check as ``make bench`` runs it, with the testbench and
+the model locked at their release 1.1 content. The floorplan check, the scan
+shift and the sign-off command ran in run 50, ``make signoff`` in a clean
+clone of release 1.2 (e9d70ed), on one layout, which is byte-identical to
+run 48's that run 49 judged and recorded.
 
 .. table:: Runs
 
    ================================================ ================================= ===================================
    Run                                              Inputs                            Result
    ================================================ ================================= ===================================
-   Testbench, ten runs (sign-off ``bench``)         RTL 0b0cd79, bench at 13546d7     10 of 10 ``BENCH PASS``
-   Full sign-off in run 34 (``runs/runs.rst``)      Layout of RTL 0b0cd79 at df1f111  30 checks passed,
+   Testbench, ten runs (sign-off ``bench`` in run   RTL fd00c6d, bench locked at      10 of 10 ``BENCH PASS``
+   50)                                              release 1.1
+   Full sign-off in run 50 (``runs/runs.rst``)      Layout of RTL fd00c6d at e9d70ed  30 checks passed,
                                                                                       ``SIGNOFF PASS``
-   Floorplan check (``checks/floorplan_check.tcl``, Placed layout of run 34           55 of 55 items passed
+   Floorplan check (``checks/floorplan_check.tcl``, Placed layout of run 50           55 of 55 items passed
    the check of ``make floorplan-check``)
    Scan shift (``scripts/scan_shift.sh``, the       Final netlist and chain file of   16 of 16 chains passed
-   check of ``make scan-shift``)                    run 34
+   check of ``make scan-shift``)                    run 50
    ``python3 model/bank_conflicts.py 1 112``        Model of the sorted map only      Table printed, no verdict
    ================================================ ================================= ===================================
 
-In run 34 the sign-off ``gatesim`` check also ran the ten testbench runs on the
+In run 50 the sign-off ``gatesim`` check also ran the ten testbench runs on the
 synthesized and the final netlists, and all 20 passed. The unit testbenches in
 ``tests/units`` have no make target and were not run for this table, so no
 row rests on them.

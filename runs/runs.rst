@@ -70,6 +70,8 @@ not give. Each run has a record in this folder.
    47  Inputs buffered, stopped       place    -         -          -       -        -     -         r14_recovery.rst
    48  Port inverters kept too        final    +53.1     0          +7.7    0        0     7,826     r14_recovery.rst
    49  Sign-off of run 48, recorded   signoff  +56.6     0          +7.0    0        0     7,828     r14_recovery.rst
+   50  Release clone, make signoff    signoff  +56.6     0          +7.0    0        0     7,828     r15_release.rst
+   51  Release clone, --release       signoff  +56.6     0          +7.0    0        0     7,828     r15_release.rst
    === ============================== ======== ========= ========== ======= ======== ===== ========= ===================
 
 The record "Runs 32 and 33: Power and Cell-Area Breakdown" breaks down the

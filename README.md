@@ -11,12 +11,17 @@ around the integrator.
 
 ![Routed layout](doc/images/gadulka_cse_routed.png)
 
-**Signed off.** The full sign-off run of the final layout (run 49, both
-modes at SS, TT and FF, recorded into `runs/signoff.csv`) ended in
-`SIGNOFF PASS` with 29 checks passed. One of the project's own targets is
-missed and stands in `signoff/pending`: the timing abstract's accuracy
-against flat timing, which it misses on the pessimistic side only (see
-below). The level is flat, so its sign-off timing is already flat timing.
+**Release 1.2 is commit e9d70ed, signed off.** A clean clone of it with an
+empty build folder ran `make signoff` (run 50) and `signoff run
+signoff/gadulka_cse.toml --release` (run 51) on 2026-12-21, both modes at SS,
+TT and FF: both ended in `SIGNOFF PASS` with 30 checks passed, and the
+release run's report is marked as a release with nothing left unrun
+(`runs/r15_release.rst`). The clone rebuilt run 48's layout byte for byte,
+and its figures equal those recorded in run 49. `make signoff` exits with 2
+on one of the project's own targets, which is missed and stands in
+`signoff/pending`: the timing abstract's accuracy against flat timing, which
+it misses on the pessimistic side only (see below). The level is flat, so its
+sign-off timing is already flat timing.
 
 **Release 1.2 recovers power and area** on the same function, floorplan
 rules and constraints: 139 more clock gates, scan chains that keep each
@@ -26,41 +31,41 @@ the ECO (`runs/r14_recovery.rst`). Standard-cell power fell from 17.37 to
 10.62 mW at TT (38.9%) and cell area from 8,284.5 to 7,827.7 um2 (5.5%). The
 smaller netlist moved the starting utilization on the old outline to 49.4%,
 so the outline was derived again at 52%, which is a change for the tile
-(Gadulka-CSE Integration Notes, section 11). Its layout is run 48's, signed
-off in run 49; its release from a clean clone is still to be run. Release
-1.1 (commit df1f111, runs 32 to 35) is the last release.
+(Gadulka-CSE Integration Notes, section 11). Release 1.1 (commit df1f111,
+runs 32 to 35) is the one before.
 
 ## Targets and results
 
-The table gives each target of the specification and of the recovery
-against run 49, the sign-off of run 48's layout, and the project's own
-checks run on the same layout (`runs/r14_recovery.rst`). Its kit
-calibration tables come from run 48's own measurement.
+Every figure in the table comes from run 50, `make signoff` in the clean
+clone of release 1.2: its sign-off command and the project's own checks that
+it ran on the same layout (`runs/r15_release.rst`). The kit calibration
+tables come from the measurement of run 48, whose layout run 50 rebuilt
+byte for byte.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock | 1.0 GHz core, 400 MHz fabric | 1.0 ns and 2.5 ns in `func`, 10 ns in `shift` | constraints, sign-off `sdc` PASS |
-| Setup slack, SS, 5% OCV, 30/75 ps uncertainty | no negative slack | +56.6 ps (`func`), +90.7 ps (`shift`, path-delay group) | sign-off `slack` PASS, run 49 |
-| Hold slack, SS and FF, 10 ps uncertainty | no negative slack | +7.0 ps at FF, +20.7 ps at SS | sign-off `slack` PASS, run 49 |
-| Port budgets (400, 500, 550, 1,100 ps) | from the mean clock arrival | port skew 20.0 ps | sign-off `sdc`, `clocks` PASS, run 49 |
-| Size | about 48,000 cells | 48,248 at the first synthesis (run 2), 45,550 now | sign-off `size` PASS, run 49 |
-| Die area | at most 45,300 um2 | 44,398 um2 | sign-off `goals` PASS, run 49 |
-| Starting utilization | 52% over the L | 52.05% | `make measure-util`, run 48 |
-| SLVT share | at most 25% of cells | 2.5% (1,307 of 52,307) | `make measure-slvt`, run 48 |
-| Static IR drop, per rail | at most 2% | 1.35% (worst rail), bumps 50 um apart on M9 | sign-off `ir` PASS, run 49 (estimate: SRAM views are typical only) |
-| Standard-cell power, TT, workload | at most 15.7 mW (10% under release 1.1) | 10.62 mW (release 1.1: 17.37 mW) | sign-off `power`, run 49 |
-| Block power, TT, workload | as the split | 71.34 mW: standard cells 10.62, memory libraries 25.72, assumed macro power 35.00 | sign-off `power`, run 49 (memories: estimate) |
-| Cell area | at most 7,870 um2 (5% under release 1.1) | 7,827.7 um2 (release 1.1: 8,284.5 um2) | sign-off, run 49 |
-| Layer RC against OpenRCX | within 5% per layer | M2 to M7 within 0.1% (R) and 1.9% (C) | `make measure-rc`, run 48 |
-| Global route against extracted slack | 15 ps on 90% of the worst 1,000 | 93.4% | `make measure-grt`, run 48 |
-| Setup stage margins (placement 145, tree 35, global route 20 ps) | under 2% of endpoints beyond | 1.73%, 0.36%, 1.22% | `make measure-margins`, run 48 |
-| Hold stage margins (tree 7, global route 7 ps) | under 2% of endpoints below 20 ps beyond | 0.45%, 0.06% | `make measure-hold`, run 48 |
-| Full box, first input to drain start | under 1,300 cycles | worst 1,243 (random order, testbench `orders`), 964 (lattice order) | sign-off `bench` and `goals` PASS, run 49 |
-| Force-pipeline ready to first record | at most 6 cycles | 0 | sign-off `goals` PASS (`bench_drain_latency_cycles`), run 49 |
-| DRC (kit deck) and LVS | no class beyond a stock block's | no DRC marker beyond the stock classes, LVS clean (SRAMs as black boxes) | sign-off `drc`, `lvs` PASS, run 49 |
-| Routing | no marker, no open or short | 0 markers | sign-off `routing` PASS, run 49 |
-| Timing abstract, never optimistic | no port slack better than flat timing | none better by more than 0.05 ps | `make handoff-check-liberty`, run 48 |
-| Timing abstract, accuracy | port slacks within 1 ps or 1% of flat timing | **432, 346 and 2 ports** beyond at SS, TT, FF, worst 10.36 ps, all pessimistic | `make handoff-check-liberty-target`, run 48; open |
+| Setup slack, SS, 5% OCV, 30/75 ps uncertainty | no negative slack | +56.6 ps (`func`), +90.7 ps (`shift`, path-delay group) | sign-off `slack` PASS, run 50 |
+| Hold slack, SS and FF, 10 ps uncertainty | no negative slack | +7.0 ps at FF, +20.7 ps at SS | sign-off `slack` PASS, run 50 |
+| Port budgets (400, 500, 550, 1,100 ps) | from the mean clock arrival | port skew 20.0 ps | sign-off `sdc`, `clocks` PASS, run 50 |
+| Size | about 48,000 cells | 48,248 at the first synthesis (run 2), 45,550 now | sign-off `size` PASS, run 50 |
+| Die area | at most 45,300 um2 | 44,398 um2 | sign-off `goals` PASS, run 50 |
+| Starting utilization | 52% over the L | 52.05% | `make measure-util`, run 50 |
+| SLVT share | at most 25% of cells | 2.5% (1,307 of 52,307) | `make measure-slvt`, run 50 |
+| Static IR drop, per rail | at most 2% | 1.35% (worst rail), bumps 50 um apart on M9 | sign-off `ir` PASS, run 50 (estimate: SRAM views are typical only) |
+| Standard-cell power, TT, workload | at most 15.7 mW (10% under release 1.1) | 10.62 mW (release 1.1: 17.37 mW) | sign-off `power`, run 50 |
+| Block power, TT, workload | as the split | 71.34 mW: standard cells 10.62, memory libraries 25.72, assumed macro power 35.00 | sign-off `power`, run 50 (memories: estimate) |
+| Cell area | at most 7,870 um2 (5% under release 1.1) | 7,827.7 um2 (release 1.1: 8,284.5 um2) | sign-off, run 50 |
+| Layer RC against OpenRCX | within 5% per layer | M2 to M7 within 0.1% (R) and 1.9% (C) | `make measure-rc`, run 50 |
+| Global route against extracted slack | 15 ps on 90% of the worst 1,000 | 93.4% | `make measure-grt`, run 50 |
+| Setup stage margins (placement 145, tree 35, global route 20 ps) | under 2% of endpoints beyond | 1.73%, 0.36%, 1.22% | `make measure-margins`, run 50 |
+| Hold stage margins (tree 7, global route 7 ps) | under 2% of endpoints below 20 ps beyond | 0.45%, 0.06% | `make measure-hold`, run 50 |
+| Full box, first input to drain start | under 1,300 cycles | worst 1,243 (random order, testbench `orders`), 964 (lattice order) | sign-off `bench` and `goals` PASS, run 50 |
+| Force-pipeline ready to first record | at most 6 cycles | 0 | sign-off `goals` PASS (`bench_drain_latency_cycles`), run 50 |
+| DRC (kit deck) and LVS | no class beyond a stock block's | no DRC marker beyond the stock classes, LVS clean (SRAMs as black boxes) | sign-off `drc`, `lvs` PASS, run 50 |
+| Routing | no marker, no open or short | 0 markers | sign-off `routing` PASS, run 50 |
+| Timing abstract, never optimistic | no port slack better than flat timing | none better by more than 0.05 ps | `make handoff-check-liberty`, run 50 |
+| Timing abstract, accuracy | port slacks within 1 ps or 1% of flat timing | **432, 346 and 2 ports** beyond at SS, TT, FF, worst 10.36 ps, all pessimistic | `make handoff-check-liberty-target`, run 50; open |
 
 The power figures are those of the testbench's `workload` run: 10,909.5 ns,
 the block busy in 67.2% of its cycles, the stage and sorted SRAMs enabled in
