@@ -54,7 +54,7 @@ byte for byte.
 | SLVT share | at most 25% of cells | 2.5% (1,307 of 52,307) | `make measure-slvt`, run 50 |
 | Static IR drop, per rail | at most 2% | 1.35% (worst rail), bumps 50 um apart on M9 | sign-off `ir` PASS, run 50 (estimate: SRAM views are typical only) |
 | Standard-cell power, TT, workload | at most 15.7 mW (10% under release 1.1) | 10.62 mW (release 1.1: 17.37 mW) | sign-off `power`, run 50 |
-| Block power, TT, workload | as the split | 71.34 mW: standard cells 10.62, memory libraries 25.72, assumed macro power 35.00 | sign-off `power`, run 50 (memories: estimate) |
+| Block power, TT, workload | as the split | 71.34 mW: standard cells 10.62, memory libraries 25.72, assumed macro power 35.00 (release 1.1, run 33: 78.10 mW: 17.37, 25.73, 35.00) | sign-off `power`, run 50 (memories: estimate) |
 | Cell area | at most 7,870 um2 (5% under release 1.1) | 7,827.7 um2 (release 1.1: 8,284.5 um2) | sign-off, run 50 |
 | Layer RC against OpenRCX | within 5% per layer | M2 to M7 within 0.1% (R) and 1.9% (C) | `make measure-rc`, run 50 |
 | Global route against extracted slack | 15 ps on 90% of the worst 1,000 | 93.4% | `make measure-grt`, run 50 |
