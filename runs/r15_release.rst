@@ -32,6 +32,9 @@ In another clean clone of the same commit, ``.ci/run`` ran with an empty
 testbench through the sign-off command, the reset check, placement, the
 floorplan check, the placed-netlist equivalence and the early sign-off run,
 with the bad-input cases of the project's own checks).
+After this record and the README had been committed (717eabc), ``.ci/run``
+ran again in a clean clone of that commit with an empty ``HOME``, from
+10:34:21 to 10:41:55 UTC, and exited with 0.
 
 1. Rebuild
 ==========
