@@ -2,11 +2,25 @@
 # gadulka_cse.func.sdc : functional mode constraints (ps, fF)
 # ---------------------------------------------------------------------------
 
+# One file serves both speed grades. The core clock's period is the 1.0 GHz
+# grade's 1000 ps unless the run names another in CLK_PERIOD_PS, as a Tcl
+# variable (the 1.25 GHz grade's sign-off configuration sets it for each
+# mode) or in the environment (its synthesis and layout). The port budgets
+# stay in picoseconds at both grades; the scan ports' share, the reset
+# wire's bound and the crossings' bound follow the period.
+if {[info exists ::CLK_PERIOD_PS]} {
+    set core_period $::CLK_PERIOD_PS
+} elseif {[info exists ::env(CLK_PERIOD_PS)]} {
+    set core_period $::env(CLK_PERIOD_PS)
+} else {
+    set core_period 1000
+}
+
 # ---------------------------------------------------------------------------
 # Clocks
 # ---------------------------------------------------------------------------
 
-create_clock -name clk  -period 1000 [get_ports clk]
+create_clock -name clk  -period $core_period [get_ports clk]
 create_clock -name fclk -period 2500 [get_ports fclk]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -97,9 +111,10 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_out "scan_out\[$chain\]"
 }
 
-set_input_delay  {*}$core -max 300 [get_ports $core_scan_in]
+set scan_share [expr {0.3 * $core_period}]
+set_input_delay  {*}$core -max $scan_share [get_ports $core_scan_in]
 set_input_delay  {*}$core -min   0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 300 [get_ports $core_scan_out]
+set_output_delay {*}$core -max $scan_share [get_ports $core_scan_out]
 set_output_delay {*}$core -min   0 [get_ports $core_scan_out]
 
 # ---------------------------------------------------------------------------
@@ -108,7 +123,7 @@ set_output_delay {*}$core -min   0 [get_ports $core_scan_out]
 
 # rst_n is asynchronous and enters a two-flop synchronizer next to its pin.
 # Half a core period keeps that wire short and leaves the rest to resolution.
-set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {0.5 * $core_period}] -ignore_clock_latency -from [get_ports rst_n]
 
 # An asynchronous input has no hold relation to the clock it enters.
 set_false_path -hold -from [get_ports rst_n]
@@ -145,12 +160,12 @@ set fabric_registers [all_registers -clock fclk]
 # to fclk, held under four-phase handshakes or as levels, each through a
 # two-flop synchronizer. One core period, well inside an fclk period, lets a
 # bundle settle before its request has passed the synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from $core_registers -to $fabric_registers
+set_max_delay $core_period -ignore_clock_latency -from $core_registers -to $fabric_registers
 
 # The configuration bundle and the status acknowledge cross back. Their
 # request needs two core edges to pass its synchronizer, so one core period
 # bounds the bundle's skew against it.
-set_max_delay 1000 -ignore_clock_latency -from $fabric_registers -to $core_registers
+set_max_delay $core_period -ignore_clock_latency -from $fabric_registers -to $core_registers
 
 # The two clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from $core_registers -to $fabric_registers

@@ -115,4 +115,17 @@ flow-check-case: flow-place
 	    status=$$?; grep '^FAIL\|passed' flipped_macro.log; \
 	    test $$status -ne 0 && grep -q '^FAIL orientation: u_sorted.bank1.ram' flipped_macro.log
 
+# Trial of a speed grade: placed slack after a repair in RVT and LVT that
+# aims at the kit's placement margin. The saved placement is not changed.
+FLOW_TRIAL = $(FLOW_BUILD)/trial
+
+.PHONY: flow-place-repair
+flow-place-repair: flow-place
+	@mkdir -p $(FLOW_TRIAL)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SOURCE)/place_repair.tcl RUN_LOG_NAME_STEM=3_8_place_repair \
+	    PLACE_REPAIR_MARGIN=$(KIT_SETUP_MARGIN_PLACE) PLACE_REPAIR_OUT=$(FLOW_TRIAL)/place_repair.endpoints.txt
+	$(PYTHON) $(FLOW_REPO)/scripts/path_classes.py $(FLOW_TRIAL)/place_repair.endpoints.txt \
+	    --target $(KIT_SETUP_MARGIN_PLACE) --band 40 > $(FLOW_TRIAL)/place_repair.classes.txt
+	cat $(FLOW_TRIAL)/place_repair.classes.txt
+
 include $(FLOW_SOURCE)/route.mk

@@ -1,0 +1,43 @@
+# ---------------------------------------------------------------------------
+# place_repair.tcl : placed timing repair in RVT and LVT, trial only
+# ---------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+
+set margin $::env(PLACE_REPAIR_MARGIN)
+set out    $::env(PLACE_REPAIR_OUT)
+
+# SLVT stays for the repairs after the tree.
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $margin -sequence "unbuffer,sizeup,swap,buffer,clone,split"
+
+with_output_to_variable worst {report_worst_slack -max -digits 1}
+with_output_to_variable tns   {report_tns -max -digits 1}
+puts "place_repair: [string trim $worst], [string trim $tns]"
+
+# Every constrained endpoint with its worst setup slack at SS
+set channel [open $out w]
+foreach group {clk fclk} {
+    with_output_to_variable text {
+        report_checks -path_delay max -corner slow -group_path_count 30000 -endpoint_path_count 1 \
+            -format end -path_group $group
+    }
+    puts $channel $text
+}
+with_output_to_variable text {
+    report_checks -path_delay max -corner slow -group_path_count 3000 -endpoint_path_count 1 -format end
+}
+puts $channel $text
+close $channel
+
+with_output_to_variable paths {
+    report_checks -path_delay max -corner slow -group_path_count 60 -endpoint_path_count 1 \
+        -fields {fanout cap slew} -digits 1
+}
+set channel [open $out.paths w]
+puts $channel $paths
+close $channel
