@@ -10,6 +10,7 @@ CONFIG   := signoff/$(TOP).toml
 SIGNOFF  ?= signoff
 PYTHON   ?= python3
 
+include constraints/grade.mk
 include tools/tools.mk
 include kit/kit.mk
 include flow/flow.mk
@@ -44,7 +45,7 @@ stamp-force:
 # Synthesis
 # ---------------------------------------------------------------------------
 
-SYNTH_INPUTS := design.json $(RTL_FILES) constraints/$(TOP).func.sdc $(SYNTH_SCRIPT) tools/tools.mk $(KIT_FILES)
+SYNTH_INPUTS := design.json $(RTL_FILES) constraints/$(TOP).func.sdc constraints/grade.mk $(SYNTH_SCRIPT) tools/tools.mk $(KIT_FILES)
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS)))
 
 # The kit set-up must exist before its files can be hashed.
@@ -52,7 +53,7 @@ $(STAMPS)/synth.sha: | $(KIT_FILES)
 
 build/synth/$(TOP).synth.v: $(STAMPS)/synth.sha | $(KIT_FILES)
 	@mkdir -p build/synth
-	$(SYNTH) $(SYNTH_SCRIPT) > build/synth/$(TOP).synth.log 2>&1 || { tail -30 build/synth/$(TOP).synth.log; exit 1; }
+	CLK_PERIOD_PS=$(LAYOUT_PERIOD_PS) $(SYNTH) $(SYNTH_SCRIPT) > build/synth/$(TOP).synth.log 2>&1 || { tail -30 build/synth/$(TOP).synth.log; exit 1; }
 	cat build/synth/$(TOP).synth.counts.txt
 
 .PHONY: synth

@@ -17,6 +17,9 @@ FLOW_VIEWER  ?= openroad
 ifeq ($(origin PNR_EXE),undefined)
 include $(FLOW_REPO)/tools/tools.mk
 endif
+ifeq ($(origin LAYOUT_PERIOD_PS),undefined)
+include $(FLOW_REPO)/constraints/grade.mk
+endif
 ifeq ($(origin KIT_FILES),undefined)
 include $(FLOW_REPO)/kit/kit.mk
 endif
@@ -29,7 +32,8 @@ FLOW_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEF_RVT) $(KIT_CELL_LEF_LVT) $(KIT_CELL_L
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(FLOW_SOURCE)/config.mk WORK_HOME=$(FLOW_BUILD) $(PNR_FLOW_VARS) \
             KIT_OUT=$(abspath $(KIT_OUT)) DONT_USE_CELLS="$(KIT_CELLS_LAYOUT)" \
-            SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) BLOCK_SDC=$(FLOW_SDC)
+            SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) BLOCK_SDC=$(FLOW_SDC) \
+            CLK_PERIOD_PS=$(LAYOUT_PERIOD_PS)
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -44,7 +48,7 @@ $(FLOW_STAMPS)/$(1).sha: flow-force $(filter %.sha,$(2))
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
 
-FLOW_FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SOURCE)/power_sources.tcl \
+FLOW_FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_REPO)/constraints/grade.mk $(FLOW_SOURCE)/power_sources.tcl \
                         $(addprefix $(FLOW_SOURCE)/,config.mk flow.mk floorplan.tcl scan_swap.tcl macros.tcl pdn.tcl pins.tcl)
 FLOW_PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.sha $(FLOW_SOURCE)/scan_stitch.tcl $(FLOW_SOURCE)/port_buffers.tcl
 FLOW_REPORT_INPUTS    = $(FLOW_STAMPS)/place.sha $(FLOW_SOURCE)/place_report.tcl $(FLOW_REPO)/scripts/layout_image.tcl
