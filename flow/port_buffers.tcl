@@ -86,3 +86,91 @@ if {$moved == 0} {
     utl::error FLW 60 "no port buffer found to move"
 }
 puts "port_buffers: $moved buffers moved next to their pins"
+
+# ---------------------------------------------------------------------------
+# Output registers at their pins
+# ---------------------------------------------------------------------------
+
+# At 0.8 ns the egress and force pipeline outputs have 220 ps and 270 ps
+# inside the block from the clock. Global placement leaves their registers
+# between the pin and the register's own fan-in, tens of um from the pin,
+# so each register that alone drives an output's buffer, directly or
+# through inverters of its own (scan flops have only QN), is moved beside
+# the buffer with those inverters, and its fan-in wire, which has the rest
+# of the cycle, grows instead.
+proc lone_driver {inst} {
+    set input_net ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            if {$input_net ne ""} {
+                return ""
+            }
+            set input_net [$iterm getNet]
+        }
+    }
+    if {$input_net eq "" || $input_net eq "NULL"} {
+        return ""
+    }
+
+    # A scan input of the next flop in its chain does not count as a load.
+    set loads 0
+    foreach iterm [$input_net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+            incr loads
+        }
+    }
+    if {$loads != 1} {
+        return ""
+    }
+    foreach iterm [$input_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+set strong_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+if {$strong_buffer eq "NULL"} {
+    utl::error FLW 61 "BUFx4f_ASAP7_75t_L is not in the libraries"
+}
+set registers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "OUTPUT"
+        || ![regexp {^(eg_|fp_|in_ready)} [$bterm getName]]} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        continue
+    }
+    set buffer [[lindex $iterms 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+        continue
+    }
+    set chain {}
+    set driver [lone_driver $buffer]
+    while {$driver ne "" && [regexp {^INV} [[$driver getMaster] getName]] && [llength $chain] < 2} {
+        lappend chain $driver
+        set driver [lone_driver $driver]
+    }
+    if {$driver eq ""} {
+        continue
+    }
+    set master [$driver getMaster]
+    if {![$master isSequential] || [$master isBlock] || [$driver isFixed]} {
+        continue
+    }
+    # The port buffer is kept from repairs, so it is sized here for the
+    # 10 fF of the port's load.
+    $buffer setDoNotTouch 0
+    $buffer swapMaster $strong_buffer
+    $buffer setDoNotTouch 1
+    lassign [$buffer getLocation] x y
+    foreach inst [concat $chain [list $driver]] {
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    }
+    incr registers
+}
+puts "port_buffers: $registers output registers moved beside their port buffers"

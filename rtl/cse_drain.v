@@ -382,17 +382,30 @@ module cse_drain #(
 
     // An entry behind a valid one can only be loaded from that one, so the
     // data selects follow the valid bits and fp_ready reaches only the
-    // clock gates and the valid bits.
-    assign incoming = landed_valid & (~valid2 | depart);
-    assign load0 = depart ? (valid1 | incoming) : (~fp_valid & incoming);
-    assign load1 = depart ? (valid2 | (valid1 & incoming)) : (~valid1 & fp_valid & incoming);
-    assign load2 = depart ? (valid2 & incoming) : (~valid2 & valid1 & incoming);
+    // clock gates and the valid bits. Each of those is formed from
+    // registers for both outcomes of the port's handshake, and fp_ready
+    // selects between them last.
+    wire incoming_stay = landed_valid & ~valid2;
+    wire load0_stay = ~fp_valid & incoming_stay;
+    wire load1_stay = ~valid1 & fp_valid & incoming_stay;
+    wire load2_stay = ~valid2 & valid1 & incoming_stay;
+    wire load0_go = valid1 | landed_valid;
+    wire load1_go = valid2 | (valid1 & landed_valid);
+    wire load2_go = valid2 & landed_valid;
+    wire valid0_stay = fp_valid | incoming_stay;
+    wire valid1_stay = valid1 | (fp_valid & incoming_stay);
+    wire valid2_stay = valid2 | (valid1 & incoming_stay);
+
+    assign incoming = depart ? landed_valid : incoming_stay;
+    assign load0 = depart ? load0_go : load0_stay;
+    assign load1 = depart ? load1_go : load1_stay;
+    assign load2 = depart ? load2_go : load2_stay;
 
     always @(posedge clk) begin
         if (valid_reset) begin
             fp_valid <= 1'b0;
         end else begin
-            fp_valid <= depart ? (valid1 | incoming) : (fp_valid | incoming);
+            fp_valid <= depart ? load0_go : valid0_stay;
         end
     end
 
@@ -401,8 +414,8 @@ module cse_drain #(
             valid1 <= 1'b0;
             valid2 <= 1'b0;
         end else begin
-            valid1 <= depart ? (valid2 | (valid1 & incoming)) : (valid1 | (fp_valid & incoming));
-            valid2 <= depart ? (valid2 & incoming) : (valid2 | (valid1 & incoming));
+            valid1 <= depart ? load1_go : valid1_stay;
+            valid2 <= depart ? load2_go : valid2_stay;
         end
     end
 

@@ -252,9 +252,13 @@ module cse_migrate #(
         end
     end
 
+    // Each face looks up its head word's upper flag from registers, in
+    // parallel with the round robin, which then only selects one of six.
+    wire [5:0]   head_upper;
+
     always @(posedge clk) begin
         if (read_go) begin
-            read_upper <= word_upper[read_addr];
+            read_upper <= head_upper[read_face];
             read_source <= read_face;
         end
     end
@@ -273,15 +277,20 @@ module cse_migrate #(
 
     wire [FLIGHT_BITS-1:0] flight_floor = flight >> 1;
     wire [FLIGHT_BITS-1:0] flight_ceil = (flight >> 1) + {{(FLIGHT_BITS-1){1'b0}}, flight[0]};
-    wire [FLIGHT_BITS-1:0] flight_in = {{(FLIGHT_BITS-1){1'b0}}, accept_keep[0]} + {{(FLIGHT_BITS-1){1'b0}}, accept_keep[1]};
     wire [FLIGHT_BITS-1:0] flight_out = {{(FLIGHT_BITS-1){1'b0}}, class_valid[0]} + {{(FLIGHT_BITS-1){1'b0}}, class_valid[1]};
+
+    // The accepted keeps come from the input ports late in the cycle, so
+    // they only select among sums formed from registers.
+    wire [FLIGHT_BITS-1:0] flight_base = flight - flight_out;
+    wire [FLIGHT_BITS-1:0] flight_one = flight_base + {{(FLIGHT_BITS-1){1'b0}}, 1'b1};
+    wire [FLIGHT_BITS-1:0] flight_two = flight_base + {{(FLIGHT_BITS-2){1'b0}}, 2'd2};
 
     always @(posedge clk) begin
         if (core_reset) begin
             flight <= {FLIGHT_BITS{1'b0}};
             space_ok_reg <= 1'b0;
         end else begin
-            flight <= flight + flight_in - flight_out;
+            flight <= (&accept_keep) ? flight_two : ((|accept_keep) ? flight_one : flight_base);
             space_ok_reg <= &face_fits;
         end
     end
@@ -316,6 +325,7 @@ module cse_migrate #(
             reg          flush_wait;
             reg  [3:0]   words;
             reg  [3:0]   stored;
+            reg          has_words;
             reg  [5:0]   head;
             reg  [5:0]   tail;
 
@@ -352,6 +362,7 @@ module cse_migrate #(
                     flush_wait <= 1'b0;
                     words <= 4'd0;
                     stored <= 4'd0;
+                    has_words <= 1'b0;
                 end else begin
                     pair_full <= full_next;
                     flush_wait <= full_next & (dep_last | (flush_wait & ~hit0 & ~hit1));
@@ -361,6 +372,11 @@ module cse_migrate #(
                     end
                     if (freed) begin
                         stored <= stored - 4'd1;
+                    end
+                    if (written) begin
+                        has_words <= 1'b1;
+                    end else if (freed) begin
+                        has_words <= (stored != 4'd1);
                     end
                 end
             end
@@ -392,8 +408,10 @@ module cse_migrate #(
             assign pair_flat[g * 128 +: 128] = pair_data;
             assign pair_valid[g] = pair_full;
             assign flush_pending[g] = flush_wait;
-            assign nonempty[g] = (stored != 4'd0);
+            // A flag of its own starts the round robin from a register.
+            assign nonempty[g] = has_words;
             assign head_flat[g * 6 +: 6] = head;
+            assign head_upper[g] = word_upper[head];
             assign tail_flat[g * 6 +: 6] = tail;
             assign face_fits[g] = (demand <= CREDIT_LIMIT);
         end
@@ -412,8 +430,17 @@ module cse_migrate #(
     reg  [127:0] eg_data_reg;
     reg  [2:0]   eg_face_reg;
 
-    wire         take_record = (buffer_count != 3'd0) & (~eg_valid_reg | eg_ready);
     wire [1:0]   arrivals = ~read_pending ? 2'd0 : (read_upper ? 2'd2 : 2'd1);
+
+    // eg_ready has little of the cycle left inside the block, so every
+    // register and gate enable that it steers is formed from registers for
+    // both of its values, and eg_ready selects last.
+    wire         have_record = (buffer_count != 3'd0);
+    wire         take_record = eg_ready ? have_record : (have_record & ~eg_valid_reg);
+    wire [2:0]   count_kept = buffer_count + {1'b0, arrivals};
+    wire [2:0]   count_taken = count_kept - 3'd1;
+    wire [1:0]   read_next = buffer_read + 2'd1;
+    wire         valid_next = eg_ready ? have_record : (eg_valid_reg | have_record);
     wire [1:0]   upper_slot = buffer_write + 2'd1;
 
     // read data registered straight from the macro
@@ -448,19 +475,17 @@ module cse_migrate #(
             buffer_write <= 2'd0;
             buffer_count <= 3'd0;
         end else begin
-            buffer_read <= buffer_read + {1'b0, take_record};
+            buffer_read <= take_record ? read_next : buffer_read;
             buffer_write <= buffer_write + arrivals;
-            buffer_count <= buffer_count + {1'b0, arrivals} - {2'b00, take_record};
+            buffer_count <= take_record ? count_taken : count_kept;
         end
     end
 
     always @(posedge clk) begin
         if (core_reset) begin
             eg_valid_reg <= 1'b0;
-        end else if (take_record) begin
-            eg_valid_reg <= 1'b1;
-        end else if (eg_ready) begin
-            eg_valid_reg <= 1'b0;
+        end else begin
+            eg_valid_reg <= valid_next;
         end
     end
 

@@ -39,6 +39,11 @@ module cse_quantizer #(
     localparam integer DIGITS = 13;
     localparam integer LEVELS = 5;
 
+    // Stage 2 ends one compressor level short of two rows, and stage 3 adds
+    // the three rows that are left.
+    localparam integer SPLIT_LEVEL = LEVELS - 1;
+    localparam integer SPLIT_ROWS = 3;
+
     function integer level_rows;
         input integer level;
         integer n;
@@ -63,7 +68,7 @@ module cse_quantizer #(
         end
     endfunction
 
-    localparam integer ALL_ROWS = level_base(LEVELS + 1);
+    localparam integer ALL_ROWS = level_base(SPLIT_LEVEL + 1);
 
     // Sum of the sign corrections of the digit rows, -(2^21 + 2^23 + ...
     // + 2^43) modulo 2^44. Each row carries the inverted sign bit instead
@@ -213,11 +218,24 @@ module cse_quantizer #(
 
     reg [127:0] record1;
     reg [62:0]  offset1;
+    reg [59:0]  offset1_copy;
+    wire [59:0] selected_magnitudes;
 
+    // Each offset bit feeds two partial products of all thirteen digit
+    // rows. A second copy of the offset register drives the upper rows, so
+    // that neither copy needs a buffer tree before the multiplier.
     always @(posedge clk1) begin
         record1 <= (intake_record & {128{select_intake}}) | (lower_record & {128{select_lower}}) | (upper_record & {128{select_upper}});
         offset1 <= (intake_terms & {63{select_intake}}) | (lower_terms & {63{select_lower}}) | (upper_terms & {63{select_upper}});
+        offset1_copy <= selected_magnitudes;
     end
+
+    generate
+        for (a = 0; a < 3; a = a + 1) begin : magnitude_copy
+            assign selected_magnitudes[20*a +: 20] = (intake_terms[21*a +: 20] & {20{select_intake}})
+                | (lower_terms[21*a +: 20] & {20{select_lower}}) | (upper_terms[21*a +: 20] & {20{select_upper}});
+        end
+    endgenerate
 
     // -----------------------------------------------------------------------
     // Stage 2: bounds, face and product in carry-save form
@@ -257,14 +275,14 @@ module cse_quantizer #(
     // low bits are free, and the free upper bits of row 0 carry the sign
     // correction. The sum modulo 2^44 is exact, because the product is below
     // 2^44.
-    wire [263:0] product_words;
+    wire [3*44*SPLIT_ROWS-1:0] product_words;
 
     generate
         for (a = 0; a < 3; a = a + 1) begin : multiply
-            wire [19:0]            offset = offset1[21*a +: 20];
             wire [44*ALL_ROWS-1:0] rows;
 
             for (j = 0; j < DIGITS; j = j + 1) begin : partial
+                wire [19:0] offset = (j < DIGITS / 2) ? offset1[21*a +: 20] : offset1_copy[20*a +: 20];
                 wire        one = digit_one[DIGITS*a+j];
                 wire        two = digit_two[DIGITS*a+j];
                 wire        negative = digit_negative[DIGITS*a+j];
@@ -280,7 +298,7 @@ module cse_quantizer #(
                 end
             end
 
-            for (level = 1; level <= LEVELS; level = level + 1) begin : reduce
+            for (level = 1; level <= SPLIT_LEVEL; level = level + 1) begin : reduce
                 localparam integer IN = level_rows(level - 1);
                 localparam integer IN_BASE = level_base(level - 1);
                 localparam integer OUT_BASE = level_base(level);
@@ -300,7 +318,7 @@ module cse_quantizer #(
                 end
             end
 
-            assign product_words[88*a +: 88] = rows[44*level_base(LEVELS) +: 88];
+            assign product_words[44*SPLIT_ROWS*a +: 44*SPLIT_ROWS] = rows[44*level_base(SPLIT_LEVEL) +: 44*SPLIT_ROWS];
         end
     endgenerate
 
@@ -308,7 +326,7 @@ module cse_quantizer #(
     reg         depart2;
     reg [2:0]   face2;
     reg [2:0]   below2;
-    reg [263:0] product2;
+    reg [3*44*SPLIT_ROWS-1:0] product2;
 
     always @(posedge clk2) begin
         record2 <= record1;
@@ -338,9 +356,9 @@ module cse_quantizer #(
 
     // The low bits of the sums only carry into the index.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [43:0] sum_x = product2[43:0] + product2[87:44];
-    wire [43:0] sum_y = product2[131:88] + product2[175:132];
-    wire [43:0] sum_z = product2[219:176] + product2[263:220];
+    wire [43:0] sum_x = product2[43:0] + product2[87:44] + product2[131:88];
+    wire [43:0] sum_y = product2[175:132] + product2[219:176] + product2[263:220];
+    wire [43:0] sum_z = product2[307:264] + product2[351:308] + product2[395:352];
     /* verilator lint_on UNUSEDSIGNAL */
 
     reg [127:0] moved;

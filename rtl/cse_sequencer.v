@@ -55,7 +55,7 @@ module cse_sequencer (
     reg        busy;
     reg  [5:0] last_beat;
     wire       in_transfer = in_valid & in_ready;
-    wire       next_busy = busy ? ~last_transfer : (in_transfer & in_last);
+    wire       next_busy = busy ? ~step_done : (in_transfer & in_last);
 
     // -----------------------------------------------------------------------
     // Input ready
@@ -102,11 +102,11 @@ module cse_sequencer (
             scatter <= 1'b0;
             drain <= 1'b0;
         end else begin
-            idle <= (idle & ~in_transfer) | (drain & last_transfer);
+            idle <= (idle & ~in_transfer) | (drain & step_done);
             intake <= (idle & in_transfer) | (intake & ~last_beat[5]);
             prefix <= (intake & last_beat[5]) | (prefix & ~prefix_done);
             scatter <= (prefix & prefix_done) | (scatter & ~writes_done);
-            drain <= (scatter & writes_done) | (drain & ~last_transfer);
+            drain <= (scatter & writes_done) | (drain & ~step_done);
         end
     end
 
@@ -127,6 +127,9 @@ module cse_sequencer (
     assign prefix_start = last_beat[5];
     assign drain_go = writes_done & (scatter | drain);
 
+    // The last transfer comes straight from fp_ready, so the phases, the
+    // input ready and the clears take its registered copy, the step_done
+    // pulse, and the step ends a cycle after the last transfer.
     always @(posedge clk) begin
         if (reset) begin
             step_done <= 1'b0;
@@ -136,9 +139,10 @@ module cse_sequencer (
     end
 
     // The step clear is a register of its own, one for the counter file and
-    // one for the rest, equal to the core reset or the step_done pulse.
+    // one for the rest, equal to the core reset or a cycle after the
+    // step_done pulse.
     always @(posedge clk) begin
-        clear <= {2{reset_early | last_transfer}};
+        clear <= {2{reset_early | step_done}};
     end
 
     // -----------------------------------------------------------------------
