@@ -7,6 +7,9 @@ SHELL := /bin/bash
 
 TOP      := gadulka_cse
 CONFIG   := signoff/$(TOP).toml
+
+# One layout, signed off at both speed grades, the 1.25 GHz grade first
+GRADE_CONFIGS := signoff/$(TOP)_g125.toml $(CONFIG)
 SIGNOFF  ?= signoff
 PYTHON   ?= python3
 
@@ -69,6 +72,7 @@ bench:
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
+	$(SIGNOFF) run signoff/$(TOP)_g125.toml --only lock,design,bench --out build/signoff/bench_g125
 
 # ---------------------------------------------------------------------------
 # Layout through placement
@@ -79,7 +83,9 @@ place: build/synth/$(TOP).synth.v
 	$(MAKE) flow-place
 
 early: place
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/$(TOP).placed.def --out build/signoff/early
+	for config in $(GRADE_CONFIGS); do \
+	    $(SIGNOFF) run $$config --early $(FLOW_BUILD)/$(TOP).placed.def --out build/signoff/early/$$(basename $$config .toml) || exit 1; \
+	done
 
 floorplan-check: place
 	$(MAKE) flow-check
@@ -101,7 +107,9 @@ layout: synth
 signoff: layout
 	$(MAKE) handoff-views
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	for config in $(GRADE_CONFIGS); do \
+	    $(SIGNOFF) run $$config $(SIGNOFF_ARGS) || status=1; \
+	done; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
@@ -115,7 +123,7 @@ scan-shift:
 # Writes the run's figures into runs/signoff.csv, to be committed.
 signoff-record: layout
 	$(MAKE) handoff-views
-	$(SIGNOFF) run $(CONFIG) --record
+	for config in $(GRADE_CONFIGS); do $(SIGNOFF) run $$config --record || exit 1; done
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -144,7 +152,7 @@ help:
 	@echo "make early            sign-off constraint check on the placed design"
 	@echo "make reset-x          four-state check that no control output is unknown after reset"
 	@echo "make layout           clock tree, routing, fill and GDS"
-	@echo "make signoff          sign-off command and the project's own checks on the layout"
+	@echo "make signoff          sign-off at both speed grades and the project's own checks on the layout"
 	@echo "make handoff          hand-off views of the routed block in build/handoff, and their checks"
 	@echo "make integration-tables  pin, strap and scan chain tables of the integration notes"
 	@echo "make power-breakdown  power and cell area by unit, kind, clock gate and stage"

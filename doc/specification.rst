@@ -15,8 +15,11 @@ tile of the molecular-dynamics accelerator. After each integration step it takes
 the updated atom records of its home box from the integrator, sorts the resident
 atoms by cell into a dense sorted store, streams the sorted box to the force
 pipeline with cell markers, and sends departing atoms to the six neighbour tiles
-through per-face FIFOs. It is implemented flat as one level on ASAP7 at 1.0 GHz
-(SS, 0.63 V, 100 C), with about 48,000 standard cells and nine SRAM macros.
+through per-face FIFOs. It is implemented flat as one level on ASAP7, with about
+48,000 standard cells and nine SRAM macros. One layout is built for a core clock
+of 1.25 GHz and signed off at two speed grades, 1.0 GHz and 1.25 GHz (SS, 0.63 V,
+100 C). The grades share the function, the floorplan rules, the interfaces and
+the port budgets in nanoseconds.
 
 A step runs through four phases in order.
 
@@ -66,13 +69,14 @@ The block is built from the modules below, one module per file.
    ``cse_quantizer``         One classification lane, instantiated twice. Subtracts the box
                              origin, checks the bounds, multiplies by the reciprocal cell
                              width, clamps each axis index to its last cell and forms the
-                             cell key. Four pipeline stages.
+                             cell key. Four pipeline stages, with the product split
+                             between the second and the third.
    ``cse_counter_file``      ``NUM_CELLS`` counters of 11 bits in flops, with two lane
                              updates per cycle and the merge of two lanes on one cell. Holds
                              the counts in INTAKE, the offsets after PREFIX and the write
                              pointers in SCATTER. Keeps a vector of non-empty cells.
    ``cse_prefix_sum``        Exclusive scan over the counter file, two entries per cycle, in
-                             place.
+                             place. Reads, sums and writes a pair in three cycles.
    ``cse_scatter``           Reads two staged records per cycle, takes their sorted addresses
                              from the counter file, and writes them through a 2x4 crossbar
                              into the sorted banks. Stalls lane 1 for one cycle on a bank
@@ -106,15 +110,22 @@ of the cycle (section 9.4).
    ======================= ================================================================
    Place                   Registers
    ======================= ================================================================
-   Quantizer               Four stages per lane.
+   Quantizer               Four stages per lane. Stage 2 registers the product as three
+                           carry-save rows, and stage 3 adds them.
    Lane swap               One registered 2x2 swap after the quantizers.
    Counter file            Lane selects and same-cell merge registered one stage ahead of
                            the entries.
+   Prefix sum              The pair read from the counter file registered before it is
+                           summed, and the sums registered before they are written.
    Scatter                 Sorted addresses registered before the bank-conflict decision.
                            One register stage in the crossbar, at the inner corner of the
                            floorplan.
    SRAM read data          One register on every read port.
-   Drain output            Three-entry output buffer, with ``fp_ready`` registered.
+   Drain output            Three-entry output buffer, with ``fp_ready`` registered. The
+                           output entry is the ``fp_`` port register.
+   Egress output           ``eg_valid``, ``eg_data`` and ``eg_face`` registered at the
+                           port.
+   Step end                The last transfer registered before it ends the step.
    ======================= ================================================================
 
 3.3 Intake
@@ -133,6 +144,9 @@ Residents beyond 1,024 are dropped and counted by the sequencer.
 ----------------------
 
 PREFIX converts the counts into exclusive start offsets, two entries per cycle.
+A pair is read in one cycle, summed in the next and written in the third, so
+the counter file's read multiplexer, the sums and the write-back broadcast are
+in different cycles.
 The first staging reads of SCATTER are issued during the last cycles of PREFIX,
 so that the first pointer read follows the last prefix write and the added
 quantizer latency stays hidden.
@@ -152,7 +166,11 @@ always lie in different banks (section 4.2). The output buffer registers
 ``fp_ready``, so the force pipeline's ready never reaches an SRAM enable in
 the same cycle. With the ready registered, four beats can be in flight
 between a read and the port, and the buffer's third entry keeps the drain at
-one beat per cycle.
+one beat per cycle. The live ``fp_ready`` still decides the port's handshake.
+The buffer's valid bits and clock-gate enables are formed from registers for
+both of its values, and ``fp_ready`` selects between them last. The step ends
+on the registered copy of the last transfer, one cycle after it, so the phases,
+``in_ready`` and the step's clear never wait on ``fp_ready``.
 
 3.6 Migration
 -------------
@@ -163,7 +181,12 @@ A completed word enters a four-word write queue, which takes up to two words per
 cycle. The queue writes one word per cycle into the 64x256 macro. The macro
 performs one operation per cycle, and a write goes ahead of an egress read.
 After the last beat of a step, every half-filled word is flushed into the queue
-with one valid half. The egress serves the non-empty faces in turn.
+with one valid half. The egress serves the non-empty faces in turn. Each face
+keeps a registered non-empty flag and looks up the upper-half flag of its head
+word in parallel, so the round robin only selects among registered values.
+``eg_ready`` reaches the egress buffer's count, read pointer, output valid and
+clock gate as the last select between outcomes formed from registers, and the
+egress outputs come straight from their registers.
 
 Space is counted per face in words. A word is reserved by credit when the face
 of a record is decided. The credit counts the words in the macro, the words in
@@ -510,10 +533,10 @@ bank of n[1:0] ^ n[3:2] alone gives about the same in random order (127.0, 151,
    Phase                                               Cycles, mean Cycles, 99th pct.
    =================================================== ============ =================
    INTAKE, 512 beats and the pipeline                  520          520
-   PREFIX, 112 entries at two per cycle                56           56
+   PREFIX, 112 entries at two per cycle, and the sums  57           57
    SCATTER, 512 pairs, conflicts and 3                 643          667
    Drain start to first ``fp_valid``                   4            4
-   Total                                               1,223        1,247
+   Total                                               1,224        1,248
    =================================================== ============ =================
 
 Arrival in lattice order or in the previous step's sorted order gives no
@@ -572,6 +595,20 @@ The paths that set the clock, and the design's answer to each, are listed below.
    ``fp_ready`` to the sorted bank enables  ``fp_ready`` registered in the output buffer.
    Slow corner with the SLVT cap            RVT and LVT cells in synthesis, SLVT cells only
                                             in repair.
+   Quantizer product at 0.8 ns              Radix-4 digits of the reciprocal formed once a
+                                            step. Stage 2 ends at three carry-save rows and
+                                            stage 3 adds them. A second offset register
+                                            drives the upper digit rows.
+   Prefix sum at 0.8 ns                     Read, sum and write of a pair in three cycles.
+   Port inputs at 0.8 ns                    ``eg_ready`` has 220 ps inside the block,
+                                            ``fp_ready`` 270 ps and the integrator inputs
+                                            370 ps. Each selects last between outcomes
+                                            formed from registers. The step ends on the
+                                            registered last transfer.
+   Port outputs at 0.8 ns                   ``eg_`` outputs have 220 ps from the clock and
+                                            ``fp_`` outputs 270 ps. Each comes from its own
+                                            register, placed beside a BUFx4f port buffer by
+                                            the flow.
    ======================================== ================================================
 
 SLVT cells are limited to 25% of the cell count, which leaves little to buy back
