@@ -381,10 +381,9 @@ module cse_drain #(
     wire         clk2;
 
     // An entry behind a valid one can only be loaded from that one, so the
-    // data selects follow the valid bits and fp_ready reaches only the
-    // clock gates and the valid bits. Each of those is formed from
-    // registers for both outcomes of the port's handshake, and fp_ready
-    // selects between them last.
+    // data selects follow the valid bits. The loads and the valid bits are
+    // formed from registers for both outcomes of the port's handshake, and
+    // fp_ready selects between them last.
     wire incoming_stay = landed_valid & ~valid2;
     wire load0_stay = ~fp_valid & incoming_stay;
     wire load1_stay = ~valid1 & fp_valid & incoming_stay;
@@ -400,6 +399,15 @@ module cse_drain #(
     assign load0 = depart ? load0_go : load0_stay;
     assign load1 = depart ? load1_go : load1_stay;
     assign load2 = depart ? load2_go : load2_stay;
+
+    // A clock gate checks its enable at its own clock pin, which the tree
+    // reaches up to 90 ps before the registers, and fp_ready has 270 ps
+    // inside the block. The gates therefore open for either outcome of the
+    // handshake, from registers only, and each entry holds through its
+    // input multiplexer where fp_ready decides against a load.
+    wire gate0 = load0_go | load0_stay;
+    wire gate1 = load1_go | load1_stay;
+    wire gate2 = load2_go | load2_stay;
 
     always @(posedge clk) begin
         if (valid_reset) begin
@@ -421,7 +429,7 @@ module cse_drain #(
 
     cse_clock_gate entry0_gate (
         .clk         (clk),
-        .enable      (load0 | reset),
+        .enable      (gate0 | reset),
         .test_enable (test_enable),
         .gated_clk   (clk0)
     );
@@ -434,7 +442,7 @@ module cse_drain #(
             fp_first <= 2'b00;
             fp_cell <= 16'd0;
             fp_last <= 1'b0;
-        end else begin
+        end else if (load0) begin
             fp_keep <= valid1 ? keep1 : landed_keep;
             fp_first <= valid1 ? first1 : landed_first;
             fp_cell <= valid1 ? cell1 : landed_cell;
@@ -444,36 +452,42 @@ module cse_drain #(
 
     cse_clock_gate entry1_gate (
         .clk         (clk),
-        .enable      (load1),
+        .enable      (gate1),
         .test_enable (test_enable),
         .gated_clk   (clk1)
     );
 
     cse_clock_gate entry2_gate (
         .clk         (clk),
-        .enable      (load2),
+        .enable      (gate2),
         .test_enable (test_enable),
         .gated_clk   (clk2)
     );
 
     always @(posedge clk0) begin
-        data0 <= valid1 ? data1 : landed_data;
+        if (load0) begin
+            data0 <= valid1 ? data1 : landed_data;
+        end
     end
 
     always @(posedge clk1) begin
-        data1 <= valid2 ? data2 : landed_data;
-        keep1 <= valid2 ? keep2 : landed_keep;
-        first1 <= valid2 ? first2 : landed_first;
-        cell1 <= valid2 ? cell2 : landed_cell;
-        last1 <= valid2 ? last2 : landed_last;
+        if (load1) begin
+            data1 <= valid2 ? data2 : landed_data;
+            keep1 <= valid2 ? keep2 : landed_keep;
+            first1 <= valid2 ? first2 : landed_first;
+            cell1 <= valid2 ? cell2 : landed_cell;
+            last1 <= valid2 ? last2 : landed_last;
+        end
     end
 
     always @(posedge clk2) begin
-        data2 <= landed_data;
-        keep2 <= landed_keep;
-        first2 <= landed_first;
-        cell2 <= landed_cell;
-        last2 <= landed_last;
+        if (load2) begin
+            data2 <= landed_data;
+            keep2 <= landed_keep;
+            first2 <= landed_first;
+            cell2 <= landed_cell;
+            last2 <= landed_last;
+        end
     end
 
     assign fp_data = data0;

@@ -436,10 +436,15 @@ module cse_migrate #(
     // register and gate enable that it steers is formed from registers for
     // both of its values, and eg_ready selects last.
     wire         have_record = (buffer_count != 3'd0);
-    wire         take_record = eg_ready ? have_record : (have_record & ~eg_valid_reg);
     wire [2:0]   count_kept = buffer_count + {1'b0, arrivals};
     wire [2:0]   count_taken = count_kept - 3'd1;
     wire [1:0]   read_next = buffer_read + 2'd1;
+    wire         take_stay = have_record & ~eg_valid_reg;
+    wire [2:0]   count_ready = have_record ? count_taken : count_kept;
+    wire [2:0]   count_stay = take_stay ? count_taken : count_kept;
+    wire [1:0]   read_ready = have_record ? read_next : buffer_read;
+    wire [1:0]   read_stay = take_stay ? read_next : buffer_read;
+    wire         take_record = eg_ready ? have_record : take_stay;
     wire         valid_next = eg_ready ? have_record : (eg_valid_reg | have_record);
     wire [1:0]   upper_slot = buffer_write + 2'd1;
 
@@ -475,9 +480,9 @@ module cse_migrate #(
             buffer_write <= 2'd0;
             buffer_count <= 3'd0;
         end else begin
-            buffer_read <= take_record ? read_next : buffer_read;
+            buffer_read <= eg_ready ? read_ready : read_stay;
             buffer_write <= buffer_write + arrivals;
-            buffer_count <= take_record ? count_taken : count_kept;
+            buffer_count <= eg_ready ? count_ready : count_stay;
         end
     end
 
@@ -489,19 +494,24 @@ module cse_migrate #(
         end
     end
 
-    // take_record brings eg_ready straight from its port, so this gate's
-    // enable is timed from the port's input budget.
+    // A clock gate checks its enable at its own clock pin, which the tree
+    // reaches up to 90 ps before the registers, and eg_ready has 220 ps
+    // inside the block. The gate therefore opens whenever a record waits,
+    // and the register holds through its input multiplexer unless
+    // take_record, with eg_ready, loads it.
     wire         egress_clk;
 
     cse_clock_gate egress_gate (
         .clk         (clk),
-        .enable      (take_record),
+        .enable      (have_record),
         .test_enable (test_enable),
         .gated_clk   (egress_clk)
     );
 
     always @(posedge egress_clk) begin
-        eg_data_reg <= buffer_data[buffer_read * 128 +: 128];
+        if (take_record) begin
+            eg_data_reg <= buffer_data[buffer_read * 128 +: 128];
+        end
     end
 
     // The face tag is reset as well, so that no egress control output is

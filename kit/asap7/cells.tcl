@@ -37,6 +37,7 @@ set synthesis_only {
 set layout_only {
     {DHL*              "latches are not scannable, and a full-scan design has none"}
     {DLLx2_* DLLx3_*   "lockup latches need no more than the x1 drive, which stays free"}
+    {ICGx*DC_*         "clock gates with 75 to 85 ps of enable setup at SS, against 40 to 46 ps for ICGx1 to ICGx5, at over twice the area; at 0.8 ns an enable that a port steers has 220 ps inside the block"}
 }
 
 # ---------------------------------------------------------------------------
