@@ -106,18 +106,30 @@ proc capture_registers {inst} {
 # ---------------------------------------------------------------------------
 
 # Each SRAM gets a buffer of the tree's cell next to its clock pin, fed
-# from the ungated tree net that brings the pin closest to the mean
-# arrival at the registers that capture the SRAM's read data. Hanging the
-# pin on a leaf directly gave wires of up to 140 um and arrivals 36 to
-# 118 ps late, since the capturing registers sit behind clock gates and
-# the nearest ungated leaves can be far off. Of the 24 tree nets nearest
-# to the buffer, the 6 whose source arrival, buffer and wire predict the
-# best match are tried with the timer.
+# through a second one at a tap on the ungated tree net that brings the pin
+# closest to the mean arrival at the registers that capture the SRAM's read
+# data. Hanging the pin on a leaf directly gave wires of up to 140 um and
+# arrivals 36 to 118 ps late, since the capturing registers sit behind
+# clock gates and the nearest ungated leaves can be far off. Of the 48 tree
+# nets nearest to the pin's buffer, the 6 whose source arrival, buffers and
+# wire predict the best match are tried with the timer.
+#
+# The tap buffer stands beside the net's pin nearest to the SRAM and drives
+# the long wire, so the balanced tree net takes one more input and nothing
+# else. Without it, the pin's buffer hung wires of up to 162 um on nets that
+# the tree builder had already balanced, and the clock gates and registers
+# behind them came 8 to 18 ps late.
+proc place_at_tap {buffer tap} {
+    set master [$buffer getMaster]
+    lassign $tap x y
+    $buffer setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+}
+
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set buffer_delay  25.0
 set wire_delay    0.3
 set trials        6
-set nearest       24
+set nearest       48
 
 estimate_parasitics -placement
 
@@ -157,7 +169,16 @@ foreach inst [$block getInsts] {
     $pin_net setSigType CLOCK
     [$buffer findITerm Y] connect $pin_net
     $clock_pin connect $pin_net
-    set input [$buffer findITerm A]
+
+    # Tap buffer, which drives the wire to the pin's buffer
+    set tap_name   "sram_clock_buffer_${joined}_tap"
+    set tap_buffer [odb::dbInst_create $block $buffer_master $tap_name]
+    $tap_buffer setPlacementStatus PLACED
+    set wire_net [odb::dbNet_create $block "sram_clock_wire_$joined"]
+    $wire_net setSigType CLOCK
+    [$tap_buffer findITerm Y] connect $wire_net
+    [$buffer findITerm A] connect $wire_net
+    set input [$tap_buffer findITerm A]
 
     # Candidates by distance to the net's nearest pin, then by prediction
     set candidates {}
@@ -172,30 +193,34 @@ foreach inst [$block getInsts] {
             set span [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
             if {$distance eq "" || $span < $distance} {
                 set distance $span
+                set tap [list $x $y]
             }
         }
-        lappend candidates [list $distance $net [late_arrival $driver]]
+        lappend candidates [list $distance $net [late_arrival $driver] $tap]
     }
     set candidates [lrange [lsort -real -index 0 $candidates] 0 [expr {$nearest - 1}]]
     set candidates [lrange [lsort -real -index 0 [lmap candidate $candidates {
         lassign $candidate distance - source
-        set predicted [expr {$source + $buffer_delay + $wire_delay * $distance / $dbu}]
+        set predicted [expr {$source + 2 * $buffer_delay + $wire_delay * $distance / $dbu}]
         list [expr {abs($predicted - $target)}] {*}$candidate
     }]] 0 [expr {$trials - 1}]]
 
     set best ""
     foreach candidate $candidates {
-        lassign $candidate - distance net
+        lassign $candidate - distance net - tap
+        place_at_tap $tap_buffer $tap
         $input connect $net
         estimate_parasitics -placement
         set arrival [late_arrival $clock_pin]
         $input disconnect
         if {$best eq "" || abs($arrival - $target) < abs([lindex $best 2] - $target)} {
-            set best [list $net $distance $arrival]
+            set best [list $net $distance $arrival $tap]
         }
     }
-    lassign $best net distance arrival
+    lassign $best net distance arrival tap
+    place_at_tap $tap_buffer $tap
     $input connect $net
+    set_dont_touch [get_cells $tap_name]
     set_dont_touch [get_cells $name]
     odb::dbProperty_destroy $property
     incr joined
