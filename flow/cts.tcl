@@ -13,6 +13,10 @@ proc late_arrival {iterm} {
     get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
 }
 
+proc early_arrival {iterm} {
+    get_property [sta::db_to_sta_pin $iterm] arrival_min_rise
+}
+
 # A macro pin's own shapes, else the cell's box
 proc iterm_location {iterm} {
     if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -128,7 +132,7 @@ proc place_at_tap {buffer tap} {
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set buffer_delay  25.0
 set wire_delay    0.3
-set trials        6
+set trials        10
 set nearest       48
 
 estimate_parasitics -placement
@@ -150,10 +154,13 @@ foreach inst [$block getInsts] {
         utl::error FLW 53 "[$inst getName]: no register captures its read data"
     }
     set sum 0.0
+    set early_sum 0.0
     foreach register $capture {
         set sum [expr {$sum + [late_arrival [$register findITerm CLK]]}]
+        set early_sum [expr {$early_sum + [early_arrival [$register findITerm CLK]]}]
     }
     set target [expr {$sum / [llength $capture]}]
+    set early_target [expr {$early_sum / [llength $capture]}]
 
     # Buffer beside the pin, on the side where the pins face
     set clock_pin [$inst findITerm clk]
@@ -212,20 +219,23 @@ foreach inst [$block getInsts] {
         $input connect $net
         estimate_parasitics -placement
         set arrival [late_arrival $clock_pin]
+        set early   [early_arrival $clock_pin]
+        set miss    [expr {max(abs($arrival - $target), abs($early - $early_target))}]
         $input disconnect
-        if {$best eq "" || abs($arrival - $target) < abs([lindex $best 2] - $target)} {
-            set best [list $net $distance $arrival $tap]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+            set best [list $miss $net $distance $arrival $early $tap]
         }
     }
-    lassign $best net distance arrival tap
+    lassign $best - net distance arrival early tap
     place_at_tap $tap_buffer $tap
     $input connect $net
     set_dont_touch [get_cells $tap_name]
     set_dont_touch [get_cells $name]
     odb::dbProperty_destroy $property
     incr joined
-    puts [format "cts: %-28s from %-24s %6.1f um, pin %6.1f ps, capture mean %6.1f ps (%d registers)" \
-              [$inst getName] [$net getName] [expr {double($distance) / $dbu}] $arrival $target [llength $capture]]
+    puts [format "cts: %-28s from %-24s %6.1f um, pin %6.1f ps (%+.1f), early %6.1f ps (%+.1f), %d capture registers" \
+              [$inst getName] [$net getName] [expr {double($distance) / $dbu}] $arrival [expr {$arrival - $target}] \
+              $early [expr {$early - $early_target}] [llength $capture]]
 }
 if {$joined == 0} {
     utl::error FLW 54 "no SRAM clock pin was taken off before the tree"
