@@ -115,8 +115,10 @@ proc capture_registers {inst} {
 # data. Hanging the pin on a leaf directly gave wires of up to 140 um and
 # arrivals 36 to 118 ps late, since the capturing registers sit behind
 # clock gates and the nearest ungated leaves can be far off. Of the 48 tree
-# nets nearest to the pin's buffer, the 6 whose source arrival, buffers and
-# wire predict the best match are tried with the timer.
+# nets nearest to the pin's buffer, the 10 whose source arrival, buffers and
+# wire predict the best match at SS are tried with the timer, and the one
+# whose worse miss of late arrival at SS and early arrival at FF is least
+# is kept. The long wire delays the pin relatively more at FF.
 #
 # The tap buffer stands beside the net's pin nearest to the SRAM and drives
 # the long wire, so the balanced tree net takes one more input and nothing
