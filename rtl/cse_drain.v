@@ -359,83 +359,91 @@ module cse_drain #(
         endcase
     end
 
-    reg  [1:0]   keep1;
-    reg  [1:0]   first1;
-    reg  [15:0]  cell1;
-    reg          last1;
-    reg  [255:0] data1;
-    reg  [1:0]   keep2;
-    reg  [1:0]   first2;
-    reg  [15:0]  cell2;
-    reg          last2;
-    reg  [255:0] data2;
+    // Two skid slots behind the port register are written in turn. A landed
+    // beat is taken while fewer than two wait, counted from registers, so
+    // fp_ready reaches only the port register, its valid bit and the slot
+    // pointers. With both slots full, a departure frees one and the landed
+    // beat is taken a cycle later, before the next read can land.
+    reg  [1:0]   waiting;
+    reg          write_slot;
+    reg          read_slot;
     reg  [255:0] data0;
-    reg          valid1;
-    reg          valid2;
+    reg  [255:0] slot0_data;
+    reg  [1:0]   slot0_keep;
+    reg  [1:0]   slot0_first;
+    reg  [15:0]  slot0_cell;
+    reg          slot0_last;
+    reg  [255:0] slot1_data;
+    reg  [1:0]   slot1_keep;
+    reg  [1:0]   slot1_first;
+    reg  [15:0]  slot1_cell;
+    reg          slot1_last;
     wire         depart = fp_valid & fp_ready;
-    wire         load0;
-    wire         load1;
-    wire         load2;
+    wire         any_waiting = (waiting != 2'd0);
     wire         clk0;
-    wire         clk1;
-    wire         clk2;
+    wire         slot0_clk;
+    wire         slot1_clk;
 
-    // An entry behind a valid one can only be loaded from that one, so the
-    // data selects follow the valid bits. The loads and the valid bits are
-    // formed from registers for both outcomes of the port's handshake, and
-    // fp_ready selects between them last.
-    wire incoming_stay = landed_valid & ~valid2;
-    wire load0_stay = ~fp_valid & incoming_stay;
-    wire load1_stay = ~valid1 & fp_valid & incoming_stay;
-    wire load2_stay = ~valid2 & valid1 & incoming_stay;
-    wire load0_go = valid1 | landed_valid;
-    wire load1_go = valid2 | (valid1 & landed_valid);
-    wire load2_go = valid2 & landed_valid;
-    wire valid0_stay = fp_valid | incoming_stay;
-    wire valid1_stay = valid1 | (fp_valid & incoming_stay);
-    wire valid2_stay = valid2 | (valid1 & incoming_stay);
+    assign incoming = landed_valid & ~waiting[1];
 
-    assign incoming = depart ? landed_valid : incoming_stay;
-    assign load0 = depart ? load0_go : load0_stay;
-    assign load1 = depart ? load1_go : load1_stay;
-    assign load2 = depart ? load2_go : load2_stay;
-
-    // A clock gate checks its enable at its own clock pin, which the tree
-    // reaches up to 90 ps before the registers, and fp_ready has 270 ps
-    // inside the block. The gates therefore open for either outcome of the
-    // handshake, from registers only, and each entry holds through its
-    // input multiplexer where fp_ready decides against a load.
-    wire gate0 = load0_go | load0_stay;
-    wire gate1 = load1_go | load1_stay;
-    wire gate2 = load2_go | load2_stay;
+    // Each register and pointer is formed from registers for both outcomes
+    // of the handshake, and fp_ready selects between them last.
+    wire       load0_stay = ~fp_valid & incoming;
+    wire       load0_go = any_waiting | incoming;
+    wire       load0 = depart ? load0_go : load0_stay;
+    wire       kept_stay = incoming & (any_waiting | fp_valid);
+    wire       kept_go = incoming & any_waiting;
+    wire [1:0] waiting_stay = waiting + {1'b0, kept_stay};
+    wire [1:0] waiting_go = waiting + {1'b0, kept_go} - {1'b0, any_waiting};
 
     always @(posedge clk) begin
         if (valid_reset) begin
             fp_valid <= 1'b0;
         end else begin
-            fp_valid <= depart ? load0_go : valid0_stay;
+            fp_valid <= depart ? load0_go : (fp_valid | incoming);
         end
     end
 
     always @(posedge clk) begin
         if (reset || clear) begin
-            valid1 <= 1'b0;
-            valid2 <= 1'b0;
+            waiting <= 2'd0;
+            write_slot <= 1'b0;
+            read_slot <= 1'b0;
         end else begin
-            valid1 <= depart ? load1_go : valid1_stay;
-            valid2 <= depart ? load2_go : valid2_stay;
+            waiting <= depart ? waiting_go : waiting_stay;
+            write_slot <= write_slot ^ (depart ? kept_go : kept_stay);
+            read_slot <= read_slot ^ (depart & any_waiting);
         end
     end
 
+    // A clock gate checks its enable at its own clock pin, which the tree
+    // reaches up to 90 ps before the registers, and fp_ready has 270 ps
+    // inside the block. The port register's gate therefore opens for either
+    // outcome, and the register holds through its input multiplexer where
+    // fp_ready decides against a load. The slots load from registers alone.
     cse_clock_gate entry0_gate (
         .clk         (clk),
-        .enable      (gate0 | reset),
+        .enable      (load0_go | load0_stay | reset),
         .test_enable (test_enable),
         .gated_clk   (clk0)
     );
 
-    // The markers of the output entry are reset through its clock gate, so
-    // that no output is unknown after reset.
+    cse_clock_gate slot0_gate (
+        .clk         (clk),
+        .enable      (incoming & ~write_slot),
+        .test_enable (test_enable),
+        .gated_clk   (slot0_clk)
+    );
+
+    cse_clock_gate slot1_gate (
+        .clk         (clk),
+        .enable      (incoming & write_slot),
+        .test_enable (test_enable),
+        .gated_clk   (slot1_clk)
+    );
+
+    // The markers of the port register are reset through its clock gate,
+    // so that no output is unknown after reset.
     always @(posedge clk0) begin
         if (reset) begin
             fp_keep <= 2'b00;
@@ -443,51 +451,33 @@ module cse_drain #(
             fp_cell <= 16'd0;
             fp_last <= 1'b0;
         end else if (load0) begin
-            fp_keep <= valid1 ? keep1 : landed_keep;
-            fp_first <= valid1 ? first1 : landed_first;
-            fp_cell <= valid1 ? cell1 : landed_cell;
-            fp_last <= valid1 ? last1 : landed_last;
+            fp_keep <= ~any_waiting ? landed_keep : (read_slot ? slot1_keep : slot0_keep);
+            fp_first <= ~any_waiting ? landed_first : (read_slot ? slot1_first : slot0_first);
+            fp_cell <= ~any_waiting ? landed_cell : (read_slot ? slot1_cell : slot0_cell);
+            fp_last <= ~any_waiting ? landed_last : (read_slot ? slot1_last : slot0_last);
         end
     end
-
-    cse_clock_gate entry1_gate (
-        .clk         (clk),
-        .enable      (gate1),
-        .test_enable (test_enable),
-        .gated_clk   (clk1)
-    );
-
-    cse_clock_gate entry2_gate (
-        .clk         (clk),
-        .enable      (gate2),
-        .test_enable (test_enable),
-        .gated_clk   (clk2)
-    );
 
     always @(posedge clk0) begin
         if (load0) begin
-            data0 <= valid1 ? data1 : landed_data;
+            data0 <= ~any_waiting ? landed_data : (read_slot ? slot1_data : slot0_data);
         end
     end
 
-    always @(posedge clk1) begin
-        if (load1) begin
-            data1 <= valid2 ? data2 : landed_data;
-            keep1 <= valid2 ? keep2 : landed_keep;
-            first1 <= valid2 ? first2 : landed_first;
-            cell1 <= valid2 ? cell2 : landed_cell;
-            last1 <= valid2 ? last2 : landed_last;
-        end
+    always @(posedge slot0_clk) begin
+        slot0_data <= landed_data;
+        slot0_keep <= landed_keep;
+        slot0_first <= landed_first;
+        slot0_cell <= landed_cell;
+        slot0_last <= landed_last;
     end
 
-    always @(posedge clk2) begin
-        if (load2) begin
-            data2 <= landed_data;
-            keep2 <= landed_keep;
-            first2 <= landed_first;
-            cell2 <= landed_cell;
-            last2 <= landed_last;
-        end
+    always @(posedge slot1_clk) begin
+        slot1_data <= landed_data;
+        slot1_keep <= landed_keep;
+        slot1_first <= landed_first;
+        slot1_cell <= landed_cell;
+        slot1_last <= landed_last;
     end
 
     assign fp_data = data0;

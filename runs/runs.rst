@@ -13,7 +13,10 @@ FF corner in ps; overflow is that of global route and DRC the router's own
 violation count. From run 25 on, DRC counts the real markers that the ECO
 stage finds, without the 526 zero-width markers of the notch ports, which
 the earlier rows include. Area is standard-cell
-area without the macros (12,792 um2). A dash marks a figure that the stage does
+area without the macros (12,792 um2). From run 52 on the layout is built at
+the 1.25 GHz grade's 0.8 ns, and the slacks of those rows are at 0.8 ns;
+rows 52 to 57 give the placed slack after the RVT and LVT repair and the
+placed cell area before it. A dash marks a figure that the stage does
 not give. Each run has a record in this folder.
 
 .. table:: Runs
@@ -72,6 +75,16 @@ not give. Each run has a record in this folder.
    49  Sign-off of run 48, recorded   signoff  +56.6     0          +7.0    0        0     7,828     r14_recovery.rst
    50  Release clone, make signoff    signoff  +56.6     0          +7.0    0        0     7,828     r15_release.rst
    51  Release clone, --release       signoff  +56.6     0          +7.0    0        0     7,828     r15_release.rst
+   52  Trial, RTL of 1.2 at 0.8 ns    place    -56.0     -0.41      -       -        -     7,657     r18_grade_trial.rst
+   53  Run 52, no full-adder cells    place    -20.1     -0.05      -       -        -     7,834     r18_grade_trial.rst
+   54  RTL fixes 1 to 6 at 0.8 ns     place    +13.4     0          -       -        -     7,655     r18_grade_trial.rst
+   55  Run 54, no full-adder cells    place    +31.2     0          -       -        -     7,849     r18_grade_trial.rst
+   56  Fixes 7 to 9, stopped          place    -         -          -       -        -     -         r18_grade_trial.rst
+   57  Run 56 mended, RTL 6ad5c93     place    +27.2     0          -       -        -     7,777     r18_grade_trial.rst
+   58  RTL 6ad5c93, stopped at ECO    route    -8.6      -0.01      +8.5    -        0     -         r19_grade_layout.rst
+   59  Port gates in 32-bit slices    route    -18.3     -0.06      +7.6    -        0     -         r19_grade_layout.rst
+   60  Run 59, no ICGx*DC gates       route    -14.5     -0.10      +7.4    -        0     -         r19_grade_layout.rst
+   61  Port gates open from registers final    +0.1      0          +6.0    1        0     8,160     r19_grade_layout.rst
    === ============================== ======== ========= ========== ======= ======== ===== ========= ===================
 
 The record "Runs 32 and 33: Power and Cell-Area Breakdown" breaks down the
