@@ -52,3 +52,23 @@ $(KIT_OUT)/margins.mk $(KIT_OUT)/hold_margins.mk &: $(KIT_SCRIPTS)/margins.tcl $
 
 # Make variables of the set-up: KIT_CELLS_*, KIT_LIB_*, KIT_SETUP_MARGIN_*, KIT_HOLD_MARGIN_*
 -include $(KIT_OUT)/cells.mk $(KIT_OUT)/liberty.mk $(KIT_OUT)/margins.mk $(KIT_OUT)/hold_margins.mk
+
+# ---------------------------------------------------------------------------
+# Failing case
+# ---------------------------------------------------------------------------
+
+# The hold rule must raise a stage's margin on a shift row that lost more
+# than the limit allows (9.0 ps at the 98th percentile gives 11 ps), and
+# must refuse a table with two shift rows of one stage.
+KIT_CASES = $(KIT_OUT)/cases
+
+.PHONY: kit-cases
+kit-cases: $(KIT_SCRIPTS)/margins.tcl $(KIT_CALIBRATION_MARGINS)
+	@mkdir -p $(KIT_CASES)
+	tests/cases/kit_hold_shift_rows.sh $(KIT_CALIBRATION_MARGINS) $(KIT_CASES)/shift_raised.txt grt 9.0 1
+	tclsh $(KIT_SCRIPTS)/margins.tcl $(KIT_CASES)/shift_raised $(KIT_CASES)/shift_raised.txt
+	grep -x 'KIT_HOLD_MARGIN_GRT := 11' $(KIT_CASES)/shift_raised/hold_margins.mk
+	tests/cases/kit_hold_shift_rows.sh $(KIT_CALIBRATION_MARGINS) $(KIT_CASES)/shift_twice.txt grt 9.0 2
+	! tclsh $(KIT_SCRIPTS)/margins.tcl $(KIT_CASES)/shift_twice $(KIT_CASES)/shift_twice.txt > $(KIT_CASES)/shift_twice.log 2>&1
+	grep '^margins.tcl: .*: a second hold row of stage grt in shift' $(KIT_CASES)/shift_twice.log
+	@echo "kit-cases: the hold rule followed the shift row and refused the doubled one"

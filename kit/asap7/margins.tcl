@@ -79,7 +79,12 @@ if {$calibration ne ""} {
                 error "margins.tcl: $calibration:$number: no $key: $line"
             }
         }
-        dict set measured [lindex $line 0] [lindex $line 1] $fields
+        # Rows without a mode come from tables that timed func alone.
+        set mode [expr {[dict exists $fields mode] ? [dict get $fields mode] : "func"}]
+        if {[dict exists $measured [lindex $line 0] [lindex $line 1] $mode]} {
+            error "margins.tcl: $calibration:$number: a second [lindex $line 0] row of stage [lindex $line 1] in $mode"
+        }
+        dict set measured [lindex $line 0] [lindex $line 1] $mode $fields
     }
     close $channel
 }
@@ -112,12 +117,21 @@ proc calibrate {first measured kind source} {
     set stages {}
     foreach {stage value reason} $first {
         lappend stages $stage
-        if {[dict exists $measured $kind $stage]} {
-            set fields [dict get $measured $kind $stage]
+        if {![dict exists $measured $kind $stage]} {
+            lappend calibrated $stage $value $reason
+            continue
+        }
+
+        # Each mode gives its own value, and the stage takes the highest,
+        # since one margin repairs the paths of every mode.
+        set first_value $value
+        set values {}
+        dict for {mode fields} [dict get $measured $kind $stage] {
             set p98    [dict get $fields loss_p98_ps]
             set held   [dict get $fields margin_ps]
             set window [expr {[dict exists $fields window_ps] ? " below [dict get $fields window_ps] ps of slack" : ""}]
-            set reason "$reason Measured at $held ps on [dict get $fields endpoints] endpoints$window:\
+            set in_mode [expr {[dict exists $fields mode] ? " in $mode" : ""}]
+            set reason "$reason Measured$in_mode at $held ps on [dict get $fields endpoints] endpoints$window:\
                         [dict get $fields share_pct]% lost more, loss median [dict get $fields loss_p50_ps] ps,\
                         98th percentile $p98 ps, largest [dict get $fields loss_max_ps] ps ($source)."
 
@@ -140,9 +154,15 @@ proc calibrate {first measured kind source} {
                 set next   $held
                 set change "kept, since it held and the rule's value lies within $band ps of it"
             }
-            set reason "$reason Set to $next ps by the calibration ($change, first value $value ps):\
+            set reason "$reason The rule gives $next ps$in_mode ($change, first value $first_value ps):\
                         the 98th percentile with $guard_text added, rounded up to $step ps."
-            set value $next
+            lappend values $next
+        }
+        set value [tcl::mathfunc::max {*}$values]
+        if {[llength $values] > 1} {
+            set reason "$reason Set to $value ps, the highest of the modes."
+        } else {
+            set reason "$reason Set to $value ps."
         }
         lappend calibrated $stage $value $reason
     }

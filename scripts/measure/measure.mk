@@ -12,6 +12,9 @@ MEASURE_TABLES  = $(MEASURE_BUILD)/tables
 ifeq ($(origin FLOW_LEFS),undefined)
 include $(MEASURE_REPO)/flow/flow.mk
 endif
+ifeq ($(origin LAYOUT_PERIOD_PS),undefined)
+include $(MEASURE_REPO)/constraints/grade.mk
+endif
 
 # Runs repeat exactly only at a fixed thread count.
 MEASURE_THREADS := 4
@@ -23,8 +26,14 @@ MEASURE_MAKE     = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # Run number of the record, named in the tables that the kit takes up
 MEASURE_RUN     ?= unrecorded run
 
-MEASURE_SDC     ?= $(MEASURE_REPO)/constraints/gadulka_cse.func.sdc
-MEASURE_ENV      = MEASURE_KIT=$(KIT_OUT) MEASURE_LEFS="$(FLOW_LEFS)"
+MEASURE_SDC       ?= $(MEASURE_REPO)/constraints/gadulka_cse.func.sdc
+MEASURE_SHIFT_SDC ?= $(MEASURE_REPO)/constraints/gadulka_cse.shift.sdc
+MEASURE_ENV        = MEASURE_KIT=$(KIT_OUT) MEASURE_LEFS="$(FLOW_LEFS)"
+
+# The layout is built at the grade's period, and the functional constraints
+# fall back to the 1.0 GHz grade's 1000 ps without it, so every timing
+# session is given the layout's period.
+MEASURE_PERIOD_ENV = CLK_PERIOD_PS=$(LAYOUT_PERIOD_PS)
 
 # Show a script's own lines, not the tools' messages, then its status.
 measure_show = status=$$?; grep -v '^\[\(INFO\|WARNING\)' $(1); exit $$status
@@ -87,27 +96,37 @@ $(MEASURE_LAYOUT)/signoff.spef: $(MEASURE_LAYOUT)/manifest.txt $(MEASURE_SOURCE)
 # Endpoint slacks
 # ---------------------------------------------------------------------------
 
-# $(call measure_slacks,NAME,STAGE,CHECK,CLOCKS,DEF,SPEF)
+# $(call measure_slacks,NAME,STAGE,CHECK,CLOCKS,DEF,SPEF,MODE,SDC[,VARIABLES])
+# A call broken over lines gives its next argument a leading space, which
+# the recipe strips.
 define measure_slacks
-$(MEASURE_LAYOUT)/$(1).slacks: $(5) $(6) $(MEASURE_SOURCE)/stage_slack.tcl $(MEASURE_SDC) $(KIT_OUT)/liberty.tcl
-	$(MEASURE_ENV) MEASURE_STAGE=$(2) MEASURE_CHECK=$(3) MEASURE_CLOCKS=$(4) MEASURE_DEF=$(5) MEASURE_SPEF=$(6) \
-	    MEASURE_SDC=$(MEASURE_SDC) MEASURE_SLACKS=$$@ $(7) \
+$(MEASURE_LAYOUT)/$(1).slacks: $(5) $(6) $(MEASURE_SOURCE)/stage_slack.tcl $(8) $(KIT_OUT)/liberty.tcl
+	$(MEASURE_ENV) $(MEASURE_PERIOD_ENV) MEASURE_STAGE=$(2) MEASURE_CHECK=$(3) MEASURE_CLOCKS=$(4) MEASURE_DEF=$(5) \
+	    MEASURE_SPEF=$(strip $(6)) MEASURE_MODE=$(strip $(7)) MEASURE_SDC=$(strip $(8)) MEASURE_SLACKS=$$@ $(9) \
 	    $(MEASURE_TIMER) $(MEASURE_SOURCE)/stage_slack.tcl > $(MEASURE_LOGS)/slack_$(1).log 2>&1 \
 	    || { grep 'stage_slack' $(MEASURE_LOGS)/slack_$(1).log; exit 1; }
 	@grep '^stage_slack' $(MEASURE_LOGS)/slack_$(1).log
 endef
 
 # Placement times ideal clocks; every later stage has its tree.
-$(eval $(call measure_slacks,place,place,setup,ideal,$(MEASURE_LAYOUT)/place.def,$(MEASURE_LAYOUT)/place.spef))
-$(eval $(call measure_slacks,cts,cts,setup,propagated,$(MEASURE_LAYOUT)/cts.def,$(MEASURE_LAYOUT)/cts.spef))
-$(eval $(call measure_slacks,grt,grt,setup,propagated,$(MEASURE_LAYOUT)/grt.def,$(MEASURE_LAYOUT)/grt.spef))
+$(eval $(call measure_slacks,place,place,setup,ideal,$(MEASURE_LAYOUT)/place.def,$(MEASURE_LAYOUT)/place.spef,func,$(MEASURE_SDC)))
+$(eval $(call measure_slacks,cts,cts,setup,propagated,$(MEASURE_LAYOUT)/cts.def,$(MEASURE_LAYOUT)/cts.spef,func,$(MEASURE_SDC)))
+$(eval $(call measure_slacks,grt,grt,setup,propagated,$(MEASURE_LAYOUT)/grt.def,$(MEASURE_LAYOUT)/grt.spef,func,$(MEASURE_SDC)))
 $(eval $(call measure_slacks,signoff,signoff,setup,propagated,$(MEASURE_LAYOUT)/final.def,$(MEASURE_LAYOUT)/signoff.spef,\
-    MEASURE_PATH_NETS=$(MEASURE_LAYOUT)/signoff.nets MEASURE_PATH_COUNT=1000))
+    func,$(MEASURE_SDC),MEASURE_PATH_NETS=$(MEASURE_LAYOUT)/signoff.nets MEASURE_PATH_COUNT=1000))
 
-# Hold at FF from the tree on, on the same parasitics as setup
-$(eval $(call measure_slacks,cts.hold,cts,hold,propagated,$(MEASURE_LAYOUT)/cts.def,$(MEASURE_LAYOUT)/cts.spef))
-$(eval $(call measure_slacks,grt.hold,grt,hold,propagated,$(MEASURE_LAYOUT)/grt.def,$(MEASURE_LAYOUT)/grt.spef))
-$(eval $(call measure_slacks,signoff.hold,signoff,hold,propagated,$(MEASURE_LAYOUT)/final.def,$(MEASURE_LAYOUT)/signoff.spef))
+# Hold at FF from the tree on, on the same parasitics as setup, in both
+# modes
+$(eval $(call measure_slacks,cts.hold,cts,hold,propagated,$(MEASURE_LAYOUT)/cts.def,$(MEASURE_LAYOUT)/cts.spef,func,$(MEASURE_SDC)))
+$(eval $(call measure_slacks,grt.hold,grt,hold,propagated,$(MEASURE_LAYOUT)/grt.def,$(MEASURE_LAYOUT)/grt.spef,func,$(MEASURE_SDC)))
+$(eval $(call measure_slacks,signoff.hold,signoff,hold,propagated,$(MEASURE_LAYOUT)/final.def,$(MEASURE_LAYOUT)/signoff.spef,\
+    func,$(MEASURE_SDC)))
+$(eval $(call measure_slacks,cts.shift.hold,cts,hold,propagated,$(MEASURE_LAYOUT)/cts.def,$(MEASURE_LAYOUT)/cts.spef,\
+    shift,$(MEASURE_SHIFT_SDC)))
+$(eval $(call measure_slacks,grt.shift.hold,grt,hold,propagated,$(MEASURE_LAYOUT)/grt.def,$(MEASURE_LAYOUT)/grt.spef,\
+    shift,$(MEASURE_SHIFT_SDC)))
+$(eval $(call measure_slacks,signoff.shift.hold,signoff,hold,propagated,$(MEASURE_LAYOUT)/final.def,\
+    $(MEASURE_LAYOUT)/signoff.spef,shift,$(MEASURE_SHIFT_SDC)))
 
 $(MEASURE_LAYOUT)/signoff.nets: $(MEASURE_LAYOUT)/signoff.slacks
 	@test -s $@ || { echo "measure: FAIL $@ not written"; exit 1; }
@@ -192,16 +211,22 @@ measure-margins: $(addprefix $(MEASURE_LAYOUT)/,place.slacks cts.slacks grt.slac
 # ---------------------------------------------------------------------------
 
 # Only endpoints below 20 ps of hold slack at the stage or at sign-off are
-# counted, twice the first margin (slack_compare.py gives the reason).
-MEASURE_HOLD_WINDOW  := 20
-MEASURE_HOLD_MARGINS ?= $(KIT_OUT)/hold_margins.txt
-MEASURE_HOLD_SIGNOFF ?= $(MEASURE_LAYOUT)/signoff.hold.slacks
-MEASURE_HOLD_TABLE   ?= $(MEASURE_TABLES)/hold_margins.txt
+# counted, twice the first margin (slack_compare.py gives the reason). Each
+# stage's margin is judged in both modes.
+MEASURE_HOLD_WINDOW        := 20
+MEASURE_HOLD_MARGINS       ?= $(KIT_OUT)/hold_margins.txt
+MEASURE_HOLD_SIGNOFF       ?= $(MEASURE_LAYOUT)/signoff.hold.slacks
+MEASURE_HOLD_SHIFT_SIGNOFF ?= $(MEASURE_LAYOUT)/signoff.shift.hold.slacks
+MEASURE_HOLD_TABLE         ?= $(MEASURE_TABLES)/hold_margins.txt
+MEASURE_HOLD_STAGES         = $(foreach stage,cts grt,$(stage)=$(MEASURE_LAYOUT)/$(stage).hold.slacks \
+                                $(stage)=$(MEASURE_LAYOUT)/$(stage).shift.hold.slacks)
 
-measure-hold: $(addprefix $(MEASURE_LAYOUT)/,cts.hold.slacks grt.hold.slacks) $(MEASURE_HOLD_SIGNOFF)
+measure-hold: $(addprefix $(MEASURE_LAYOUT)/,cts.hold.slacks grt.hold.slacks cts.shift.hold.slacks grt.shift.hold.slacks) \
+              $(MEASURE_HOLD_SIGNOFF) $(MEASURE_HOLD_SHIFT_SIGNOFF)
 	$(MEASURE_PYTHON) $(MEASURE_SOURCE)/slack_compare.py hold --limit 2 --window $(MEASURE_HOLD_WINDOW) \
-	    --margins $(MEASURE_HOLD_MARGINS) $(foreach stage,cts grt,--stage $(stage)=$(MEASURE_LAYOUT)/$(stage).hold.slacks) \
-	    --signoff $(MEASURE_HOLD_SIGNOFF) --source $(measure_source) --table $(MEASURE_HOLD_TABLE)
+	    --margins $(MEASURE_HOLD_MARGINS) $(addprefix --stage ,$(MEASURE_HOLD_STAGES)) \
+	    --signoff $(MEASURE_HOLD_SIGNOFF) --signoff $(MEASURE_HOLD_SHIFT_SIGNOFF) \
+	    --source $(measure_source) --table $(MEASURE_HOLD_TABLE)
 
 # ---------------------------------------------------------------------------
 # SLVT share and utilization
@@ -263,7 +288,9 @@ endef
 # reason that the case gives. The layer RC check must first pass on the
 # values that it measured, so that the scaled layer alone makes it fail.
 measure-cases: $(MEASURE_TABLES)/layer_rc.txt $(addprefix $(MEASURE_LAYOUT)/,place.slacks cts.slacks grt.slacks signoff.slacks) \
-               $(addprefix $(MEASURE_LAYOUT)/,cts.hold.slacks grt.hold.slacks signoff.hold.slacks) $(MEASURE_PATH_NETS)
+               $(addprefix $(MEASURE_LAYOUT)/,cts.hold.slacks grt.hold.slacks signoff.hold.slacks) \
+               $(addprefix $(MEASURE_LAYOUT)/,cts.shift.hold.slacks grt.shift.hold.slacks signoff.shift.hold.slacks) \
+               $(MEASURE_PATH_NETS)
 	@mkdir -p $(MEASURE_CASES)
 	$(MEASURE_TESTS)/measure_rc_scaled.sh $(MEASURE_TABLES)/layer_rc.txt $(MEASURE_CASES)/layer_rc_refit.tcl M7 1.0
 	$(MEASURE_TESTS)/measure_rc_scaled.sh $(MEASURE_TABLES)/layer_rc.txt $(MEASURE_CASES)/layer_rc_scaled.tcl M7 1.2
@@ -271,6 +298,9 @@ measure-cases: $(MEASURE_TABLES)/layer_rc.txt $(addprefix $(MEASURE_LAYOUT)/,pla
 	$(MEASURE_TESTS)/measure_margins_zero.sh $(KIT_OUT)/margins.txt $(MEASURE_CASES)/margins_zero.txt grt
 	$(MEASURE_TESTS)/measure_hold_shifted.sh $(MEASURE_LAYOUT)/signoff.hold.slacks $(MEASURE_CASES)/signoff_hold_shifted.slacks \
 	    100 15
+	$(MEASURE_TESTS)/measure_hold_shifted.sh $(MEASURE_LAYOUT)/signoff.shift.hold.slacks \
+	    $(MEASURE_CASES)/signoff_shift_hold_shifted.slacks 100 15
+	$(MEASURE_TESTS)/measure_slacks_period.sh $(MEASURE_LAYOUT)/grt.slacks $(MEASURE_CASES)/grt_period.slacks 1000
 	$(MEASURE_TESTS)/measure_util_thinned.sh $(MEASURE_LAYOUT)/floorplan.def $(MEASURE_CASES)/floorplan_thinned.def
 	$(MEASURE_TESTS)/measure_estimate_unknown_net.sh $(MEASURE_PATH_NETS) $(MEASURE_CASES)/unknown_net.nets no_such_net
 	@echo "== control rc_refit"
@@ -287,8 +317,17 @@ measure-cases: $(MEASURE_TABLES)/layer_rc.txt $(addprefix $(MEASURE_LAYOUT)/,pla
 	    MEASURE_GRT_TABLE=$(MEASURE_CASES)/grt.txt,^slack_compare: FAIL .*unparsed line)
 	$(call measure_case,margins_zero,measure-margins MEASURE_MARGINS=$(MEASURE_CASES)/margins_zero.txt \
 	    MEASURE_MARGINS_TABLE=$(MEASURE_CASES)/margins.txt,^FAIL margin grt:)
+	$(call measure_case,grt_period,measure-grt MEASURE_GRT_SLACKS=$(MEASURE_CASES)/grt_period.slacks \
+	    MEASURE_GRT_TABLE=$(MEASURE_CASES)/grt_period.txt,^slack_compare: FAIL .* in func at 1000 ps)
 	$(call measure_case,hold_shifted,measure-hold MEASURE_HOLD_SIGNOFF=$(MEASURE_CASES)/signoff_hold_shifted.slacks \
-	    MEASURE_HOLD_TABLE=$(MEASURE_CASES)/hold_shifted.txt,^FAIL hold margin grt:)
+	    MEASURE_HOLD_TABLE=$(MEASURE_CASES)/hold_shifted.txt,^FAIL hold margin grt (func):)
+	$(call measure_case,hold_shift_shifted,measure-hold \
+	    MEASURE_HOLD_SHIFT_SIGNOFF=$(MEASURE_CASES)/signoff_shift_hold_shifted.slacks \
+	    MEASURE_HOLD_TABLE=$(MEASURE_CASES)/hold_shift_shifted.txt,^FAIL hold margin grt (shift):)
+	@! grep '^FAIL hold margin [a-z]* (func)' $(MEASURE_CASES)/hold_shift_shifted.log \
+	    || { echo "case hold_shift_shifted: the functional mode failed too"; exit 1; }
+	$(call measure_case,hold_shift_unjudged,measure-hold MEASURE_HOLD_SHIFT_SIGNOFF=$(MEASURE_LAYOUT)/signoff.hold.slacks \
+	    MEASURE_HOLD_TABLE=$(MEASURE_CASES)/hold_shift_unjudged.txt,^slack_compare: FAIL two sign-off tables of mode func)
 	$(call measure_case,hold_setup_table,measure-hold MEASURE_HOLD_SIGNOFF=$(MEASURE_LAYOUT)/signoff.slacks \
 	    MEASURE_HOLD_TABLE=$(MEASURE_CASES)/hold_setup_table.txt,^slack_compare: FAIL .*setup slacks where hold slacks)
 	$(call measure_case,hold_missing,measure-hold MEASURE_HOLD_MARGINS=$(MEASURE_CASES)/no_such_hold_margins.txt \

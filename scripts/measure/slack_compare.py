@@ -14,6 +14,15 @@ def fail(message):
     sys.exit(1)
 
 
+# Endpoint slacks of one timing run, with the mode and core period in force
+class Table(dict):
+    def __init__(self, slacks, mode, period, path):
+        super().__init__(slacks)
+        self.mode = mode
+        self.period = period
+        self.path = path
+
+
 def read_slacks(path, check="setup"):
     slacks = {}
     try:
@@ -21,7 +30,8 @@ def read_slacks(path, check="setup"):
     except OSError as error:
         fail(f"cannot read {path}: {error.strerror}")
     with text:
-        header = re.match(r"# stage \S+, (\w+) slack \(ps\) of \d+ endpoints", text.readline())
+        header = re.match(r"# stage \S+, (\w+) slack \(ps\) of \d+ endpoints, \d+ in all, "
+                          r"mode (\w+), clk period (\S+) ps$", text.readline().rstrip())
         if not header:
             fail(f"{path}: no slack header")
         if header[1] != check:
@@ -36,7 +46,15 @@ def read_slacks(path, check="setup"):
                 fail(f"{path}:{number}: unparsed slack: {line.rstrip()}")
     if not slacks:
         fail(f"{path}: no endpoints")
-    return slacks
+    return Table(slacks, header[2], header[3], path)
+
+
+# Slacks of a stage and of sign-off are compared only in one mode at one
+# period, since the functional constraints take the period from the run.
+def same_timing(stage, signoff):
+    if (stage.mode, stage.period) != (signoff.mode, signoff.period):
+        fail(f"{stage.path} is timed in {stage.mode} at {stage.period} ps, {signoff.path} in {signoff.mode} "
+             f"at {signoff.period} ps")
 
 
 def read_margins(path):
@@ -74,6 +92,7 @@ def common_endpoints(name, stage, signoff, unmatched):
 def correlation(options):
     stage = read_slacks(options.stage)
     signoff = read_slacks(options.signoff)
+    same_timing(stage, signoff)
     if len(signoff) < options.worst:
         fail(f"{len(signoff)} sign-off endpoints, fewer than {options.worst}")
 
@@ -86,7 +105,8 @@ def correlation(options):
     within = float(numpy.mean(numpy.abs(change) <= options.within)) * 100.0
     spread = percentiles(change, (0, 5, 10, 50, 90, 95, 100))
 
-    print(f"Worst {options.worst} setup endpoints at sign-off: slack at sign-off minus slack at global route (ps)")
+    print(f"Worst {options.worst} setup endpoints at sign-off, {signoff.mode} at a clk period of {signoff.period} ps: "
+          "slack at sign-off minus slack at global route (ps)")
     print(f"  sign-off slack of the {options.worst}th endpoint {signoff[worst[-1]]:.1f} ps, worst {signoff[worst[0]]:.1f} ps")
     print(f"  mean {change.mean():+.1f}, min {spread[0]:+.1f}, p5 {spread[5]:+.1f}, p10 {spread[10]:+.1f}, "
           f"median {spread[50]:+.1f}, p90 {spread[90]:+.1f}, p95 {spread[95]:+.1f}, max {spread[100]:+.1f}")
@@ -132,6 +152,7 @@ def margins(options):
             fail(f"{options.margins} has no margin for stage {name}")
         margin = assumed[name]
         stage = read_slacks(path)
+        same_timing(stage, signoff)
         common = common_endpoints(name, stage, signoff, options.unmatched)
         loss = numpy.array([stage[endpoint] - signoff[endpoint] for endpoint in common])
         beyond = int(numpy.sum(loss > margin))
@@ -170,10 +191,20 @@ def margins(options):
 # near zero there is counted.
 def hold(options):
     assumed = read_margins(options.margins)
-    signoff = read_slacks(options.signoff, "hold")
-    print(f"Sign-off hold slack at FF: worst {min(signoff.values()):+.1f} ps over {len(signoff)} endpoints")
+
+    # One sign-off table a mode. Shift paths take most of the delay cells,
+    # and the same stage margin repairs them, so each mode is judged.
+    signoffs = {}
+    for path in options.signoff:
+        signoff = read_slacks(path, "hold")
+        if signoff.mode in signoffs:
+            fail(f"two sign-off tables of mode {signoff.mode}: {signoffs[signoff.mode].path}, {path}")
+        signoffs[signoff.mode] = signoff
+        print(f"Sign-off hold slack at FF, {signoff.mode}: worst {min(signoff.values()):+.1f} ps over "
+              f"{len(signoff)} endpoints")
     passed = True
     rows = []
+    judged = set()
     for entry in options.stage:
         name, _, path = entry.partition("=")
         if name not in assumed:
@@ -182,17 +213,23 @@ def hold(options):
         if margin >= options.window:
             fail(f"{name}: hold margin {margin:g} ps is not below the window of {options.window:g} ps")
         stage = read_slacks(path, "hold")
-        common = common_endpoints(name, stage, signoff, options.unmatched)
+        if stage.mode not in signoffs:
+            fail(f"{path}: no sign-off table of mode {stage.mode}")
+        signoff = signoffs[stage.mode]
+        same_timing(stage, signoff)
+        judged.add(stage.mode)
+        title = f"{name} ({stage.mode})"
+        common = common_endpoints(title, stage, signoff, options.unmatched)
         near = [endpoint for endpoint in common if min(stage[endpoint], signoff[endpoint]) < options.window]
         if not near:
-            fail(f"{name}: no endpoint below {options.window:g} ps of hold slack")
+            fail(f"{title}: no endpoint below {options.window:g} ps of hold slack")
         loss = numpy.array([stage[endpoint] - signoff[endpoint] for endpoint in near])
         beyond = int(numpy.sum(loss > margin))
         share = 100.0 * beyond / len(loss)
         spread = percentiles(loss, (50, 98, 100))
         ok = share < options.limit
         passed = passed and ok
-        print(f"{'PASS' if ok else 'FAIL'} hold margin {name}: {beyond} of {len(loss)} endpoints ({share:.2f}%) "
+        print(f"{'PASS' if ok else 'FAIL'} hold margin {title}: {beyond} of {len(loss)} endpoints ({share:.2f}%) "
               f"below {options.window:g} ps lose more than {margin:g} ps to sign-off, target under "
               f"{options.limit:g}%; loss median {spread[50]:+.1f}, 98th percentile {spread[98]:+.1f}, "
               f"largest {spread[100]:+.1f} ps")
@@ -213,12 +250,15 @@ def hold(options):
             if len(band):
                 print(f"    hold slack at the stage {label:>15}: {len(band):5d} endpoints, loss 98th percentile "
                       f"{numpy.percentile(band, 98):+.1f}, largest {band.max():+.1f} ps")
-        rows.append(f"hold {name} margin_ps {margin:g} window_ps {options.window:g} endpoints {len(loss)} "
-                    f"beyond {beyond} share_pct {share:.2f} limit_pct {options.limit:g} "
+        rows.append(f"hold {name} mode {stage.mode} margin_ps {margin:g} window_ps {options.window:g} "
+                    f"endpoints {len(loss)} beyond {beyond} share_pct {share:.2f} limit_pct {options.limit:g} "
                     f"loss_p50_ps {spread[50]:.1f} loss_p98_ps {spread[98]:.1f} loss_max_ps {spread[100]:.1f}")
+    unjudged = sorted(set(signoffs) - judged)
+    if unjudged:
+        fail(f"no stage table of mode {', '.join(unjudged)}")
     with open(options.table, "w") as table:
         table.write(f"# hold slack at FF lost from each stage to sign-off, endpoints below {options.window:g} ps "
-                    "at the stage or at sign-off\n")
+                    "at the stage or at sign-off, by mode\n")
         table.write(f"source {{{options.source}}}\n")
         table.write("\n".join(rows) + "\n")
     return passed
@@ -249,7 +289,7 @@ def main():
 
     holds = commands.add_parser("hold")
     holds.add_argument("--stage", action="append", required=True, help="NAME=SLACKS")
-    holds.add_argument("--signoff", required=True)
+    holds.add_argument("--signoff", action="append", required=True)
     holds.add_argument("--margins", required=True)
     holds.add_argument("--window", type=float, required=True)
     holds.add_argument("--limit", type=float, default=2.0)

@@ -9,7 +9,7 @@ if {[catch {
 # Inputs
 # ---------------------------------------------------------------------------
 
-foreach name {MEASURE_STAGE MEASURE_CHECK MEASURE_KIT MEASURE_LEFS MEASURE_DEF MEASURE_SPEF
+foreach name {MEASURE_STAGE MEASURE_CHECK MEASURE_MODE MEASURE_KIT MEASURE_LEFS MEASURE_DEF MEASURE_SPEF
               MEASURE_SDC MEASURE_CLOCKS MEASURE_SLACKS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "$name is not set"
@@ -17,6 +17,7 @@ foreach name {MEASURE_STAGE MEASURE_CHECK MEASURE_KIT MEASURE_LEFS MEASURE_DEF M
 }
 set stage       $::env(MEASURE_STAGE)
 set check       $::env(MEASURE_CHECK)
+set mode        $::env(MEASURE_MODE)
 set kit         $::env(MEASURE_KIT)
 set inputs      [concat $::env(MEASURE_LEFS) $::env(MEASURE_DEF) $::env(MEASURE_SPEF) \
                         $::env(MEASURE_SDC) $kit/liberty.tcl]
@@ -25,6 +26,9 @@ if {$::env(MEASURE_CLOCKS) ni {ideal propagated}} {
 }
 if {$check ni {setup hold}} {
     error "check '$check' unknown"
+}
+if {$mode ni {func shift}} {
+    error "mode '$mode' unknown"
 }
 set path_nets [expr {[info exists ::env(MEASURE_PATH_NETS)] && $::env(MEASURE_PATH_NETS) ne ""}]
 if {$path_nets && $check ne "setup"} {
@@ -82,6 +86,11 @@ if {$::env(MEASURE_CLOCKS) eq "propagated"} {
 source $::env(MEASURE_SDC)
 read_spef $::env(MEASURE_SPEF)
 
+# The functional constraints take the core period from CLK_PERIOD_PS, so
+# the period in force goes into the table, where the comparison checks it.
+set period [get_property [get_clocks clk] period]
+puts [format "stage_slack: %s mode, clk period %g ps" $mode $period]
+
 # A SPEF of another netlist leaves drivers without parasitics. Drivers of
 # nets without loads (unused input ports and carry outputs) and tie cells,
 # which have no input and never switch, need none.
@@ -135,7 +144,8 @@ if {![llength $rows]} {
 # One line an endpoint, worst first, in ps as the constraints are
 set rows [lsort -real -index 1 $rows]
 set out [open $::env(MEASURE_SLACKS).new w]
-puts $out "# stage $stage, $check slack (ps) of [llength $rows] endpoints, [llength [sta::endpoints]] in all"
+puts $out [format "# stage %s, %s slack (ps) of %d endpoints, %d in all, mode %s, clk period %g ps" \
+    $stage $check [llength $rows] [llength [sta::endpoints]] $mode $period]
 foreach row $rows {
     puts $out [format "%-60s %10.2f" {*}$row]
 }
