@@ -15,8 +15,11 @@ KIT_SLVT_CAP   := tclsh $(KIT_SCRIPTS)/slvt_cap.tcl
 KIT_FILES := $(KIT_OUT)/cells.mk $(KIT_OUT)/liberty.mk $(KIT_OUT)/layer_rc.tcl $(KIT_OUT)/global_route_rc.tcl \
              $(KIT_OUT)/margins.mk $(KIT_OUT)/hold_margins.mk
 
+# Cut resistances of extraction, which no layout step reads
+KIT_EXTRACT_RC := $(KIT_OUT)/extract_rc.tcl
+
 .PHONY: kit kit-clean
-kit: $(KIT_FILES)
+kit: $(KIT_FILES) $(KIT_EXTRACT_RC)
 
 kit-clean:
 	rm -rf $(KIT_OUT)
@@ -43,7 +46,8 @@ $(error kit.mk: $(KIT_CALIBRATION_GRT_RC) needs a layer calibration table beside
 endif
 endif
 
-$(KIT_OUT)/layer_rc.tcl $(KIT_OUT)/global_route_rc.tcl &: $(KIT_SCRIPTS)/layer_rc.tcl $(KIT_CALIBRATION_RC) \
+$(KIT_OUT)/layer_rc.tcl $(KIT_OUT)/global_route_rc.tcl $(KIT_OUT)/extract_rc.tcl &: $(KIT_SCRIPTS)/layer_rc.tcl \
+        $(KIT_CALIBRATION_RC) \
         $(KIT_CALIBRATION_GRT_RC)
 	tclsh $< $(KIT_PLATFORM) $(KIT_OUT) $(KIT_CALIBRATION_RC) $(KIT_CALIBRATION_GRT_RC)
 

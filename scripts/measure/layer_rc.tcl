@@ -17,13 +17,13 @@ if {[catch {
 # Inputs
 # ---------------------------------------------------------------------------
 
-foreach name {MEASURE_LEFS MEASURE_DEF MEASURE_RULES MEASURE_LAYER_RC MEASURE_LAYERS MEASURE_LIMIT
+foreach name {MEASURE_KIT MEASURE_LEFS MEASURE_DEF MEASURE_RULES MEASURE_LAYER_RC MEASURE_LAYERS MEASURE_LIMIT
               MEASURE_TABLE MEASURE_SOURCE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "$name is not set"
     }
 }
-foreach file [concat $::env(MEASURE_LEFS) $::env(MEASURE_DEF) $::env(MEASURE_RULES) $::env(MEASURE_LAYER_RC)] {
+foreach file [concat $::env(MEASURE_KIT)/extract_rc.tcl $::env(MEASURE_LEFS) $::env(MEASURE_DEF) $::env(MEASURE_RULES) $::env(MEASURE_LAYER_RC)] {
     if {![file readable $file]} {
         error "missing input $file"
     }
@@ -67,6 +67,12 @@ foreach lef $::env(MEASURE_LEFS) {
     read_lef $lef
 }
 read_def $::env(MEASURE_DEF)
+
+# Cut resistances as sign-off sets them, since the rules hold none
+source $::env(MEASURE_KIT)/extract_rc.tcl
+foreach {cut ohms} $kit_cut_resistance {
+    [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+}
 
 # Without merging, each resistor stands for one shape and has one layer.
 define_process_corner -ext_model_index 0 slow

@@ -86,7 +86,7 @@ $(eval $(call measure_export,cts,placement))
 $(eval $(call measure_export,grt,global_routing))
 
 # Sign-off parasitics, extracted afresh from the routed DEF
-$(MEASURE_LAYOUT)/signoff.spef: $(MEASURE_LAYOUT)/manifest.txt $(MEASURE_SOURCE)/extract.tcl
+$(MEASURE_LAYOUT)/signoff.spef: $(MEASURE_LAYOUT)/manifest.txt $(MEASURE_SOURCE)/extract.tcl $(KIT_EXTRACT_RC)
 	$(MEASURE_ENV) MEASURE_DEF=$(MEASURE_LAYOUT)/final.def MEASURE_RULES=$(KIT_RCX_RULES) MEASURE_SPEF=$@.new \
 	    $(MEASURE_TIMER) $(MEASURE_SOURCE)/extract.tcl > $(MEASURE_LOGS)/extract.log 2>&1 \
 	    || { tail -5 $(MEASURE_LOGS)/extract.log; exit 1; }
@@ -142,7 +142,7 @@ MEASURE_RC_LAYERS ?= M2 M3 M4 M5 M6 M7
 MEASURE_RC_LIMIT  := 5
 MEASURE_RC_TABLE  ?= $(MEASURE_TABLES)/layer_rc.txt
 
-measure-rc: $(MEASURE_LAYOUT)/manifest.txt
+measure-rc: $(MEASURE_LAYOUT)/manifest.txt $(KIT_EXTRACT_RC)
 	@$(MEASURE_ENV) MEASURE_DEF=$(MEASURE_LAYOUT)/final.def MEASURE_RULES=$(KIT_RCX_RULES) \
 	    MEASURE_LAYER_RC=$(MEASURE_LAYER_RC) MEASURE_LAYERS="$(MEASURE_RC_LAYERS)" MEASURE_LIMIT=$(MEASURE_RC_LIMIT) \
 	    MEASURE_TABLE=$(MEASURE_RC_TABLE) MEASURE_SOURCE=$(measure_source) \
