@@ -7,11 +7,14 @@
 #
 # The COUNT endpoints of least hold slack lose PS more at sign-off, as if
 # routed wire had sped up the shortest paths. With the worst 100 lowered by
-# 15 ps, more than either hold margin, the hold check must fail. On run 32's
-# layout, measured again, it failed as follows:
+# 15 ps, more than either hold margin, the hold check must fail. The same
+# script lowers the shift mode's table for its own case. On layout C2 they
+# failed as follows:
 #
-#   FAIL hold margin grt: 122 of 2754 endpoints (4.43%) below 20 ps lose
-#        more than 4 ps to sign-off, target under 2%
+#   FAIL hold margin grt (func): 101 of 4031 endpoints (2.51%) below 20 ps
+#        lose more than 7 ps to sign-off, target under 2%
+#   FAIL hold margin grt (shift): 101 of 4031 endpoints (2.51%) below 20 ps
+#        lose more than 7 ps to sign-off, target under 2%
 set -euo pipefail
 
 source=$1
