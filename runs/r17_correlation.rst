@@ -277,7 +277,11 @@ that they give. The held calibration is C1's, which built C2.
   them, and their fill and final stages ran on the ECO's database by hand.
   Sign-off's timing check failed on both: -34.1 ps on C1 and -49.7 ps on
   C2 (``setup/func/SS``, ``fp_ready`` to ``u_drain.entry0_gate.icg/ENA``).
-  No other part of the sign-off command was run, and no whole run.
+  That path starts 500 ps after the mean clock arrival at the registers
+  (about 235 ps) and ends at a clock gate whose clock arrives far earlier,
+  so sizing on the stages between cannot close it. Its closure at 800 ps
+  was not part of this work. No other part of the sign-off command was run,
+  and no whole run.
 * The flow's own extractions (ECO, power recovery, stage and clock reports)
   still set no cut resistances, so they read setup a little better than
   sign-off (C1: -32.9 ps after the ECO, -34.1 ps at sign-off). The
