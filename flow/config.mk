@@ -109,6 +109,20 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Groups of spare gates, a flop and its ties are added after global
+# placement, where the cell density is known. The floorplan counts their
+# area with the netlist's. The flops join the tree of SPARE_CLOCK.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
+export SPARE_GROUPS          = 64
+export SPARE_CLOCK           = clk
+export SPARE_GROUP           = NAND2xp5_ASAP7_75t_R:2 NOR2xp67_ASAP7_75t_R:2 AOI22xp5_ASAP7_75t_R:1 \
+                               OAI22xp5_ASAP7_75t_R:1 XOR2xp5_ASAP7_75t_R:1 INVx2_ASAP7_75t_R:2 \
+                               BUFx4_ASAP7_75t_R:1 DFFHQNx1_ASAP7_75t_R:1 TIELOx1_ASAP7_75t_R:2
+
+# ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
 

@@ -50,7 +50,8 @@ endef
 
 FLOW_FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_REPO)/constraints/grade.mk $(FLOW_SOURCE)/power_sources.tcl \
                         $(addprefix $(FLOW_SOURCE)/,config.mk flow.mk floorplan.tcl scan_swap.tcl macros.tcl pdn.tcl pins.tcl)
-FLOW_PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.sha $(FLOW_SOURCE)/scan_stitch.tcl $(FLOW_SOURCE)/port_buffers.tcl
+FLOW_PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.sha $(FLOW_SOURCE)/scan_stitch.tcl $(FLOW_SOURCE)/port_buffers.tcl \
+                        $(FLOW_SOURCE)/spare_cells.tcl
 FLOW_REPORT_INPUTS    = $(FLOW_STAMPS)/place.sha $(FLOW_SOURCE)/place_report.tcl $(FLOW_REPO)/scripts/layout_image.tcl
 
 $(eval $(call flow_stamp,floorplan,$(FLOW_FLOORPLAN_INPUTS) $(abspath $(KIT_FILES))))
