@@ -37,6 +37,23 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Spare groups are added after global placement, so their planned area is
+# counted here with the cells.
+set spare_area 0.0
+foreach entry $::env(SPARE_GROUP) {
+    lassign [split $entry :] name count
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} {
+        utl::error FLW 76 "spare cell $name has no LEF"
+    }
+    set spare_area [expr {$spare_area + $count * double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set spare_area [expr {$spare_area * $::env(SPARE_GROUPS)}]
+
+# ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
 
@@ -48,7 +65,7 @@ set notch_height $::env(NOTCH_HEIGHT_SHARE)
 set site_step    0.108
 set row_step     0.54
 
-set l_target [expr {($scan_area + $macro_area) / $utilization}]
+set l_target [expr {($scan_area + $spare_area + $macro_area) / $utilization}]
 set side     [expr {sqrt($l_target / (1.0 - $notch_width * $notch_height))}]
 
 set width   [expr {round($side / $site_step) * $site_step}]
@@ -58,12 +75,13 @@ set notch_y [expr {$height - round($height * $notch_height / $row_step)  * $row_
 set l_area  [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
 
 puts "outline: cells $flops flops at scan size, [format %.1f $scan_area] um2 (netlist [format %.1f $cell_area] um2)"
+puts "outline: spares $::env(SPARE_GROUPS) groups, [format %.1f $spare_area] um2"
 puts "outline: macros $macros, [format %.1f $macro_area] um2"
-puts "outline: L area (cells + macros) / [format %.2f $utilization] = [format %.1f $l_target] um2"
+puts "outline: L area (cells + spares + macros) / [format %.2f $utilization] = [format %.1f $l_target] um2"
 puts "outline: W = H = sqrt(L / (1 - [format %.4f $notch_width] x $notch_height)) = [format %.3f $side] um"
 puts "outline: W [format %.3f $width] um, H [format %.3f $height] um"
 puts "outline: notch [format %.3f [expr {$width - $notch_x}]] x [format %.3f [expr {$height - $notch_y}]] um, inner corner ([format %.3f $notch_x], [format %.3f $notch_y])"
-puts "outline: L area [format %.1f $l_area] um2, utilization [format %.2f [expr {100.0 * ($scan_area + $macro_area) / $l_area}]] %"
+puts "outline: L area [format %.1f $l_area] um2, utilization [format %.2f [expr {100.0 * ($scan_area + $spare_area + $macro_area) / $l_area}]] %"
 
 # ---------------------------------------------------------------------------
 # Die and core
