@@ -46,14 +46,14 @@ foreach file [concat $::env(CHECK_LEFS) $::env(CHECK_PLACED_DEF) $::env(CHECK_FL
 # Settings of the flow, read from its make file
 set settings {}
 set channel [open $::env(CHECK_CONFIG)]
-foreach line [split [read $channel] "\n"] {
+foreach line [split [regsub -all {\\\n\s*} [read $channel] " "] "\n"] {
     if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
         dict set settings $name $value
     }
 }
 close $channel
 foreach name {OUTLINE_UTILIZATION NOTCH_WIDTH_SHARE NOTCH_HEIGHT_SHARE SCAN_CHAINS
-              SYNC_FIRST_STAGE SYNC_SECOND_STAGE MAX_ROUTING_LAYER} {
+              SYNC_FIRST_STAGE SYNC_SECOND_STAGE MAX_ROUTING_LAYER SPARE_GROUPS SPARE_GROUP} {
     if {![dict exists $settings $name]} {
         error "$::env(CHECK_CONFIG) does not set $name"
     }
@@ -114,10 +114,11 @@ proc in_notch {box} {
 # Utilization at the start of placement
 # ---------------------------------------------------------------------------
 
-# Cells and macros over the L, taps left out. Rounding the sides and the
-# notch to two sites and two rows moves utilization by under 0.2 points,
-# and the floorplan's first sizing pass by about 0.1; a miss of over 0.5
-# points means the outline no longer fits the netlist.
+# Cells and macros over the L, taps left out, with the spare cells that
+# placement added. Rounding the sides and the notch to two sites and two
+# rows moves utilization by under 0.2 points, and the floorplan's first
+# sizing pass by about 0.1; a miss of over 0.5 points means the outline no
+# longer fits the netlist.
 set tolerance 0.5
 set target    [dict get $settings OUTLINE_UTILIZATION]
 
@@ -142,6 +143,11 @@ while {[gets $channel line] >= 0} {
     }
 }
 close $channel
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        set start_area [expr {$start_area + [area_of [[$inst getMaster] getName]]}]
+    }
+}
 set start [expr {100.0 * $start_area / $l_area}]
 result [expr {abs($start - $target) <= $tolerance}] utilization \
     "[format %.2f $start] % of the L ([format %.1f $l_area] um2) at the start of placement, target $target +- $tolerance"
@@ -153,6 +159,42 @@ foreach inst [$block getInsts] {
     }
 }
 puts "INFO utilization after placement [format %.2f [expr {100.0 * $placed_area / $l_area}]] %"
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# The planned count is placed, and both legs of the L hold groups. A group
+# lies where its cells' mean lies.
+set planned 0
+foreach entry [dict get $settings SPARE_GROUP] {
+    incr planned [lindex [split $entry :] 1]
+}
+set planned [expr {$planned * [dict get $settings SPARE_GROUPS]}]
+set spares {}
+set spare_area 0.0
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+        set box [$inst getBBox]
+        dict lappend spares $group [list [um [$box xMin]] [um [$box yMin]]]
+        set spare_area [expr {$spare_area + [area_of [[$inst getMaster] getName]]}]
+    }
+}
+set count [llength [concat {*}[dict values $spares]]]
+set legs {northwest 0 southeast 0 southwest 0}
+dict for {group places} $spares {
+    set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]
+    if {$x < $notch_x && $y > $notch_y} {
+        dict incr legs northwest
+    } elseif {$x > $notch_x && $y < $notch_y} {
+        dict incr legs southeast
+    } else {
+        dict incr legs southwest
+    }
+}
+result [expr {$count == $planned && [dict get $legs northwest] > 0 && [dict get $legs southeast] > 0}] spares \
+    "$count spare cells of $planned planned, [format %.2f $spare_area] um2, [dict size $spares] groups, by leg $legs"
 
 # ---------------------------------------------------------------------------
 # Notch

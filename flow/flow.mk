@@ -120,6 +120,15 @@ flow-check-case: flow-place
 	    status=$$?; grep '^FAIL\|passed' flipped_macro.log; \
 	    test $$status -ne 0 && grep -q '^FAIL orientation: u_sorted.bank1.ram' flipped_macro.log
 
+# The check must fail on a layout that lacks one of the planned spare groups.
+.PHONY: flow-spare-case
+flow-spare-case: flow-place
+	$(FLOW_REPO)/tests/cases/floorplan_spare_missing.sh $(FLOW_BUILD)/gadulka_cse.placed.def $(FLOW_BUILD)/spare_missing.def
+	cd $(FLOW_BUILD) && $(FLOW_CHECK_ENV) CHECK_PLACED_DEF=$(FLOW_BUILD)/spare_missing.def \
+	    $(FLOW_VIEWER) -exit -no_splash -no_init $(FLOW_REPO)/checks/floorplan_check.tcl > spare_missing.log 2>&1; \
+	    status=$$?; grep '^FAIL\|passed' spare_missing.log; \
+	    test $$status -ne 0 && grep -q '^FAIL spares: ' spare_missing.log
+
 # Trial of a speed grade: placed slack after a repair in RVT and LVT that
 # aims at the kit's placement margin. The saved placement is not changed.
 FLOW_TRIAL = $(FLOW_BUILD)/trial
