@@ -159,6 +159,24 @@ flow-eco-case: $(FLOW_RESULTS)/5_2_detailed_route.odb
 	grep '^recovery: FAIL [0-9]* real router markers on the input' $(FLOW_BUILD)/recovery_case.log
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Count, ties, keeping and clock of the spare cells in one stage database,
+# the final one by default, and a table of the groups for ECOs. Like the
+# other reports it has no database as a prerequisite, so it never starts
+# the flow.
+SPARE_STAGE ?= 6_final
+
+.PHONY: flow-spare-report
+flow-spare-report:
+	@mkdir -p $(FLOW_BUILD)/reports
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SOURCE)/spare_report.tcl RUN_LOG_NAME_STEM=spare_report_$(SPARE_STAGE) \
+	    SPARE_REPORT_DB=$(SPARE_STAGE).odb SPARE_REPORT_TABLE=$(FLOW_BUILD)/reports/spare_groups_$(SPARE_STAGE).txt \
+	    > /dev/null 2>&1 || { grep -h 'FAIL\|Error' $(FLOW_LOGS)/spare_report_$(SPARE_STAGE).log; exit 1; }
+	@grep '^spare_report' $(FLOW_LOGS)/spare_report_$(SPARE_STAGE).log
+
+# ---------------------------------------------------------------------------
 # Static drop
 # ---------------------------------------------------------------------------
 
