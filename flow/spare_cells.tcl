@@ -155,7 +155,9 @@ set sites [lsort -integer -index 1 [lsort -integer -index 0 $sites]]
 # Cells of a group stand in one row, centred on the site; detailed placement
 # legalizes them. Gates and ties are dont_touch, and so are the tie nets, so
 # that no repair resizes, buffers or removes them. The flop stays free,
-# since the tree builder stops on a dont_touch sink.
+# since the tree builder stops on a dont_touch sink. Every net is named
+# after its cell and pin: a tie net with its cell's own name stopped the
+# netlist reader of sign-off's structure check.
 set site_width [expr {round(0.054 * $dbu)}]
 set row_height [expr {round(0.27 * $dbu)}]
 set legs {}
@@ -173,7 +175,7 @@ foreach site $sites {
     set members {}
     for {set tie 0} {$tie < $tie_count} {incr tie} {
         set inst [odb::dbInst_create $block $spare_tie ${prefix}_tie$tie]
-        set net  [odb::dbNet_create $block ${prefix}_tie$tie]
+        set net  [odb::dbNet_create $block ${prefix}_tie${tie}_L]
         [$inst findITerm L] connect $net
         $inst setDoNotTouch 1
         lappend ties $net

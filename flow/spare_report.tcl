@@ -72,7 +72,7 @@ foreach inst [$block getInsts] {
             }
         } elseif {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
             incr inputs
-            if {$net ne "NULL" && [regexp {^spare_\d+_tie\d+$} [$net getName]]} {
+            if {$net ne "NULL" && [regexp {^spare_\d+_tie\d+_L$} [$net getName]]} {
                 incr tied
             }
         } elseif {[$mterm getIoType] eq "OUTPUT" && ![string match TIE* [$master getName]]} {
