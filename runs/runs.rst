@@ -72,7 +72,15 @@ not give. Each run has a record in this folder.
    49  Sign-off of run 48, recorded   signoff  +56.6     0          +7.0    0        0     7,828     r14_recovery.rst
    50  Release clone, make signoff    signoff  +56.6     0          +7.0    0        0     7,828     r15_release.rst
    51  Release clone, --release       signoff  +56.6     0          +7.0    0        0     7,828     r15_release.rst
+   S1  800 ps, spares, stopped        eco      -60.3     -0.29      +8.8    0        0     8,014     r16_spare_cells.rst
+   S2  800 ps, no spares, stopped     eco      -32.9     -0.09      +6.8    0        0     7,906     r16_spare_cells.rst
+   S3  1000 ps, spares, tie names     final    +80.6     0          +7.5    0        0     7,960     r16_spare_cells.rst
+   S4  Run S3, ties named by pin      final    +80.6     0          +7.5    0        0     7,960     r16_spare_cells.rst
    === ============================== ======== ========= ========== ======= ======== ===== ========= ===================
+
+Runs S1 to S4 come from the spare cell branch and keep its numbers until
+they are merged. The area of S1 and S2, which stopped at the power
+recovery, is that of global route.
 
 The record "Runs 32 and 33: Power and Cell-Area Breakdown" breaks down the
 power and cell area of run 32's layout as signed off in run 33, and adds no
