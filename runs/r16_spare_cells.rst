@@ -127,7 +127,14 @@ speed grade does not yet close (section 1). The DRC deck sampled 97 of the
 ``rtl``, ``gatesim``, ``slack`` and ``electrical`` checks were not run on a
 layout with spares. The placed netlist of S1 was proved equal to the RTL
 (``make equiv-placed``, EQUIVALENT, exit 0, 18 s), and ``tools/equiv.mk``
-needed no change. No ECO has yet reconnected a spare.
+needed no change.
+
+No ECO has changed the function yet. A trial on S4's final database moved
+the input of ``spare_0_invx2_0`` from its tie to a register's output net
+with the commands of the flow README (section 10.4), and the incremental
+global route took the change. It showed that the tie net's dont_touch must
+come off as well, since the database refuses to take a pin off a
+dont_touch net. Detailed route, timing and equivalence were not run on it.
 
 The feed points that ``make flow-power-table`` derives from S1's floorplan
 equal those of S2 without spares. Both differ from sign-off's committed
