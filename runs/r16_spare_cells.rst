@@ -80,8 +80,9 @@ No 800 ps layout reached the final stage, so the spares were judged on
 layouts built at the 1.0 GHz grade's period from the same netlist and
 scripts. Run S3 kept +80.8 ps of setup at SS and +7.5 ps of hold at FF
 after the ECO, and the recovery downsized 458 cells. Sign-off passed its
-``lvs`` and ``drc`` checks, but ``structure`` could not read the final
-netlist, since each tie net had the name of its tie cell::
+``lvs`` (7 of 7 items) and ``drc`` (3 of 3) checks, but ``structure`` could
+not read the final netlist, since each tie net had the name of its tie
+cell::
 
    ERROR: Cannot add cell `\spare_0_tie0' because a signal with the same
    name was already created
