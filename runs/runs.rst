@@ -85,7 +85,18 @@ not give. Each run has a record in this folder.
    59  Port gates in 32-bit slices    route    -18.3     -0.06      +7.6    -        0     -         r19_grade_layout.rst
    60  Run 59, no ICGx*DC gates       route    -14.5     -0.10      +7.4    -        0     -         r19_grade_layout.rst
    61  Port gates open from registers final    +0.1      0          +6.0    1        0     8,160     r19_grade_layout.rst
+   63  800 ps, spares, stopped        eco      -60.3     -0.29      +8.8    0        0     8,014     r20_spare_cells.rst
+   64  800 ps, no spares, stopped     eco      -32.9     -0.09      +6.8    0        0     7,906     r20_spare_cells.rst
+   65  1000 ps, spares, tie names     final    +80.6     0          +7.5    0        0     7,960     r20_spare_cells.rst
+   66  Run 65, ties named by pin      final    +80.6     0          +7.5    0        0     7,960     r20_spare_cells.rst
    === ============================== ======== ========= ========== ======= ======== ===== ========= ===================
+
+Runs 63 to 66 were made beside runs 52 to 62, on the netlist of commit
+5f5f471, where the spare cells were brought in. The area of runs 63 and 64,
+which stopped at the power recovery, is that of global route. The layouts
+of the clock-tree record (A to D, "Clock Tree Skew at the 1.25 GHz Grade")
+and of the correlation record (C1 and C2) were made on branches of their
+own and are named in those records only.
 
 The record "Runs 32 and 33: Power and Cell-Area Breakdown" breaks down the
 power and cell area of run 32's layout as signed off in run 33, and adds no
