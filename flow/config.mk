@@ -56,6 +56,10 @@ export LAYER_PARASITICS_FILE = $(KIT_OUT)/layer_rc.tcl
 # fitted to extraction on the nets of a routed block's worst paths.
 export GLOBAL_ROUTE_RC_FILE = $(KIT_OUT)/global_route_rc.tcl
 
+# Extraction in the flow sets the cut resistances that sign-off sets, which
+# the extraction rules leave out.
+export EXTRACT_RC_FILE = $(KIT_OUT)/extract_rc.tcl
+
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------

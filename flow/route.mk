@@ -10,10 +10,12 @@ FLOW_CTS_INPUTS       = $(FLOW_STAMPS)/place.sha $(FLOW_SOURCE)/cts_prepare.tcl 
                         $(FLOW_REPO)/tools/tools.mk
 FLOW_GRT_INPUTS       = $(FLOW_STAMPS)/cts.sha $(FLOW_SOURCE)/global_route.tcl $(FLOW_SOURCE)/global_route_repair.tcl
 FLOW_ROUTE_INPUTS     = $(FLOW_STAMPS)/grt.sha
-FLOW_ECO_INPUTS       = $(FLOW_STAMPS)/route.sha $(FLOW_SOURCE)/eco.tcl $(FLOW_SOURCE)/routed.tcl
+FLOW_ECO_INPUTS       = $(FLOW_STAMPS)/route.sha $(FLOW_SOURCE)/eco.tcl $(FLOW_SOURCE)/routed.tcl \
+                        $(abspath $(KIT_EXTRACT_RC))
 FLOW_RECOVERY_INPUTS  = $(FLOW_STAMPS)/eco.sha $(FLOW_SOURCE)/recovery.tcl
 FLOW_FINAL_INPUTS     = $(FLOW_STAMPS)/recovery.sha $(FLOW_SOURCE)/gds_pins.py
-FLOW_STAGE_REPORT     = $(FLOW_SOURCE)/stage_report.tcl $(FLOW_REPO)/scripts/clock_report.tcl
+FLOW_STAGE_REPORT     = $(FLOW_SOURCE)/stage_report.tcl $(FLOW_REPO)/scripts/clock_report.tcl \
+                        $(abspath $(KIT_EXTRACT_RC))
 
 $(eval $(call flow_stamp,cts,$(FLOW_CTS_INPUTS)))
 $(eval $(call flow_stamp,grt,$(FLOW_GRT_INPUTS)))

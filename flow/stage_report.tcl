@@ -26,6 +26,11 @@ switch $::env(STAGE_PARASITICS) {
         estimate_parasitics -global_routing
     }
     extract {
+        # Cut resistances as sign-off sets them, since the rules hold none
+        source $::env(EXTRACT_RC_FILE)
+        foreach {cut ohms} $kit_cut_resistance {
+            [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+        }
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(RCX_RULES)
 

@@ -15,7 +15,7 @@ KIT_SLVT_CAP   := tclsh $(KIT_SCRIPTS)/slvt_cap.tcl
 KIT_FILES := $(KIT_OUT)/cells.mk $(KIT_OUT)/liberty.mk $(KIT_OUT)/layer_rc.tcl $(KIT_OUT)/global_route_rc.tcl \
              $(KIT_OUT)/margins.mk $(KIT_OUT)/hold_margins.mk
 
-# Cut resistances of extraction, which no layout step reads
+# Cut resistances of extraction, read by the flow's and the measurement's extractions
 KIT_EXTRACT_RC := $(KIT_OUT)/extract_rc.tcl
 
 .PHONY: kit kit-clean
