@@ -48,7 +48,7 @@ HANDOFF_PYTHON ?= python3
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_OUT)/$(HANDOFF_TOP),.gds .lef .v .phys.v \
                 $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-                $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
+                $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc) _g125.func.sdc)
 
 .PHONY: handoff handoff-views handoff-check handoff-cases handoff-force
 handoff-force:
@@ -119,6 +119,20 @@ $(HANDOFF_OUT)/$(HANDOFF_TOP).$(1).sdc: $(HANDOFF_STAMPS)/sdc_$(1).sha | $(HANDO
 endef
 
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
+
+# The 1.25 GHz grade's functional constraints, resolved with its period.
+# Every other view serves both grades.
+$(eval $(call handoff_stamp,sdc_g125,$(HANDOFF_STAMPS)/sdc_func.sha $(HANDOFF_REPO)/constraints/grade.mk))
+
+$(HANDOFF_OUT)/$(HANDOFF_TOP)_g125.func.sdc: $(HANDOFF_STAMPS)/sdc_g125.sha | $(HANDOFF_SPEFS)
+	@mkdir -p $(HANDOFF_LOGS)
+	@echo "handoff: func constraints of the 1.25 GHz grade"
+	@cd $(HANDOFF_OUT) && HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(HANDOFF_LIB_ENV) \
+	    $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SPEF_$(corner)=$(HANDOFF_OUT)/$(HANDOFF_TOP)_$(corner).spef) \
+	    HANDOFF_MODE="func, 1.25 GHz grade" HANDOFF_MODE_SDC=$(HANDOFF_REPO)/constraints/$(HANDOFF_TOP).func.sdc \
+	    CLK_PERIOD_PS=$(LAYOUT_PERIOD_PS) HANDOFF_SDC=$@ \
+	    $(PNR) $(HANDOFF_SOURCE)/resolve_sdc.tcl > $(HANDOFF_LOGS)/sdc_g125.log 2>&1 \
+	    || { tail -5 $(HANDOFF_LOGS)/sdc_g125.log; exit 1; }
 
 # The model's tables are then moved to the block's own timing of each port
 # wherever they lay on the optimistic side of it. The layout engine, which
