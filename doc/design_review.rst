@@ -10,7 +10,10 @@ Gadulka-CSE Design Review
 The plan of the block was reviewed against the requirements by working concrete
 cases through it step by step and recomputing its budgets. Findings DR-1 to DR-9
 came from the plan, and SR-1 to SR-6 from a second review of the revised design.
-PR-1 to PR-6 came from the power and area recovery of release 1.2. Every
+PR-1 to PR-6 came from the power and area recovery of release 1.2. SG-1 to
+SG-5 came from the plan review of the 1.25 GHz speed grade, GR-1 to GR-4
+from the findings of release 1.2 that the grade takes up, and TP-1 to TP-10
+from the classes of failing paths of the grade's placed trial. Every
 finding has been fixed in the design described in the Gadulka-CSE
 Specification, except where its row says what stays open.
 
@@ -273,6 +276,151 @@ are those of the runs of section 2.
        the slew and capacitance violations counted in shift rise.
      - Sign-off ``electrical`` on run 49. The stage's previous version on
        run 41's ECO output failed with the count rising from 0 to 93.
+
+   * - SG-1
+     - high
+     - The grade keeps the 1.0 GHz grade's port budgets in nanoseconds, so
+       at 0.8 ns ``eg_ready`` has 220 ps inside the block, ``fp_ready`` 270 ps
+       and the integrator inputs 370 ps, and the ``eg_`` and ``fp_``
+       outputs 220 and 270 ps from their register's clock.
+     - Outputs come from their own registers, placed beside a BUFx4f port
+       buffer by the flow. Each register and pointer that a ready steers is
+       formed for both of its values, and the ready selects last. No clock
+       gate's enable depends on a ready.
+     - Runs 57, 61 and 62 (run records 18 and 19) and the sign-off
+       ``slack`` and ``clocks`` checks of both grades on the final layout
+       (run record 19).
+   * - SG-2
+     - high
+     - A placed slack near zero does not close, because release 1.2 lost up
+       to 170 ps between placement and sign-off at the 98th percentile.
+     - A trial stage repairs the placement in RVT and LVT towards the kit's
+       placement margin and sorts the endpoints by class
+       (``make flow-place-repair``); the RTL was changed at each class.
+     - Runs 52 to 57 (run record 18): from -56.0 ps and 920 endpoints below
+       105 ps to +27.2 ps and 288. Open: the aim of 105 ps is missed in the
+       classes of TP-1, TP-3, TP-5, TP-7, TP-8 and TP-10, with their figures
+       in the record.
+   * - SG-3
+     - high
+     - The 1.0 GHz grade must keep every target of the specification on the
+       layout that is built for 1.25 GHz.
+     - One RTL, netlist and layout, judged by both configurations;
+       ``make signoff`` runs both.
+     - The two sign-off runs of the final layout (run record 19).
+   * - SG-4
+     - medium
+     - The die-area goal of 45,300 um2 leaves about 390 um2 of cells beside
+       release 1.2's for the grade's pipeline and sizing and the spare cells.
+     - The trial's flops and the spare plan were sized against it (270
+       flops in the quantizer, 76.5 um2 of spare cells), and the floorplan
+       hook counts the spares in the outline.
+     - Die area of the final layout through the sign-off ``goals`` check
+       (run record 19).
+   * - SG-5
+     - medium
+     - The testbench and the power check's workload run ``clk`` at the
+       design file's period, and the power check holds it to the SDC's, so
+       the grade cannot share the 1.0 GHz design file.
+     - ``designs/gadulka_cse_g125.json``, with ``clk`` at 0.8 ns, named by
+       the grade's configuration.
+     - Sign-off ``bench``, ``design`` and ``power`` of the 1.25 GHz
+       configuration (run record 19).
+   * - GR-1
+     - medium
+     - Sign-off's clock skew at the registers rose to 33.2 ps at release 1.2,
+       above the tree builder's 30 ps bound.
+     - Each SRAM clock join is fed through a tap buffer on the tree net, so
+       the net that the builder balanced takes no long wire.
+     - Run record 16 (19.0 ps at SS after routing, 25.5 ps before) and the
+       sign-off ``clocks`` figures of the final layout (run record 19).
+   * - GR-2
+     - medium
+     - The global-route correlation scattered from 80.4% to 94.3% over five
+       layouts of one netlist.
+     - The measurement extracts with sign-off's cut resistances, and the
+       kit's estimate is calibrated on them (run record 17); the flow's own
+       extraction sets them too.
+     - Layouts C1 and C2 (run record 17) and the final layout (run record
+       19). Open: the short full-adder nets still read about 8% heavy in the
+       estimate, which the record explains.
+   * - GR-3
+     - medium
+     - The hold margins were measured in ``func`` only, though shift paths
+       take most of the delay cells.
+     - ``make measure-hold`` measures both modes, and the kit keeps the
+       higher margin of the two.
+     - Layouts C1 and C2 (run record 17) and the final layout (run record
+       19); ``make measure-cases`` fails on the shifted and unjudged cases.
+   * - GR-4
+     - medium
+     - The base layout of later ECOs had no spare cells.
+     - 64 groups of 13 cells (832 cells, 76.5 um2), tied low, kept from
+       repairs, spread over the L by the placed density (flow README,
+       section 10).
+     - Runs 63 to 66 (run record 20), the floorplan check and the sign-off
+       ``lvs``, ``drc`` and ``equiv`` checks of the final layout.
+   * - TP-1
+     - high
+     - Trial class: quantizer multiply-accumulate, -31.4 ps placed (run 52).
+     - A second offset register for the upper digit rows, and stage 2 ends
+       at three carry-save rows that stage 3 adds.
+     - Run 57: +61.0 ps, 176 endpoints below 105 ps (run record 18).
+   * - TP-2
+     - medium
+     - Trial class: counter-file loop, +171.6 ps placed (run 52).
+     - None needed.
+     - Run 57: +156.3 ps.
+   * - TP-3
+     - medium
+     - Trial class: scatter conflict decision, +36.6 ps placed (run 52).
+     - None in the RTL. The decision follows the counter file's read
+       multiplexer.
+     - Run 57: +55.1 ps, 10 endpoints below 105 ps.
+   * - TP-4
+     - medium
+     - Trial class: crossbar at the inner corner, +280.6 ps placed (run 52).
+     - None needed.
+     - Run 57: +261.9 ps.
+   * - TP-5
+     - high
+     - Trial class: drain output buffer and ``fp_ready``, -0.7 ps placed
+       (run 52), and -0.47 ps at sign-off on run 61.
+     - The port register and two skid slots written in turn, which take a
+       landed beat while fewer than two wait. ``fp_ready`` reaches only the
+       port register, its valid bit and the slot pointers.
+     - Runs 57 (+58.9 ps placed) and 62 (+18.9 ps routed); the locked
+       testbench's ``backpressure`` run and the mutants.
+   * - TP-6
+     - medium
+     - Trial class: SRAM pins, +86.4 ps placed (run 52).
+     - None needed.
+     - Run 57: +157.3 ps.
+   * - TP-7
+     - high
+     - Trial class: port paths, ``eg_ready`` to ``u_migrate.buffer_count``
+       at -56.0 ps and ``fp_ready`` to the sequencer at -32.1 ps (run 52).
+     - See SG-1; the step ends on the registered last transfer.
+     - Run 57: +27.2 ps and +53.1 ps.
+   * - TP-8
+     - medium
+     - Trial class: output ports, +14.3 ps placed (run 52).
+     - See SG-1.
+     - Run 57: +37.6 ps, 70 endpoints below 105 ps, limited by the scan
+       flop's clock-to-output.
+   * - TP-9
+     - medium
+     - Trial class: crossings and fabric registers, +90.8 ps placed
+       (run 52).
+     - None needed. The crossings' bound follows the core period.
+     - Run 57: +137.2 ps; sign-off ``crossings`` and ``slack``.
+   * - TP-10
+     - medium
+     - Trial classes outside the list: prefix sum (-25.8 ps) and sequencer
+       (-32.1 ps), run 52.
+     - The prefix sum reads, sums and writes a pair in three cycles; the
+       step ends on the registered last transfer.
+     - Run 57: +47.4 ps and +53.1 ps.
 
 2. Runs behind the table
 ========================
