@@ -17,6 +17,13 @@ every port belongs to one of them. Its ports and registers are defined in the
 Gadulka-CSE Interface Datasheet and its structure in the Gadulka-CSE
 Specification.
 
+From release 2.0 one layout is signed off at two speed grades, ``clk`` at
+1.0 GHz (``signoff/gadulka_cse.toml``) and at 1.25 GHz
+(``signoff/gadulka_cse_g125.toml``). The grades share the layout, the port
+budgets in nanoseconds and every hand-off view but the resolved functional
+constraints, and the tile chooses its grade by the constraints that it
+applies (section 5).
+
 The layout figures in these notes (outline, pins, supply straps and scan
 chains) are written by ``scripts/integration_tables.py`` from a routed layout,
 whose DEF and chain file are named in the header of ``integration_tables.rst``.
@@ -54,11 +61,15 @@ comes from one routed layout and its sign-off constraints.
    ``gadulka_cse_TT.spef``,
    ``gadulka_cse_FF.spef``
    ``gadulka_cse.func.sdc``,      Constraints of each mode, resolved as the tile must apply
-   ``gadulka_cse.shift.sdc``      them (section 5)
+   ``gadulka_cse.shift.sdc``      them (section 5), the functional ones at the 1.0 GHz grade
+   ``gadulka_cse_g125.func.sdc``  Functional constraints at the 1.25 GHz grade
    ``manifest.txt``               Size and checksum of every view, the commit and the run
    ============================== ==========================================================
 
-The LEF and the three Liberty views are also committed in ``views/``. The
+Every view but the functional constraints serves both grades. The Liberty
+arcs of the ports do not depend on the period, so the tile reads the same
+views at either grade with the constraints of its grade. The LEF and the
+three Liberty views are also committed in ``views/``. The
 sign-off run proves the committed copies current against the layout that it
 judges, so a tile that reads ``views/`` reads the views of that layout.
 
@@ -156,9 +167,13 @@ shift period from their own ports.
    Clock    Pin               ``func``     ``shift``     Setup        Hold
                                                          uncertainty  uncertainty
    ======== ================= ============ ============= ============ ============
-   ``clk``  Notch west, M4    1.0 ns       10 ns         30 ps        10 ps
+   ``clk``  Notch west, M4    1.0 ns or    10 ns         30 ps        10 ps
+                              0.8 ns
    ``fclk`` South, M5         2.5 ns       10 ns         75 ps        10 ps
    ======== ================= ============ ============= ============ ============
+
+``clk`` runs at 1.0 ns in the 1.0 GHz grade and at 0.8 ns in the 1.25 GHz
+grade. Everything else in the table is the same at both grades.
 
 The constraints derate cell and net delays by 5% (late 1.05, early 0.95) and
 the SRAM macros by 10%, because the macros have a typical view only. In the
@@ -190,8 +205,8 @@ times them from its own clock at those pins.
    Migration egress   ``clk``    550 ps       550 ps        ``eg_`` ports
    AHB-Lite slave     ``fclk``   1.1 ns       1.1 ns        ``h`` ports, ``hresetn``
                                                             included
-   Scan, chains 0-14  ``clk``    300 ps       300 ps        ``scan_in[14:0]``,
-                                                            ``scan_out[14:0]``
+   Scan, chains 0-14  ``clk``    30% of the   30% of the    ``scan_in[14:0]``,
+                                 period       period        ``scan_out[14:0]``
    Scan, chain 15     ``fclk``   750 ps       750 ps        ``scan_in[15]``,
                                                             ``scan_out[15]``
    ================== ========== ============ ============= ===============================
@@ -199,9 +214,11 @@ times them from its own clock at those pins.
 The ready inputs take the budget of their interface, so ``fp_ready`` and
 ``eg_ready`` may arrive 500 ps and 550 ps after the edge. Every minimum delay
 is 0. In ``shift`` mode every data and scan port, ``scan_en`` included,
-takes 30% of the shift period (3 ns) in and out. ``rst_n`` has no budget. It is bounded by a
-maximum delay of 500 ps from its pin, without clock latency, and has no hold
-check.
+takes 30% of the shift period (3 ns) in and out. ``rst_n`` has no budget. It is bounded by
+half a core period from its pin in ``func`` (500 ps at 1.0 GHz, 400 ps at
+1.25 GHz), without clock latency, and has no hold check. The same budgets
+hold at both grades in nanoseconds, except those that are given as a share
+of the period (scan chains 0 to 14: 300 ps at 1.0 GHz, 240 ps at 1.25 GHz).
 
 The block's constraints assume a ``BUFx2_ASAP7_75t_R`` driver on every input
 and a 10 fF load on every output. The Liberty views leave the driver out, so
@@ -415,3 +432,33 @@ are in sections 3, 8 and 7. The LEF, Liberty, netlist and SPEF views must be
 taken again as a set, and the tile's floorplan, pin alignment to the
 integrator and its port timing must be redone with them. The chain order
 changed, since the flops behind one clock gate now follow each other.
+
+12. Changes for the tile in release 2.0
+=======================================
+
+Release 2.0 builds the layout for the 1.25 GHz grade and signs it off at both
+grades. The grade's pipeline and sizing took the cells at scan size that
+the outline counts to 7,474.8 um2, and 64 spare groups (832 cells, 76.5 um2,
+flow README section 10) come on top. At 52% starting
+utilization the outline was derived again with the same notch shares, macro
+arrangement and pin order, so the tile sees the changes below.
+
+.. table:: Changes from release 1.2
+
+   ============================ ============================ ============================
+   Item                         Release 1.2                  Release 2.0
+   ============================ ============================ ============================
+   Bounding box (W x H)         210.816 x 210.600 um         212.436 x 212.220 um
+   Die area (bounding box)      44,398 um2                   45,083 um2
+   Notch (W x H)                70.308 x 84.240 um           70.848 x 84.780 um
+   Pins                         same edges, layers and order new positions along each edge
+   Core clock                   1.0 GHz                      1.0 GHz or 1.25 GHz, one layout
+   Functional constraints       ``gadulka_cse.func.sdc``     one view for each grade
+   Spare cells                  none                         832 in 64 groups
+   Views                        run 48                       run 67
+   ============================ ============================ ============================
+
+The LEF, Liberty, netlist and SPEF views must be taken again as a set, with
+the functional constraints of the chosen grade. The ``eg_`` and ``fp_``
+outputs now come from registers beside their pins, and the step ends one
+cycle after the last ``fp_`` transfer, which no port protocol sees.
