@@ -312,8 +312,8 @@ are those of the runs of section 2.
      - medium
      - The die-area goal of 45,300 um2 leaves about 390 um2 of cells beside
        release 1.2's for the grade's pipeline and sizing and the spare cells.
-     - The trial's flops and the spare plan were sized against it (270
-       flops in the quantizer, 76.5 um2 of spare cells), and the floorplan
+     - The trial's flops and the spare plan were sized against it (384
+       flops in the quantizers, 76.5 um2 of spare cells), and the floorplan
        hook counts the spares in the outline.
      - Die area of the final layout through the sign-off ``goals`` check
        (run record 19).
@@ -426,33 +426,34 @@ are those of the runs of section 2.
 ========================
 
 The rows rest on the runs below. The testbench ran on the RTL of release
-1.2 (fd00c6d: the frozen RTL of 0b0cd79 with 139 more clock gates), through
-the sign-off bench check as ``make bench`` runs it, with the testbench and
-the model locked at their release 1.1 content. The floorplan check, the scan
-shift and the sign-off command ran in run 50, ``make signoff`` in a clean
-clone of release 1.2 (e9d70ed), on one layout, which is byte-identical to
-run 48's that run 49 judged and recorded.
+2.0, through the sign-off bench check, with the testbench and the model
+locked at their release 1.1 content. The floorplan check, the scan shift and
+the sign-off command at both grades ran in ``make signoff`` on run 67's
+layout, in a clean clone with an empty build folder (runs 68 and 69).
 
 .. table:: Runs
 
    ================================================ ================================= ===================================
    Run                                              Inputs                            Result
    ================================================ ================================= ===================================
-   Testbench, ten runs (sign-off ``bench`` in run   RTL fd00c6d, bench locked at      10 of 10 ``BENCH PASS``
-   50)                                              release 1.1
-   Full sign-off in run 50 (``runs/runs.rst``)      Layout of RTL fd00c6d at e9d70ed  30 checks passed,
+   Testbench, ten runs (sign-off ``bench`` in runs  RTL of release 2.0, bench locked  10 of 10 ``BENCH PASS`` at each
+   68 and 69)                                       at release 1.1                    grade
+   Full sign-off, 1.25 GHz grade (run 68)           Layout of run 67                  29 checks passed,
                                                                                       ``SIGNOFF PASS``
-   Floorplan check (``checks/floorplan_check.tcl``, Placed layout of run 50           55 of 55 items passed
+   Full sign-off, 1.0 GHz grade (run 69)            Layout of run 67                  29 checks passed,
+                                                                                      ``SIGNOFF PASS``
+   Floorplan check (``checks/floorplan_check.tcl``, Placed layout of run 67           56 of 56 items passed
    the check of ``make floorplan-check``)
    Scan shift (``scripts/scan_shift.sh``, the       Final netlist and chain file of   16 of 16 chains passed
-   check of ``make scan-shift``)                    run 50
+   check of ``make scan-shift``)                    run 67
+   Placed trial (``make flow-place-repair``)        Runs 52 to 57                     Run record 18
    ``python3 model/bank_conflicts.py 1 112``        Model of the sorted map only      Table printed, no verdict
    ================================================ ================================= ===================================
 
-In run 50 the sign-off ``gatesim`` check also ran the ten testbench runs on the
-synthesized and the final netlists, and all 20 passed. The unit testbenches in
-``tests/units`` have no make target and were not run for this table, so no
-row rests on them.
+In runs 68 and 69 the sign-off ``gatesim`` check also ran the ten testbench
+runs on the synthesized and the final netlists, and all 20 passed at each
+grade. The unit testbenches in ``tests/units`` have no make target and were
+not run for this table, so no row rests on them.
 
 3. Budgets found to close
 =========================

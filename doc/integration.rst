@@ -67,9 +67,11 @@ comes from one routed layout and its sign-off constraints.
    ============================== ==========================================================
 
 Every view but the functional constraints serves both grades. The Liberty
-arcs of the ports do not depend on the period, so the tile reads the same
-views at either grade with the constraints of its grade. The LEF and the
-three Liberty views are also committed in ``views/``. The
+views are written from the 1.0 GHz grade's constraints, whose port budgets
+in nanoseconds are the 1.25 GHz grade's too, and the tile times them with the
+constraints of its grade. The hand-off checks compare them with flat timing
+under the 1.0 GHz grade's constraints only. The LEF and the three Liberty
+views are also committed in ``views/``. The
 sign-off run proves the committed copies current against the layout that it
 judges, so a tile that reads ``views/`` reads the views of that layout.
 
@@ -177,8 +179,8 @@ grade. Everything else in the table is the same at both grades.
 
 The constraints derate cell and net delays by 5% (late 1.05, early 0.95) and
 the SRAM macros by 10%, because the macros have a typical view only. In the
-layout of the last full sign-off run (run 49), the ``clk`` tree had a mean
-insertion delay of 221.8 ps at SS and a skew of 33.2 ps.
+layout of release 2.0 (runs 68 and 69), the ``clk`` tree had a mean
+insertion delay of 220.4 ps at SS and a skew of 23.5 ps.
 
 5.2 Port budgets
 ----------------
@@ -311,7 +313,7 @@ list (``gadulka_cse.scan_chains.txt``).
 ---------
 
 The block's power is given at TT by sign-off, with the pin activity of the
-testbench's ``workload`` run on the final netlist. That run lasts
+testbench's ``workload`` run on the final netlist. At 1.0 GHz that run lasts
 10,909.5 ns (10,909 ``clk`` cycles), the block is busy (``u_seq.busy``) in
 67.2% of them, and each stage and sorted SRAM bank is enabled in 28.0% of
 the cycles, the FIFO SRAM in 0.26%. Every macro instance adds the
@@ -322,18 +324,21 @@ The split for both releases is given below.
 
 .. table:: Power at TT, workload activity (mW)
 
-   ================================== ============== ==============
-   Part                               Release 1.1    Release 1.2
-                                      (run 33)       (run 49)
-   ================================== ============== ==============
-   Standard cells                     17.37          10.62
-   of which clock tree                4.44           2.75
-   Memory libraries                   25.73          25.72
-   Assumed macro power                35.00          35.00
-   Block                              78.10          71.34
-   ================================== ============== ==============
+   ================================== ============== ============== ============== ==============
+   Part                               Release 1.1    Release 1.2    Release 2.0    Release 2.0
+                                      (run 33)       (run 49)       1.0 GHz        1.25 GHz
+                                                                    (run 69)       (run 68)
+   ================================== ============== ============== ============== ==============
+   Standard cells                     17.37          10.62          11.42          14.09
+   of which clock tree                4.44           2.75           2.94           3.63
+   Memory libraries                   25.73          25.72          25.64          31.76
+   Assumed macro power                35.00          35.00          35.00          43.75
+   Block                              78.10          71.34          72.07          89.60
+   ================================== ============== ============== ============== ==============
 
-The memory figures rest on the SRAM views (section 9). Gating the memories'
+At 1.25 GHz the workload runs at 0.8 ns a cycle, and the assumed macro
+power is scaled with the clock (5.0 mW for each 256x128 bank, 3.75 mW for the
+FIFO). The memory figures rest on the SRAM views (section 9). Gating the memories'
 clocks while they are idle would remove most of their libraries' share on
 this workload, about 18 mW, as an estimate from those views. Release 1.2
 does not gate them.
@@ -356,7 +361,8 @@ section 7.
    :end-before: .. end supply
 
 The drop limit of the block is 2% of the supply on each rail, measured from
-those feed points. Run 49 read 1.35% on the worst rail. The drop of the tile's
+those feed points. Release 2.0 read 1.42% at 1.0 GHz and 1.77% at 1.25 GHz
+on the worst rail (runs 69 and 68). The drop of the tile's
 grid and bumps, between the bump and the block's M9 straps, adds to the
 block's own. The block's 2% is therefore its share of the chip's limit, and
 the tile must keep its own levels within the rest. A tile whose bump sites
@@ -373,8 +379,9 @@ real memories:
 
 * timing of every path into or out of a macro at the SS and FF corners, which
   uses the typical view with a 10% derate,
-* the block's power (71.34 mW at TT with the workload's activity in run
-  49) and its static IR drop, which use the assumed macro powers,
+* the block's power (72.07 mW at 1.0 GHz and 89.60 mW at 1.25 GHz, at TT
+  with the workload's activity, runs 69 and 68) and its static IR drop,
+  which use the assumed macro powers,
 * DRC and LVS of the block, in which the macros are abstracts without layout,
 * the block's function, which is simulated with the project's own models of
   the two macros (a write replaces the whole word, and a read returns the word

@@ -104,7 +104,7 @@ run 54 reported.
 9. Quantizer stage 2 (+13.4 ps in run 54). Five levels of full adders
    (105 ps a level) followed 200 ps of partial-product logic. Stage 2 now ends
    one level earlier, at three rows, and stage 3 adds the three rows, whose
-   adder synthesis now builds for the time it has. This added 270 flops.
+   adder synthesis now builds for the time it has. This added 264 flops.
 
 Full-adder-free synthesis was tried twice (runs 53 and 55). It gained 73 ps on
 the quantizer in run 53 but only 24 ps over run 54's RTL, for 191 um2 more

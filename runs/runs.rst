@@ -89,6 +89,9 @@ not give. Each run has a record in this folder.
    64  800 ps, no spares, stopped     eco      -32.9     -0.09      +6.8    0        0     7,906     r20_spare_cells.rst
    65  1000 ps, spares, tie names     final    +80.6     0          +7.5    0        0     7,960     r20_spare_cells.rst
    66  Run 65, ties named by pin      final    +80.6     0          +7.5    0        0     7,960     r20_spare_cells.rst
+   67  Release 2.0 layout, 08ba38d    final    +9.9      0          +6.2    -        0     8,164     r19_grade_layout.rst
+   68  Sign-off of run 67, 1.25 GHz   signoff  +17.9     0          +6.1    -        0     8,164     r19_grade_layout.rst
+   69  Sign-off of run 67, 1.0 GHz    signoff  +217.9    0          +6.1    -        0     8,164     r19_grade_layout.rst
    === ============================== ======== ========= ========== ======= ======== ===== ========= ===================
 
 Runs 63 to 66 were made beside runs 52 to 62, on the netlist of commit

@@ -5,78 +5,81 @@ tile of a molecular-dynamics accelerator. After each integration step it takes
 the updated atom records of its home box, two per cycle, sorts the resident
 atoms by cell into a dense sorted store, streams the sorted box to the force
 pipeline with cell markers, and sends departing atoms to the six neighbour
-tiles through per-face FIFOs. It is one flat block on ASAP7 at 1.0 GHz (SS,
-0.63 V, 100 C) with about 46,000 cells and nine SRAM macros, laid out as an L
-around the integrator.
+tiles through per-face FIFOs. It is one flat block on ASAP7 with about
+47,000 cells and nine SRAM macros, laid out as an L around the integrator.
+One layout is signed off at two speed grades of the core clock, 1.0 GHz and
+1.25 GHz (SS, 0.63 V, 100 C).
 
 ![Routed layout](doc/images/gadulka_cse_routed.png)
 
-**Release 1.2 is commit e9d70ed, signed off.** A clean clone of it with an
-empty build folder ran `make signoff` (run 50) and `signoff run
-signoff/gadulka_cse.toml --release` (run 51) on 2026-12-21, both modes at SS,
-TT and FF: both ended in `SIGNOFF PASS` with 30 checks passed, and the
-release run's report is marked as a release with nothing left unrun
-(`runs/r15_release.rst`). The clone rebuilt run 48's layout byte for byte,
-and its figures equal those recorded in run 49. `make signoff` exits with 2
-on one of the project's own targets, which is missed and stands in
-`signoff/pending`: the timing abstract's accuracy against flat timing, which
-it misses on the pessimistic side only (see below). The level is flat, so its
-sign-off timing is already flat timing.
+**Release 2.0** adds the 1.25 GHz grade. Its layout (run 67) was built for
+0.8 ns in a clean clone with an empty build folder and signed off at both
+grades by `make signoff SIGNOFF_ARGS=--record THREADS=4`: `signoff run
+signoff/gadulka_cse_g125.toml` (run 68) and `signoff run
+signoff/gadulka_cse.toml` (run 69) both ended in `SIGNOFF PASS` with 29
+checks passed, both modes at SS, TT and FF (`runs/r19_grade_layout.rst`).
+The release run from a clean clone of the release commit is recorded in
+`runs/r21_release.rst`. Release 1.2 (commit e9d70ed, runs 48 to 51) is the
+one before.
 
-**Release 1.2 recovers power and area** on the same function, floorplan
-rules and constraints: 139 more clock gates, scan chains that keep each
-gate's flops together, repairs that aim at the stage margins alone, stage
-margins that follow measurement both ways, and a power recovery stage after
-the ECO (`runs/r14_recovery.rst`). Standard-cell power fell from 17.37 to
-10.62 mW at TT (38.9%) and cell area from 8,284.5 to 7,827.7 um2 (5.5%). The
-smaller netlist moved the starting utilization on the old outline to 49.4%,
-so the outline was derived again at 52%, which is a change for the tile
-(Gadulka-CSE Integration Notes, section 11). Release 1.1 (commit df1f111,
-runs 32 to 35) is the one before.
+**What release 2.0 changes.** The RTL was changed where the placed trial at
+0.8 ns failed (`runs/r18_grade_trial.rst`): the quantizer's product is split
+between two stages, the prefix sum reads, sums and writes a pair in three
+cycles, `eg_ready` and `fp_ready` select last between outcomes formed from
+registers, no clock gate's enable depends on a ready, the drain's entries
+behind the port register became skid slots, and the step ends on the
+registered last transfer. The fixed latencies of the specification hold:
+one-cycle counter updates, drain latency 0 cycles, a full box in 1,244
+cycles at worst. The clock tree feeds the SRAM clock joins through tap
+buffers (`runs/r16_clock_tree.rst`), the measurement and the flow extract
+with sign-off's cut resistances (`runs/r17_correlation.rst`), and the
+layout carries 64 spare groups for later ECOs (`runs/r20_spare_cells.rst`).
+The outline was derived again at 52% (Gadulka-CSE Integration Notes,
+section 12).
 
 ## Targets and results
 
-Every figure in the table comes from run 50, `make signoff` in the clean
-clone of release 1.2: its sign-off command and the project's own checks that
-it ran on the same layout (`runs/r15_release.rst`). The kit calibration
-tables come from the measurement of run 48, whose layout run 50 rebuilt
-byte for byte.
+Every figure below is from the layout of run 67 and the sign-off runs 68
+(1.25 GHz) and 69 (1.0 GHz) of `make signoff` in the clean clone, or from the
+project's own checks that the same `make signoff` ran on that layout. The
+recovery's figures of release 1.2 (run 50) are given beside them.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Clock | 1.0 GHz core, 400 MHz fabric | 1.0 ns and 2.5 ns in `func`, 10 ns in `shift` | constraints, sign-off `sdc` PASS |
-| Setup slack, SS, 5% OCV, 30/75 ps uncertainty | no negative slack | +56.6 ps (`func`), +90.7 ps (`shift`, path-delay group) | sign-off `slack` PASS, run 50 |
-| Hold slack, SS and FF, 10 ps uncertainty | no negative slack | +7.0 ps at FF, +20.7 ps at SS | sign-off `slack` PASS, run 50 |
-| Port budgets (400, 500, 550, 1,100 ps) | from the mean clock arrival | port skew 20.0 ps | sign-off `sdc`, `clocks` PASS, run 50 |
-| Size | about 48,000 cells | 48,248 at the first synthesis (run 2), 45,550 now | sign-off `size` PASS, run 50 |
-| Die area | at most 45,300 um2 | 44,398 um2 | sign-off `goals` PASS, run 50 |
-| Starting utilization | 52% over the L | 52.05% | `make measure-util`, run 50 |
-| SLVT share | at most 25% of cells | 2.5% (1,307 of 52,307) | `make measure-slvt`, run 50 |
-| Static IR drop, per rail | at most 2% | 1.35% (worst rail), bumps 50 um apart on M9 | sign-off `ir` PASS, run 50 (estimate: SRAM views are typical only) |
-| Standard-cell power, TT, workload | at most 15.7 mW (10% under release 1.1) | 10.62 mW (release 1.1: 17.37 mW) | sign-off `power`, run 50 |
-| Block power, TT, workload | as the split | 71.34 mW: standard cells 10.62, memory libraries 25.72, assumed macro power 35.00 (release 1.1, run 33: 78.10 mW: 17.37, 25.73, 35.00) | sign-off `power`, run 50 (memories: estimate) |
-| Cell area | at most 7,870 um2 (5% under release 1.1) | 7,827.7 um2 (release 1.1: 8,284.5 um2) | sign-off, run 50 |
-| Layer RC against OpenRCX | within 5% per layer | M2 to M7 within 0.1% (R) and 1.9% (C) | `make measure-rc`, run 50 |
-| Global route against extracted slack | 15 ps on 90% of the worst 1,000 | 93.4% | `make measure-grt`, run 50 |
-| Setup stage margins (placement 145, tree 35, global route 20 ps) | under 2% of endpoints beyond | 1.73%, 0.36%, 1.22% | `make measure-margins`, run 50 |
-| Hold stage margins (tree 7, global route 7 ps) | under 2% of endpoints below 20 ps beyond | 0.45%, 0.06% | `make measure-hold`, run 50 |
-| Full box, first input to drain start | under 1,300 cycles | worst 1,243 (random order, testbench `orders`), 964 (lattice order) | sign-off `bench` and `goals` PASS, run 50 |
-| Force-pipeline ready to first record | at most 6 cycles | 0 | sign-off `goals` PASS (`bench_drain_latency_cycles`), run 50 |
-| DRC (kit deck) and LVS | no class beyond a stock block's | no DRC marker beyond the stock classes, LVS clean (SRAMs as black boxes) | sign-off `drc`, `lvs` PASS, run 50 |
-| Routing | no marker, no open or short | 0 markers | sign-off `routing` PASS, run 50 |
-| Timing abstract, never optimistic | no port slack better than flat timing | none better by more than 0.05 ps | `make handoff-check-liberty`, run 50 |
-| Timing abstract, accuracy | port slacks within 1 ps or 1% of flat timing | **432, 346 and 2 ports** beyond at SS, TT, FF, worst 10.36 ps, all pessimistic | `make handoff-check-liberty-target`, run 50; open |
-
-The power figures are those of the testbench's `workload` run: 10,909.5 ns,
-the block busy in 67.2% of its cycles, the stage and sorted SRAMs enabled in
-28.0% and the FIFO SRAM in 0.26% of them (Gadulka-CSE Integration Notes,
-section 8.1).
+| Target | Limit | 1.25 GHz grade (run 68) | 1.0 GHz grade (run 69) | Source |
+|---|---|---|---|---|
+| Clock | `clk` 0.8 ns or 1.0 ns, `fclk` 2.5 ns, 10 ns in `shift` | 0.8 ns | 1.0 ns | sign-off `sdc` PASS |
+| Setup slack, SS, 5% OCV, 30/75 ps uncertainty | no negative slack | +17.9 ps (`func`), +396.2 ps (`shift`) | +217.9 ps, +396.2 ps | sign-off `slack` PASS |
+| Hold slack, SS and FF, 10 ps uncertainty | no negative slack | +6.1 ps at FF, +22.8 ps at SS, both modes | the same | sign-off `slack` PASS |
+| Port budgets (400, 500, 550, 1,100 ps) | from the mean clock arrival | port skew 11.8 ps | the same | sign-off `sdc`, `clocks` PASS |
+| Clock skew at the registers | sign-off's clock limits | 23.5 ps (release 1.2: 33.2 ps) | the same | sign-off `clocks` PASS |
+| Size | about 48,000 cells | 46,943 synthesized, 55,368 placed | the same | sign-off `size` PASS |
+| Die area | at most 45,300 um2 | 45,083 um2 (release 1.2: 44,398 um2) | the same | sign-off `goals` PASS |
+| Static IR drop, per rail | at most 2% | 1.77% (5.0 and 3.75 mW macros) | 1.42% (4.0 and 3.0 mW) | sign-off `ir` PASS (estimate: SRAM views are typical only) |
+| Block power, TT, workload | as the split | 89.60 mW: standard cells 14.09, memory libraries 31.76, assumed macro power 43.75 | 72.07 mW: 11.42, 25.64, 35.00 (release 1.2: 71.34 mW: 10.62, 25.72, 35.00) | sign-off `power` (memories: estimate) |
+| Cell area | reported against release 1.2 | 8,163.5 um2 (release 1.2: 7,827.7 um2; +259.3 for the grade, +76.5 for the spare cells) | the same | sign-off |
+| Full box, first input to drain start | under 1,300 cycles | worst 1,244 (random order), 965 (lattice order) | the same | sign-off `bench` and `goals` PASS |
+| Force-pipeline ready to first record | at most 6 cycles | 0 | 0 | sign-off `goals` PASS |
+| DRC (kit deck), LVS, routing | clean | no DRC marker beyond the stock classes, LVS clean (SRAMs as black boxes), 0 routing markers | the same | sign-off `drc`, `lvs`, `routing` PASS |
+| Spare cells | the plan of the flow README, section 10 | 832 of 832 in 64 groups, 76.5 um2 | the same | `make floorplan-check`, run 67 |
+| Starting utilization | 52% over the L | 52.07% | the same layout | `make measure-util`, run 67 |
+| SLVT share | at most 25% of cells | 5.7% (3,163 of 55,368; release 1.2: 2.5%) | the same layout | `make measure-slvt`, run 67 |
+| Layer RC against OpenRCX | within 5% per layer | M2 to M7 within 0.2% (R) and 3.5% (C) | the same layout | `make measure-rc`, run 67 |
+| Global route against extracted slack, at 0.8 ns | 15 ps on 90% of the worst 1,000 | 98.4% (release 1.2: 93.4%) | not measured at 1.0 ns | `make measure-grt`, run 67 |
+| Setup stage margins (placement 145, tree 55, global route 25 ps), at 0.8 ns | under 2% of endpoints beyond | 0.30%, 1.41%, 0.82% | not measured at 1.0 ns | `make measure-margins`, run 67 |
+| Hold stage margins (tree 7, global route 7 ps), `func` and `shift` | under 2% of endpoints below 20 ps beyond | 0.05% and 0.00% in both modes | the same layout | `make measure-hold`, run 67 |
+| Timing abstract, never optimistic | no port slack better than flat timing | none better by more than 0.05 ps | checked under the 1.0 GHz constraints | `make handoff-check-liberty`, run 67 |
+| Timing abstract, accuracy | port slacks within 1 ps or 1% of flat timing | **422, 43 and 1 ports** beyond at SS, TT, FF, worst 6.41 ps, all pessimistic | the same views | `make handoff-check-liberty-target`, run 67; open |
+The power figures are those of the testbench's `workload` run at each
+grade's period (Gadulka-CSE Integration Notes, section 8.1). Of the cell
+area's growth, 76.5 um2 are the spare cells and the rest the grade's
+pipeline registers (384 more flops in the quantizers, 361 more in all) and sizing; SLVT cells
+went from 2.5% to 5.7% of the cells.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
 | `doc/specification.rst` | The plan of the block: phases, units, memories, clocks, floorplan, power grid, budgets |
+| `signoff/gadulka_cse.toml`, `signoff/gadulka_cse_g125.toml` | Sign-off configurations of the 1.0 GHz and the 1.25 GHz grade, with `design.json` and `designs/gadulka_cse_g125.json` |
 | `doc/interface.rst` | Ports, registers and port-level behaviour, enough to verify from |
 | `doc/design_review.rst` | Findings of the plan reviews, their fixes and the tests that cover them |
 | `doc/integration.rst` | Notes for tile integration and the hand-off views |
@@ -94,7 +97,7 @@ where everything is written.
 
 | Command | What it does |
 |---|---|
-| `make synth` | Synthesis at the slow corner |
+| `make synth` | Synthesis at the slow corner, at the 1.25 GHz grade's 0.8 ns (`constraints/grade.mk`) |
 | `make bench` | Testbench on the RTL through the sign-off command |
 | `make reset-x` | Four-state simulation: no control output unknown after reset |
 | `make place` | Floorplan and placement on the L outline |
@@ -102,7 +105,8 @@ where everything is written.
 | `make early` | Sign-off constraint and tap check on the placed design |
 | `make layout` | Clock tree, routing, the ECO stage, fill, DEF and GDS |
 | `make handoff` | Hand-off views in `build/handoff` (GDS, LEF, Liberty, netlists, SPEF, SDC, manifest) and their checks |
-| `make signoff` | Layout, hand-off views, the sign-off command, and the project's own checks |
+| `make signoff` | Layout, hand-off views, the sign-off command at both grades, and the project's own checks |
+| `make flow-place-repair` | Trial of a speed grade: placed slack after a repair in RVT and LVT, by path class |
 | `make measure` | Utilization, SLVT share, layer RC, global-route correlation, the global-route estimate scale, route lengths by layer, and setup and hold stage margins |
 | `make power-breakdown` | Standard-cell power and area by unit, kind, clock gate, tree level and flow stage, from the layout and the sign-off power in `build/power` |
 | `make scan-shift` | Shift through every scan chain of the routed netlist |
@@ -121,49 +125,51 @@ platform, OpenROAD, Yosys, Verilator and KLayout are used as installed.
 
 ## Closed and open
 
-Closed: the function and its testbench (ten runs, mutants 30 of 30 and 20 of
-20, coverage 100% of lines and 99.7% of branches), equivalence of the
-synthesized and final netlists to the RTL, clock-domain crossings, structure,
-timing in `func` and `shift` at SS, TT and FF, electrical limits, clocks,
-power grid and static drop, DRC, LVS and routing, placement and macros, the
-four-state reset check, the scan shift through all 16 chains, every measured
-target including the global-route correlation and the setup and hold stage
-margins, the hand-off views (`make handoff`) with four of their five checks,
-and the power and area targets of the recovery. The testbench and the model
-are locked at their release 1.1 content (`signoff lock` passes). The RTL of
-release 1.2 adds 139 clock gates to the frozen RTL of 0b0cd79 with
-`NUM_CELLS` = 112 (Gadulka-CSE Specification, section 8). The outline is a
-210.816 x 210.600 um bounding box with a 70.308 x 84.240 um notch, 38,475 um2
-over the L at 52% utilization.
+Closed at both grades on one layout: the function and its testbench (ten
+runs, mutants 100% and 100%, coverage 100% of lines and 99.7% of branches),
+equivalence of the synthesized and final netlists to the RTL, clock-domain
+crossings, structure, timing in `func` and `shift` at SS, TT and FF,
+electrical limits, clocks, power grid and static drop, DRC, LVS and routing,
+placement and macros, the four-state reset check, the scan shift through all
+16 chains, and the hand-off views with four of their five checks. The
+testbench and the model are locked at their release 1.1 content (`signoff
+lock` passes). `NUM_CELLS` is 112.
 
-The recovery is recorded in `runs/r13_power.rst` (the breakdown of release
-1.1) and `runs/r14_recovery.rst` (the fixes and what each gained). The
-global-route estimate scale and the stage margins of release 1.1 were
-measured on new layouts before any refit: the scale held within 0.7%, the
-lowered setup margins did not, and the kit's rule now moves margins both
-ways with a guard and a band (kit README, section 5).
+Release 1.2's weaknesses that release 2.0 took up:
+
+- Clock skew, 33.2 ps at release 1.2, is 23.5 ps: the SRAM clock joins had
+  loaded balanced tree nets with wires of up to 162 um (run record 16).
+- The global-route correlation scattered between layouts, on long buffered
+  write-data nets and on chains of full adders. The measurement had
+  extracted with cut resistances of about 0.5 ohm where sign-off sets 6.3 to
+  17.2 ohm, which explains the first class (run record 17). The second, an
+  excess of about 8% on short nets in the estimate, is not removed.
+- Hold margins are measured in `shift` as well as `func`, and the kit keeps
+  the higher.
+- The layout carries 64 spare groups (flow README, section 10).
 
 Weaknesses, listed in the run records:
 
-- The global-route correlation passes on the release layout (93.4%) but
-  scattered from 80.4% to 94.3% over five layouts of the same netlist, on
-  long buffered write-data nets and chains of full adders that one scale
-  cannot follow (kit README, section 4).
-- Sign-off's clock skew rose from 22.2 to 33.2 ps with the gated branches,
-  above the tree builder's bound of 30 ps, and hold at FF is +7.0 ps.
-- The memories' own clocks are not gated. On this workload that would save
-  about 18 mW of the 25.72 mW that the memory libraries give, an estimate on
-  the models' clock-pin energy.
-- The hold margins are measured in the `func` mode only.
+- The 1.25 GHz grade keeps +17.9 ps of setup at SS, on `eg_ready` into the
+  egress register's input multiplexers.
+- Hold at FF is +6.1 ps, on scan-input paths between neighbours in a chain.
+- The memories' own clocks are not gated, which would save an estimated
+  18 mW at 1.0 GHz on this workload.
+- A spare cell has not yet been taken through a whole ECO (the flow README
+  says how one is reconnected, and a trial stopped before detailed route).
+- The power recovery stage gains little at 0.8 ns (7 um2 on run 67).
 
 Open, in `signoff/pending` with its figure and cause:
 
+- The placed trial's aim of 105 ps (the kit's placement margin less 5% of
+  the period) after an RVT and LVT repair: three rounds of RTL changes
+  (runs 54 to 57) took the placed slack from -56.0 to +27.2 ps and the
+  endpoints below 105 ps from 920 to 288, which lie at the ports (scan flop
+  clock-to-output and 220 ps budgets), in the quantizer's second stage and
+  in three smaller classes (`runs/r18_grade_trial.rst`, section 3). Sign-off
+  passes at both grades.
 - Timing abstract accuracy: no port is optimistic under the block's drivers
-  and loads, but 432, 346 and 2 port slacks at SS, TT and FF lie more than
-  1 ps and 1% below flat timing, worst 10.36 ps of setup at `hsize[1]` and
-  3.45 ps of hold at `in_valid`. The pessimism is carried on purpose: 1 ps
-  on every clock-to-output arc, because the layout engine that times the
-  ports again reads output buffers up to 0.9 ps faster than the sign-off
-  timer, and the model's own setup tables of the AHB-Lite inputs
-  (`views/README.rst`, section 3.3). The tile loses that much slack at those
-  ports unless it times the block flat.
+  and loads, but some port slacks lie more than 1 ps and 1% below flat
+  timing. The pessimism is carried on purpose (`views/README.rst`,
+  section 3.3). The tile loses that much slack at those ports unless it
+  times the block flat.
