@@ -92,6 +92,9 @@ not give. Each run has a record in this folder.
    67  Release 2.0 layout, 08ba38d    final    +9.9      0          +6.2    -        0     8,164     r19_grade_layout.rst
    68  Sign-off of run 67, 1.25 GHz   signoff  +17.9     0          +6.1    -        0     8,164     r19_grade_layout.rst
    69  Sign-off of run 67, 1.0 GHz    signoff  +217.9    0          +6.1    -        0     8,164     r19_grade_layout.rst
+   70  Release clone, make signoff    signoff  +17.9     0          +6.1    -        0     8,164     r21_release.rst
+   71  Release clone, --release, 1.25 signoff  +17.9     0          +6.1    -        0     8,164     r21_release.rst
+   72  Release clone, --release, 1.0  signoff  +217.9    0          +6.1    -        0     8,164     r21_release.rst
    === ============================== ======== ========= ========== ======= ======== ===== ========= ===================
 
 Runs 63 to 66 were made beside runs 52 to 62, on the netlist of commit

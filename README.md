@@ -12,15 +12,18 @@ One layout is signed off at two speed grades of the core clock, 1.0 GHz and
 
 ![Routed layout](doc/images/gadulka_cse_routed.png)
 
-**Release 2.0** adds the 1.25 GHz grade. Its layout (run 67) was built for
-0.8 ns in a clean clone with an empty build folder and signed off at both
-grades by `make signoff SIGNOFF_ARGS=--record THREADS=4`: `signoff run
-signoff/gadulka_cse_g125.toml` (run 68) and `signoff run
-signoff/gadulka_cse.toml` (run 69) both ended in `SIGNOFF PASS` with 29
-checks passed, both modes at SS, TT and FF (`runs/r19_grade_layout.rst`).
-The release run from a clean clone of the release commit is recorded in
-`runs/r21_release.rst`. Release 1.2 (commit e9d70ed, runs 48 to 51) is the
-one before.
+**Release 2.0 is commit f012f08, signed off at both grades.** A clean clone
+of it with an empty build folder ran `make signoff THREADS=4` (run 70),
+which rebuilt run 67's layout byte for byte and signed it off with
+`signoff/gadulka_cse_g125.toml` and `signoff/gadulka_cse.toml`, and `signoff
+run ... --release` with each configuration (runs 71 and 72), on
+2026-12-21, both modes at SS, TT and FF. All four ended in `SIGNOFF PASS`
+with 30 checks passed, and the release runs' reports are marked as releases
+with nothing left unrun (`runs/r21_release.rst`). `make signoff` exits with
+2 on one of the project's own targets, the timing abstract's accuracy,
+which it misses on the pessimistic side only, and the placed trial's aim is
+also listed as missed (`signoff/pending`, and below). Release 1.2 (commit
+e9d70ed, runs 48 to 51) is the one before.
 
 **What release 2.0 changes.** The RTL was changed where the placed trial at
 0.8 ns failed (`runs/r18_grade_trial.rst`): the quantizer's product is split
@@ -40,9 +43,12 @@ section 12).
 ## Targets and results
 
 Every figure below is from the layout of run 67 and the sign-off runs 68
-(1.25 GHz) and 69 (1.0 GHz) of `make signoff` in the clean clone, or from the
+(1.25 GHz) and 69 (1.0 GHz) of `make signoff` in a clean clone, or from the
 project's own checks that the same `make signoff` ran on that layout. The
-recovery's figures of release 1.2 (run 50) are given beside them.
+release runs 70 to 72 rebuilt that layout byte for byte and gave the same
+figures. The recovery's figures of release 1.2 (run 50) are given beside
+them. The kit calibration tables are those of layout C1, the grade's first
+layout, and held on the released layout (`runs/r21_release.rst`).
 
 | Target | Limit | 1.25 GHz grade (run 68) | 1.0 GHz grade (run 69) | Source |
 |---|---|---|---|---|
