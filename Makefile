@@ -44,6 +44,9 @@ endef
 .PHONY: stamp-force
 stamp-force:
 
+# Functional ECOs on the released layout
+-include eco/eco.mk
+
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
