@@ -103,11 +103,15 @@ floorplan-check: place
 # them failed.
 OWN_CHECKS := reset-x floorplan-check equiv measure scan-shift handoff-check
 
-.PHONY: layout signoff signoff-record
+.PHONY: layout signoff signoff-base signoff-record
 layout: synth
 	$(MAKE) flow-final
 
-signoff: layout
+# Release 2.1 is release 2.0's layout with ECO 1, signed off by the ECO's
+# configurations (eco/eco.mk). signoff-base signs off release 2.0 itself.
+signoff: eco-signoff
+
+signoff-base: layout
 	$(MAKE) handoff-views
 	@status=0; \
 	for config in $(GRADE_CONFIGS); do \
@@ -135,6 +139,7 @@ signoff-record: layout
 .PHONY: ci
 ci:
 	$(MAKE) function
+	$(MAKE) eco-bench
 	$(MAKE) reset-x
 	$(MAKE) place
 	$(MAKE) floorplan-check
@@ -155,7 +160,9 @@ help:
 	@echo "make early            sign-off constraint check on the placed design"
 	@echo "make reset-x          four-state check that no control output is unknown after reset"
 	@echo "make layout           clock tree, routing, fill and GDS"
-	@echo "make signoff          sign-off at both speed grades and the project's own checks on the layout"
+	@echo "make signoff          release 2.1: the base layout, ECO 1 and its sign-off at both speed grades"
+	@echo "make signoff-base     release 2.0: sign-off of the base layout at both speed grades"
+	@echo "make eco-layout       ECO 1 on the base layout (patch, spare cells, routing, final database)"
 	@echo "make handoff          hand-off views of the routed block in build/handoff, and their checks"
 	@echo "make integration-tables  pin, strap and scan chain tables of the integration notes"
 	@echo "make power-breakdown  power and cell area by unit, kind, clock gate and stage"

@@ -13,6 +13,7 @@ ECO_TREES  := rtl model tb
 ECO_PATCHES = $(sort $(wildcard $(ECO_DIR)/*.patch))
 
 include tools/eco.mk
+-include $(ECO_DIR)/settings.mk
 
 # ---------------------------------------------------------------------------
 # Patched sources
@@ -133,6 +134,8 @@ eco-patch: eco-base $(ECO_PATCH)/patched.def
 # the ECO's own, whose final step writes the database, DEF, netlist and
 # parasitics, and whose merge writes the GDS. Fill cells are the base's.
 ECO_ROUTED_DEF := $(ECO_PATCH)/routed.def
+ECO_ROUTE_DIR  := $(ECO_BUILD)/route
+include $(ECO_STAGE)/route.mk
 ECO_FLOW       := $(abspath $(ECO_BUILD))/flow
 ECO_RESULTS     = $(ECO_FLOW)/results/asap7/$(TOP)/base
 ECO_LAYOUT     := $(ECO_BUILD)/layout
@@ -188,3 +191,47 @@ eco-equiv: $(ECO_NETLIST) $(ECO_LAYOUT)/6_final.odb
 
 eco-scan-shift: $(ECO_LAYOUT)/6_final.odb
 	scripts/scan_shift.sh --netlist $(ECO_LAYOUT)/6_final.v --out $(ECO_BUILD)/verif/scan
+
+# ---------------------------------------------------------------------------
+# Bench and sign-off of the ECO
+# ---------------------------------------------------------------------------
+
+ECO_CONFIGS := signoff/$(TOP)_$(ECO)_g125.toml signoff/$(TOP)_$(ECO).toml
+
+.PHONY: eco-bench
+eco-bench: $(ECO_SRC)/.patched
+	for config in $(ECO_CONFIGS); do \
+	    $(SIGNOFF) run $$config --only lock,design,bench --out build/signoff/bench_$$(basename $$config .toml) || exit 1; \
+	done
+
+# Hand-off views of the ECO, in build/NAME/handoff and eco/NAME/views
+-include scripts/handoff/eco_views.mk
+
+# Both ECO configurations, then the project's own checks on the ECO, and the
+# base configurations' source and view checks on the rebuilt base. Every
+# step runs, whatever the others found.
+ECO_OWN_CHECKS := eco-reset-x eco-equiv eco-scan-shift eco-handoff-check eco-route-case
+ECO_BASE_ONLY  := lock,rebuilt,design,bench
+
+.PHONY: eco-signoff eco-signoff-record eco-base-checks
+eco-signoff: eco-layout
+	$(MAKE) handoff-views
+	$(MAKE) eco-views
+	@status=0; \
+	for config in $(ECO_CONFIGS); do \
+	    $(SIGNOFF) run $$config $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	for check in $(ECO_OWN_CHECKS) eco-base-checks; do \
+	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+eco-base-checks:
+	for config in $(GRADE_CONFIGS); do \
+	    $(SIGNOFF) run $$config --only $(ECO_BASE_ONLY) $(SIGNOFF_BASE_ARGS) --out build/signoff/base_$$(basename $$config .toml) || exit 1; \
+	done
+
+# Writes the ECO's figures into runs/signoff.csv, to be committed.
+eco-signoff-record: eco-layout
+	$(MAKE) eco-views
+	for config in $(ECO_CONFIGS); do $(SIGNOFF) run $$config --record || exit 1; done

@@ -125,7 +125,7 @@ reason = "status bundle held without change while its request is open; taken on 
 [frozen]
 start  = "$base/gadulka_cse.final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "ECO 1 is built from spare cells and new wiring on M1 to M4 of release 2.0's layout"
 
 [[goal]]

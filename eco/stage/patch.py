@@ -338,6 +338,26 @@ def command_assign(arguments):
         net_driver[pins[output][0]] = name
         for pin in cell.inputs:
             net_loads.setdefault(pins[pin][0], []).append((name, pin))
+    # A hold buffer on a port cannot drive several spares 40 um or more
+    # away within the slew limit, so such a port net gets a spare buffer as
+    # its one new load, which then drives the cone's gates.
+    repeater = next((master for master in free if is_buffer(cells[master])), None)
+    for net, terminal in sorted(terminals.items()):
+        driver = layout.components[terminal["source"].split("/")[0]][0]
+        loads = net_loads.get(net, [])
+        if not terminal["key"].startswith("port:") or not driver.startswith("HB") or len(loads) < 2:
+            continue
+        if repeater is None:
+            fail("port net %s needs a repeater, and no spare buffer is free" % terminal["net"])
+        name = "repeat_" + net
+        output = list(cells[repeater].outputs)[0]
+        branch = net + "_repeated"
+        for load, pin in loads:
+            gates[load]["inputs"][pin] = branch
+        net_loads[branch] = loads
+        net_loads[net] = [(name, cells[repeater].inputs[0])]
+        gates[name] = {"master": repeater, "inputs": {cells[repeater].inputs[0]: net}, "output_pin": output, "output": branch}
+        net_driver[branch] = name
     for port_name in sinks:
         if port_name not in net_driver:
             fail("patch output %s is not driven by a gate" % port_name)
@@ -389,6 +409,89 @@ def command_assign(arguments):
         relax()
         order.sort(key=lambda other: -sum(1 for kind, _ in neighbours(other) if kind == "fixed" or _ in assigned))
 
+    # Local search on the wire: each gate moves to a free spare of its type,
+    # or swaps with a gate of its type, while the weighted length of its nets
+    # falls. Nets from hold buffers on ports and from register outputs weigh
+    # four times, other port nets twice, since these drivers are weak and
+    # the nearest spares lie 13 um or more from the south edge.
+    fixed_pins = {}
+    for net, terminal in terminals.items():
+        points = []
+        for instance, _ in layout.nets[terminal["net"]]:
+            if instance == "PIN":
+                continue
+            points.append(place(instance))
+        fixed_pins[net] = points
+    for net, sink in sinks.items():
+        fixed_pins[net] = [sink["at"]]
+    weight = {}
+    for net in fixed_pins:
+        source = terminals.get(net, {}).get("source", "")
+        master = layout.components.get(source.split("/")[0], ("",))[0] if source else ""
+        if master.startswith("HB") or master.startswith("SDF") or master.startswith("DFF"):
+            weight[net] = 4.0
+        elif net in terminals:
+            weight[net] = 2.0
+        else:
+            weight[net] = 1.0
+
+    # A net's cost is the length of a spanning tree grown from the pins that
+    # it has on the layout, so a branch counts from the nearest of them.
+    def net_cost(net):
+        tree = list(fixed_pins.get(net, []))
+        points = []
+        if net in net_driver:
+            points.append(assigned[net_driver[net]]["at"])
+        points += [assigned[load]["at"] for load, _ in net_loads.get(net, [])]
+        if not tree:
+            tree, points = points[:1], points[1:]
+        length = 0.0
+        while points:
+            best = min(((abs(p[0] - q[0]) + abs(p[1] - q[1]), index) for index, p in enumerate(points) for q in tree))
+            length += best[0]
+            tree.append(points.pop(best[1]))
+        return weight.get(net, 1.0) * length
+
+    def gate_nets(gate):
+        return set(gates[gate]["inputs"].values()) | {gates[gate]["output"]}
+
+    total_before = sum(net_cost(net) for net in set(net_driver) | set(net_loads))
+    for _ in range(100):
+        improved = False
+        for gate in sorted(gates):
+            master = gates[gate]["master"]
+            candidates = [("free", spare) for spare in free[master]]
+            candidates += [("swap", other) for other in gates if other != gate and gates[other]["master"] == master]
+            best = None
+            for kind, candidate in candidates:
+                nets = gate_nets(gate) | (gate_nets(candidate) if kind == "swap" else set())
+                before = sum(net_cost(net) for net in nets)
+                if kind == "free":
+                    old = assigned[gate]
+                    assigned[gate] = candidate
+                    after = sum(net_cost(net) for net in nets)
+                    assigned[gate] = old
+                else:
+                    assigned[gate], assigned[candidate] = assigned[candidate], assigned[gate]
+                    after = sum(net_cost(net) for net in nets)
+                    assigned[gate], assigned[candidate] = assigned[candidate], assigned[gate]
+                if after < before - 1e-6 and (best is None or after - before < best[0]):
+                    best = (after - before, kind, candidate)
+            if best is not None:
+                _, kind, candidate = best
+                if kind == "free":
+                    free[master].remove(candidate)
+                    free[master].append(assigned[gate])
+                    assigned[gate] = candidate
+                else:
+                    assigned[gate], assigned[candidate] = assigned[candidate], assigned[gate]
+                improved = True
+        if not improved:
+            break
+    total_after = sum(net_cost(net) for net in set(net_driver) | set(net_loads))
+    table = [(gate, gates[gate]["master"], assigned[gate]["name"], assigned[gate]["group"], assigned[gate]["at"],
+              sum(net_cost(net) for net in gate_nets(gate))) for gate in gates]
+
     # Nets of the layout for each patch net
     layout_net = {}
     for net, terminal in terminals.items():
@@ -425,21 +528,21 @@ def command_assign(arguments):
 
     groups = sorted(set(spare["group"] for spare in assigned.values()))
     with open(arguments.table, "w") as stream:
-        stream.write("%-10s %-22s %-26s %6s %18s %10s\n" % ("gate", "cell", "spare", "group", "spare at (um)", "from (um)"))
+        stream.write("%-10s %-22s %-26s %6s %18s %10s\n" % ("gate", "cell", "spare", "group", "spare at (um)", "nets (um)"))
         for gate, master, name, group, at, distance in sorted(table, key=lambda row: row[2]):
             stream.write("%-10s %-22s %-26s %6d %18s %10.1f\n" % (
                 gate, master, name, group, "(%.2f, %.2f)" % at, distance))
-        stream.write("\n%-10s %-40s %s\n" % ("input", "cone source", "layout net (driver)"))
+        stream.write("\n%-10s %-40s %-12s %s\n" % ("input", "cone source", "branch (um)", "layout net (driver)"))
         for port_name, terminal in sorted(terminals.items(), key=lambda item: int(item[0].split("_")[1])):
-            stream.write("%-10s %-40s %s (%s)\n" % (port_name, terminal["key"], terminal["net"], terminal["source"]))
+            stream.write("%-10s %-40s %12.1f %s (%s)\n" % (port_name, terminal["key"], net_cost(port_name) / weight[port_name],
+                                                      terminal["net"], terminal["source"]))
         stream.write("\n%-10s %-40s %s\n" % ("output", "register pin", "old net"))
         for port_name, sink in sorted(sinks.items()):
             stream.write("%-10s %-40s %s\n" % (port_name, "%s/%s" % (sink["instance"], sink["pin"]), sink["old_net"]))
         stream.write("\ngates %d, spares used %d in %d groups (%s), nets touched %d\n" % (
             len(gates), len(assigned), len(groups), " ".join(map(str, groups)), len(touched)))
-        distances = [row[5] for row in table]
-        stream.write("distance from the gate's ideal place: mean %.1f um, worst %.1f um\n" % (
-            sum(distances) / len(distances), max(distances)))
+        stream.write("weighted spanning length of the patch nets: %.1f um after the greedy assignment, %.1f um after the local search\n" % (
+            total_before, total_after))
     print("patch: %d gates on spares of %d groups, %d nets touched" % (len(gates), len(groups), len(touched)))
 
 
