@@ -239,8 +239,11 @@ block offers the first beat at most 4 cycles after the sort has finished.
 ============
 
 The registers are 32-bit words at word-aligned byte addresses. Bits not listed
-read 0 and ignore writes. An unmapped address reads 0 and ignores writes, with an
-OKAY response.
+read 0 and ignore writes. The words that the map below does not list are
+unmapped: 0x008, 0x00C, 0x01C, 0x02C, 0x03C, 0x048, 0x04C, 0x05C and every word
+from 0x068 to 0xFFC. An access to an unmapped word, a write to an RO register and
+a read of the WO register ``COMMIT`` are refused with an ERROR response
+(section 5.1).
 
 .. table:: Register map
 
@@ -292,18 +295,40 @@ or fabric reset intervenes.
 5.1 AHB-Lite transfers
 ----------------------
 
-The slave decodes a transfer when ``hsel``, ``hready`` and ``htrans[1]`` are 1.
-IDLE and BUSY transfers get a zero-wait OKAY and have no effect. A transfer with
-``hsize`` other than word, or with ``haddr[1:0]`` not 0, gets an ERROR response
-and has no effect. The ERROR response takes two cycles: ``hreadyout`` = 0 with
-``hresp`` = 1, then ``hreadyout`` = 1 with ``hresp`` = 1. Every other transfer
-completes with zero wait states and OKAY. ``hreadyout`` is never held low for
-the core.
+The slave decodes a transfer when ``hsel``, ``hready`` and ``htrans[1]`` are 1
+and ``hresetn`` is 1. IDLE and BUSY transfers get a zero-wait OKAY and have no
+effect, whatever their address. A decoded transfer that the register map cannot
+serve is refused. It gets an ERROR response and has no effect on any register or
+on the core. The response is decided in the address phase, so the data of a
+refused write is never used. The responses to decoded transfers are listed below.
 
-A write to ``COMMIT`` while ``BUSY`` is 1 gets an ERROR response and has no
-effect, whatever its data, because the response is decided in the address phase.
-Software reads ``BUSY`` or retries. A write to ``COMMIT`` with bit 0 clear has no
-effect. Writes to the working registers are accepted at any time.
+.. table:: Responses to decoded transfers
+
+   ============================================= =========== =============================
+   Transfer                                      Release 2.1 Release 2.0
+   ============================================= =========== =============================
+   Word access that the register's access allows OKAY        OKAY
+   ``hsize`` not word, or ``haddr[1:0]`` not 0   ERROR       ERROR
+   Read or write of an unmapped word             ERROR       OKAY, reads 0, writes ignored
+   Write to an RO register                       ERROR       OKAY, write ignored
+   Read of ``COMMIT``                            ERROR       OKAY, reads 0
+   Write to ``COMMIT`` while ``BUSY`` is 1       ERROR       ERROR
+   ============================================= =========== =============================
+
+Release 2.1 replaces the OKAY responses of release 2.0 to unmapped words, to
+writes to RO registers and to reads of ``COMMIT``. Tile software that relies on
+them must change with release 2.1.
+
+The ERROR response takes two cycles: ``hreadyout`` = 0 with ``hresp`` = 1, then
+``hreadyout`` = 1 with ``hresp`` = 1, and ``hrdata`` is 0 in both cycles. A
+transfer refused for more than one reason gets one ERROR response. The address phase of the next transfer ends with the
+second cycle, and that transfer is served normally. Every other transfer
+completes with zero wait states and OKAY. ``hreadyout`` is never held low for the
+core.
+
+A write to ``COMMIT`` while ``BUSY`` is 1 is refused whatever its data. Software
+reads ``BUSY`` or retries. A write to ``COMMIT`` with bit 0 clear has no effect.
+Writes to the working registers are accepted at any time.
 
 6. Configuration and status transfer
 ====================================
@@ -389,7 +414,13 @@ Where two requests meet on one address or resource, the outcome is as follows.
    COMMIT while the core is in reset                      Accepted if not ``BUSY``. The transfer completes after
                                                           the core reset ends.
    Status update and software clear on one edge           The update is kept.
-   AHB access during ``hresetn`` = 0                      Ignored, OKAY, zero wait.
+   AHB access during ``hresetn`` = 0                      Ignored, OKAY, zero wait, also where it would be
+                                                          refused.
+   ``hresetn`` falls during an ERROR response             The response ends at the first ``fclk`` edge at which
+                                                          ``hresetn`` is 0, with ``hreadyout`` = 1 and OKAY from
+                                                          then on. The refused transfer has no effect.
+   Transfer behind a refused transfer                     Its address phase ends with the second ERROR cycle.
+                                                          Served normally.
    AHB access in the first cycle after ``hresetn`` rises  Served normally.
    Input beat in the first cycle after core reset ends    Refused until a set is held (``in_ready`` = 0).
    ``hresetn`` falls in the data phase of a COMMIT         The core receives the complete new set or none.

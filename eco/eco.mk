@@ -45,8 +45,9 @@ eco-sources: $(ECO_SRC)/.patched
 ECO_DESIGN   ?= designs/gadulka_cse_$(ECO).json
 ECO_SYNTH    := $(ECO_BUILD)/synth
 ECO_NETLIST  := $(ECO_SYNTH)/$(TOP).synth.v
+ECO_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
 
-ECO_SYNTH_INPUTS = $(STAMPS)/$(ECO)_sources.sha $(ECO_DESIGN) constraints/$(TOP).func.sdc constraints/grade.mk \
+ECO_SYNTH_INPUTS = $(ECO_RTL_FILES) $(ECO_DESIGN) constraints/$(TOP).func.sdc constraints/grade.mk \
                    $(SYNTH_SCRIPT) tools/tools.mk $(KIT_FILES)
 $(eval $(call content_stamp,$(ECO)_synth,$(ECO_SYNTH_INPUTS)))
 $(STAMPS)/$(ECO)_synth.sha: | $(KIT_FILES) $(ECO_SRC)/.patched
@@ -173,8 +174,6 @@ eco-layout: eco-patch $(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/$(TOP).routed.png
 # ---------------------------------------------------------------------------
 # Own checks on the ECO
 # ---------------------------------------------------------------------------
-
-ECO_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
 
 .PHONY: eco-reset-x eco-equiv eco-scan-shift
 eco-reset-x: $(ECO_SRC)/.patched

@@ -85,6 +85,7 @@ not give. Each run has a record in this folder.
    59  Port gates in 32-bit slices    route    -18.3     -0.06      +7.6    -        0     -         r19_grade_layout.rst
    60  Run 59, no ICGx*DC gates       route    -14.5     -0.10      +7.4    -        0     -         r19_grade_layout.rst
    61  Port gates open from registers final    +0.1      0          +6.0    1        0     8,160     r19_grade_layout.rst
+   62  Drain skid slots, RTL of 2.0   final    +18.9     0          +6.8                   8,030     r19_grade_layout.rst (overflow and DRC not recorded)
    63  800 ps, spares, stopped        eco      -60.3     -0.29      +8.8    0        0     8,014     r20_spare_cells.rst
    64  800 ps, no spares, stopped     eco      -32.9     -0.09      +6.8    0        0     7,906     r20_spare_cells.rst
    65  1000 ps, spares, tie names     final    +80.6     0          +7.5    0        0     7,960     r20_spare_cells.rst

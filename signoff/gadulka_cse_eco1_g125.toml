@@ -141,3 +141,9 @@ max    = 0
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# The patch's own nets: spare inputs and outputs, their ties, the nets that
+# gained a branch and the register inputs that moved (build/eco1/patch)
+[[goal]]
+figure = "nets_rerouted"
+max    = 94

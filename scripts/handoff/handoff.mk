@@ -7,7 +7,7 @@ HANDOFF_REPO   := $(abspath $(HANDOFF_SOURCE)/../..)
 HANDOFF_OUT    ?= $(HANDOFF_REPO)/build/handoff
 HANDOFF_STAMPS  = $(HANDOFF_OUT)/stamps
 HANDOFF_LOGS    = $(HANDOFF_OUT)/logs
-HANDOFF_CHECKS  = $(HANDOFF_OUT)/check
+HANDOFF_CHECKS  = $(HANDOFF_OUT)/check$(HANDOFF_GRADE_SUFFIX)
 
 ifeq ($(origin FLOW_LEFS),undefined)
 include $(HANDOFF_REPO)/flow/flow.mk
@@ -179,7 +179,20 @@ HANDOFF_CHECK_LIB_TT  ?= $(HANDOFF_OUT)/$(HANDOFF_TOP)_TT.lib
 HANDOFF_CHECK_LIB_FF  ?= $(HANDOFF_OUT)/$(HANDOFF_TOP)_FF.lib
 HANDOFF_ABSTRACT_SLACKS ?= $(HANDOFF_CHECKS)
 
-.PHONY: handoff-check-lef handoff-check-liberty handoff-check-liberty-target handoff-check-link handoff-check-spef
+# HANDOFF_GRADE=g125 compares the abstract with flat timing under the
+# 1.25 GHz grade's resolved constraints, in a check folder of its own. The
+# views are the same at both grades. Empty or g100 is the 1.0 GHz grade.
+HANDOFF_GRADES       := g100 g125
+HANDOFF_GRADE        ?=
+ifneq ($(filter-out $(HANDOFF_GRADES),$(HANDOFF_GRADE)),)
+$(error HANDOFF_GRADE is "$(HANDOFF_GRADE)", which is none of: $(HANDOFF_GRADES))
+endif
+HANDOFF_GRADE_SUFFIX  = $(if $(filter-out g100,$(HANDOFF_GRADE)),_$(HANDOFF_GRADE))
+HANDOFF_GRADE_NOTE    = $(if $(HANDOFF_GRADE_SUFFIX), under the $(HANDOFF_GRADE) constraints)
+HANDOFF_CHECK_SDC    ?= $(HANDOFF_OUT)/$(HANDOFF_TOP)$(HANDOFF_GRADE_SUFFIX).func.sdc
+
+.PHONY: handoff-check-lef handoff-check-liberty handoff-check-liberty-target handoff-check-link handoff-check-spef \
+        handoff-check-grades
 HANDOFF_CHECK_TARGETS = handoff-check-lef handoff-check-liberty handoff-check-liberty-target handoff-check-link \
                         handoff-check-spef
 
@@ -222,7 +235,7 @@ HANDOFF_COMPARE_SKIP = --skip rst_n:setup
 
 # Port constraints and the wrapper keep their date while their content
 # holds, so that the flat tables are not timed again for nothing.
-$(HANDOFF_CHECKS)/port.sdc: $(HANDOFF_OUT)/$(HANDOFF_TOP).func.sdc $(HANDOFF_SOURCE)/check_liberty.py
+$(HANDOFF_CHECKS)/port.sdc: $(HANDOFF_CHECK_SDC) $(HANDOFF_SOURCE)/check_liberty.py
 	@mkdir -p $(HANDOFF_CHECKS)
 	@$(HANDOFF_PYTHON) $(HANDOFF_SOURCE)/check_liberty.py sdc --sdc $< --out $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
@@ -236,7 +249,7 @@ $(HANDOFF_CHECKS)/wrapper.v: $(HANDOFF_CHECK_NETLIST) $(HANDOFF_SOURCE)/check_li
 define handoff_slack
 $(HANDOFF_CHECKS)/flat_$(1).slack: $(HANDOFF_CHECK_NETLIST) $(HANDOFF_OUT)/$(HANDOFF_TOP)_$(1).spef \
         $(HANDOFF_CHECKS)/port.sdc $(HANDOFF_SOURCE)/port_slack.tcl
-	@echo "handoff: flat port slacks at $(1)"
+	@echo "handoff: flat port slacks at $(1)$(HANDOFF_GRADE_NOTE)"
 	@SLACK_LIBS="$(HANDOFF_LIBS_$(1))" SLACK_NETLIST=$(HANDOFF_CHECK_NETLIST) SLACK_TOP=$(HANDOFF_TOP) \
 	    SLACK_SPEF=$(HANDOFF_OUT)/$(HANDOFF_TOP)_$(1).spef SLACK_SDC=$(HANDOFF_CHECKS)/port.sdc SLACK_TABLE=$$@ \
 	    $(HANDOFF_STA) $(HANDOFF_SOURCE)/port_slack.tcl > $(HANDOFF_CHECKS)/flat_$(1).log 2>&1 \
@@ -244,7 +257,7 @@ $(HANDOFF_CHECKS)/flat_$(1).slack: $(HANDOFF_CHECK_NETLIST) $(HANDOFF_OUT)/$(HAN
 
 $(HANDOFF_ABSTRACT_SLACKS)/abstract_$(1).slack: $(HANDOFF_CHECK_LIB_$(1)) $(HANDOFF_CHECKS)/wrapper.v \
         $(HANDOFF_CHECKS)/port.sdc $(HANDOFF_SOURCE)/port_slack.tcl
-	@echo "handoff: abstract port slacks at $(1)"
+	@echo "handoff: abstract port slacks at $(1)$(HANDOFF_GRADE_NOTE)"
 	@SLACK_LIBS="$(HANDOFF_LIBS_$(1)) $(HANDOFF_CHECK_LIB_$(1))" SLACK_NETLIST=$(HANDOFF_CHECKS)/wrapper.v \
 	    SLACK_TOP=$(HANDOFF_TOP)_wrapper SLACK_SDC=$(HANDOFF_CHECKS)/port.sdc SLACK_TABLE=$$@ \
 	    $(HANDOFF_STA) $(HANDOFF_SOURCE)/port_slack.tcl > $$@.log 2>&1 \
@@ -264,6 +277,18 @@ handoff-check-liberty handoff-check-liberty-target: $(foreach corner,$(HANDOFF_C
 	    $(HANDOFF_PYTHON) $(HANDOFF_SOURCE)/check_liberty.py compare --corner $$corner --checks $$checks \
 	        --flat $(HANDOFF_CHECKS)/flat_$$corner.slack --abstract $(HANDOFF_ABSTRACT_SLACKS)/abstract_$$corner.slack \
 	        $(HANDOFF_COMPARE_SKIP) $(if $(filter %-target,$@),--target) || status=1; \
+	done; \
+	exit $$status
+
+# Both comparisons at every grade, whatever the others found
+handoff-check-grades:
+	@status=0; \
+	for grade in $(HANDOFF_GRADES); do \
+	    echo "handoff: Liberty against flat timing, grade $$grade"; \
+	    for check in handoff-check-liberty handoff-check-liberty-target; do \
+	        $(MAKE) --no-print-directory $$check HANDOFF_GRADE=$$grade \
+	            || { echo "handoff-check-grades: $$check failed at grade $$grade"; status=1; }; \
+	    done; \
 	done; \
 	exit $$status
 
