@@ -209,7 +209,7 @@ eco-bench: $(ECO_SRC)/.patched
 # Both ECO configurations, then the project's own checks on the ECO, and the
 # base configurations' source and view checks on the rebuilt base. Every
 # step runs, whatever the others found.
-ECO_OWN_CHECKS := eco-reset-x eco-equiv eco-scan-shift eco-handoff-check eco-route-case
+ECO_OWN_CHECKS := eco-reset-x eco-equiv eco-scan-shift eco-handoff-check eco-cases
 ECO_BASE_ONLY  := lock,rebuilt,design,bench
 
 .PHONY: eco-signoff eco-signoff-record eco-base-checks
@@ -234,3 +234,62 @@ eco-base-checks:
 eco-signoff-record: eco-layout
 	$(MAKE) eco-views
 	for config in $(ECO_CONFIGS); do $(SIGNOFF) run $$config --record || exit 1; done
+
+# ---------------------------------------------------------------------------
+# Cases that must fail
+# ---------------------------------------------------------------------------
+
+# The base check on a hash with one digit changed, and the ECO's final
+# netlist against release 2.0's RTL, which must differ at the response
+# registers.
+.PHONY: eco-cases eco-base-case eco-equiv-case
+eco-cases: eco-base-case eco-equiv-case eco-route-case
+
+eco-base-case:
+	@mkdir -p $(ECO_BUILD)/case
+	sed '1s/^./x/' $(ECO_DIR)/base.sha256 > $(ECO_BUILD)/case/base.sha256
+	@if cd $(FLOW_REPO) && sha256sum --status -c $(ECO_BUILD)/case/base.sha256 2>/dev/null; then \
+	    echo "eco-base-case: FAIL a wrong hash passes"; exit 1; \
+	else echo "eco-base-case: pass, the base check fails on a wrong hash"; fi
+
+eco-equiv-case: $(ECO_LAYOUT)/6_final.odb
+	@mkdir -p $(ECO_BUILD)/equiv_case
+	@if $(MAKE) equiv-placed EQUIV_DESIGN=design.json EQUIV_SYNTH=build/synth/$(TOP).synth.v \
+	        EQUIV_BUILD=$(ECO_BUILD)/equiv_case EQUIV_PLACED=$(ECO_LAYOUT)/6_final.odb > $(ECO_BUILD)/equiv_case/make.log 2>&1; then \
+	    echo "eco-equiv-case: FAIL the ECO netlist passes against release 2.0's RTL"; exit 1; \
+	fi
+	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_BUILD)/equiv_case/placed/eqcheck.out \
+	    || { tail -5 $(ECO_BUILD)/equiv_case/make.log; echo "eco-equiv-case: FAIL no difference found"; exit 1; }
+	@grep -h 'diagnosis: suspect\|Verdict' $(ECO_BUILD)/equiv_case/placed/eqcheck.out | head -5
+	@echo "eco-equiv-case: pass, the ECO netlist differs from release 2.0's RTL"
+
+# ---------------------------------------------------------------------------
+# Paths of the patch
+# ---------------------------------------------------------------------------
+
+# Setup and hold into the changed registers at SS and FF, on the base and
+# the ECO layout with their own extraction. The registers are on fclk,
+# whose paths are the same at either grade, so the 1.25 GHz constraints
+# serve for both.
+ECO_PATH_PINS = $(shell $(PYTHON) -c "import json; print(' '.join('%s/%s' % tuple(k.split(':')[1:]) for k in json.load(open('$(ECO_PATCH)/changed.json'))['changed']))" 2>/dev/null)
+
+.PHONY: eco-paths
+eco-paths: $(ECO_LAYOUT)/6_final.odb
+	@mkdir -p $(ECO_BUILD)/paths
+	@for layout in base eco; do \
+	    if [ $$layout = base ]; then def=$(ECO_BASE_DEF); spef=$(FLOW_RESULTS)/6_final.spef; \
+	    else def=$(ECO_LAYOUT)/$(TOP).final.def; spef=$(ECO_LAYOUT)/6_final.spef; fi; \
+	    for period in 800; do for corner in SS FF; do \
+	        pins=""; for key in $(ECO_PATH_PINS); do \
+	            name=$$(echo $$key | sed 's|/.*||'); pin=$$(echo $$key | sed 's|.*/||'); \
+	            full=$$(grep -o "^    - $$name\S* " $$def | head -1 | sed 's/^    - //; s/ $$//'); pins="$$pins $$full/$$pin"; \
+	        done; \
+	        libs="$(KIT_LIB_SS_RVT) $(KIT_LIB_SS_LVT) $(KIT_LIB_SS_SLVT) $(HANDOFF_MACRO_LIBS)"; \
+	        if [ $$corner = FF ]; then libs="$(KIT_LIB_FF_RVT) $(KIT_LIB_FF_LVT) $(KIT_LIB_FF_SLVT) $(HANDOFF_MACRO_LIBS)"; fi; \
+	        out=$(ECO_BUILD)/paths/$${layout}_$${period}_$${corner}.txt; \
+	        CLK_PERIOD_PS=$$period PATHS_LEFS="$(FLOW_LEFS)" PATHS_LIBS="$$libs" PATHS_DEF=$$def PATHS_SPEF=$$spef \
+	            PATHS_SDC=constraints/$(TOP).func.sdc PATHS_PINS="$$pins" PATHS_OUT=$$out \
+	            $(HANDOFF_TIMER) $(ECO_STAGE)/paths.tcl > $$out.log 2>&1 || { tail -5 $$out.log; exit 1; }; \
+	        echo "== $$layout, $$period ps, $$corner"; cat $$out; \
+	    done; done; \
+	done

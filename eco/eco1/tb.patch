@@ -38,36 +38,40 @@
  4. Figures
 --- a/tb/gadulka_cse_tb.sv
 +++ b/tb/gadulka_cse_tb.sv
-@@ -823,6 +823,8 @@
+@@ -823,6 +823,9 @@
              logic [31:0] wdata;
              logic [31:0] rdata;
              logic        resp;
 +            int          waits;
 +            logic        wait_resp;
++            logic [31:0] wait_rdata;
          } ahb_xfer_t;
  
          function automatic ahb_xfer_t xfer(logic write, logic [11:0] addr, logic [31:0] wdata = '0,
-@@ -836,6 +838,8 @@
+@@ -836,6 +839,9 @@
              x.wdata = wdata;
              x.rdata = 'x;
              x.resp  = 1'bx;
 +            x.waits = 0;
 +            x.wait_resp = 1'bx;
++            x.wait_rdata = 'x;
              return x;
          endfunction
  
-@@ -895,6 +899,10 @@
+@@ -895,6 +901,12 @@
                          drive_address(xs[address_index]);
                      else
                          drive_idle();
 +                end else if (data_index >= 0) begin
-+                    if (xs[data_index].waits == 0)
++                    if (xs[data_index].waits == 0) begin
 +                        xs[data_index].wait_resp = resp;
++                        xs[data_index].wait_rdata = rdata;
++                    end
 +                    xs[data_index].waits++;
                  end
              end
              drive_idle();
-@@ -952,10 +960,16 @@
+@@ -952,10 +964,16 @@
              logic [31:0] data;
              logic resp;
              logic [31:0] mask;
@@ -85,7 +89,7 @@
                  fail($sformatf("read of %03h answered ERROR", addr));
              else if ((data & mask) !== (expected_register(addr) & mask))
                  fail($sformatf("register %03h reads %08h, expected %08h", addr, data & mask,
-@@ -1447,6 +1461,7 @@
+@@ -1447,6 +1465,7 @@
              "ahb":          sequences.test_ahb();
              "core_reset":   sequences.test_core_reset();
              "fabric_reset": sequences.test_fabric_reset();
@@ -129,9 +133,9 @@
 +                    fail($sformatf("transfer %0d (%s %03h): %0d wait states with hresp %b, expected %0d", k,
 +                                   xs[k].write ? "write" : "read", xs[k].addr, xs[k].waits, xs[k].wait_resp,
 +                                   want_resp[k] ? 1 : 0));
-+                else if (!xs[k].write && want_resp[k] && xs[k].rdata !== 32'd0)
-+                    fail($sformatf("transfer %0d (read %03h size %0d): ERROR with read data %08h, expected 0", k,
-+                                   xs[k].addr, xs[k].size, xs[k].rdata));
++                else if (!xs[k].write && want_resp[k] && (xs[k].wait_rdata !== 32'd0 || xs[k].rdata !== 32'd0))
++                    fail($sformatf("transfer %0d (read %03h size %0d): ERROR with read data %08h then %08h, expected 0", k,
++                                   xs[k].addr, xs[k].size, xs[k].wait_rdata, xs[k].rdata));
                  else if (!xs[k].write && xs[k].sel && xs[k].trans[1] && !want_resp[k] &&
                           (xs[k].rdata & (xs[k].addr == LINK ? 32'hFFFF_FFFE : 32'hFFFF_FFFF)) !==
                           (want_data[k] & (xs[k].addr == LINK ? 32'hFFFF_FFFE : 32'hFFFF_FFFF)))
@@ -145,7 +149,7 @@
              xs.delete();
              foreach (readonly[k])
                  xs.push_back(xfer(1'b1, readonly[k], random32()));
-@@ -1162,6 +1171,365 @@
+@@ -1162,6 +1171,370 @@
          endtask
  
          // -----------------------------------------------------------------------
@@ -447,6 +451,11 @@
 +            xs.push_back(xfer(1'b1, 12'h800, random32(), 3'b100));
 +            xs.push_back(xfer(1'b0, COMMIT, 32'd0, 3'b000));
 +            xs.push_back(xfer(1'b1, ID + 12'd1, random32()));
++
++            // Sub-word reads of mapped words, whose refused data must read 0
++            xs.push_back(xfer(1'b0, ID, 32'd0, 3'b001));
++            xs.push_back(xfer(1'b0, PARAMS + 12'd2, 32'd0, 3'b000));
++            xs.push_back(xfer(1'b0, ID + 12'd1, 32'd0));
 +            run_predicted(xs);
 +            check_all_registers();
 +

@@ -218,7 +218,7 @@ run against all eleven runs. Their outcome is listed below.
    ============= ==================================================================
    Outcome       Mutants
    ============= ==================================================================
-   Caught (13)   Each of the three refusal terms removed, RO reads refused, ``LINK``
+   Caught (14)   Each of the three refusal terms removed, RO reads refused, ``LINK``
                  made RW, ``LAST_COUNTS`` and ``RECIP_Z`` unmapped, unmapped words
                  mapped, ``LINK`` taken as the WO register, the word index cut to 9
                  and to 6 bits, ``hready`` dropped from the decode, ``hresp`` held
@@ -227,20 +227,25 @@ run against all eleven runs. Their outcome is listed below.
                  ``hresetn`` dropped from the decode (the registers reset anyway),
                  and write enables on unmapped words or RO registers, whose write
                  decode is zero
-   Survived (1)  Read data loaded on a refused read
+   Caught later  Read data loaded on a refused read, which survived the first
+                 testbench and is caught since read data is checked in both
+                 ERROR cycles (section 6)
    ============= ==================================================================
 
 6. Misses and weaknesses
 ========================
 
 No run fails on the patched RTL, and the sign-off draw left no survivor. The
-open points are these:
+points below are open or were found by the hand-made mutants:
 
-* The value of ``hrdata`` during an ERROR response is not defined by the
-  datasheet, so no run checks it. A hand-made mutant that loads read data on a
-  refused read survives. It shows only on sub-word reads of mapped registers,
-  since every other refused read would load 0. The RTL drives 0, as release 2.0
-  did.
+* The hand-made mutant that loads read data on a refused read survived the
+  first testbench, because it shows only in the first ERROR cycle of a
+  sub-word read of a mapped register. The datasheet now states that
+  ``hrdata`` is 0 in both ERROR cycles, the bus master records the read data
+  of the first cycle, every predicted ERROR read is checked in both cycles,
+  and ``access_error`` reads ``ID`` and ``PARAMS`` by halfword, byte and
+  misaligned word. The mutant then fails ``access_error`` and ``ahb``. The
+  sign-off bench passed with these checks (``build/signoff/eco1_bench3``).
 * The review draw of seed 2 left four survivors, all in core logic that ECO 1
   does not touch: ``u_counters.entry[28].filled`` inverted, ``u_migrate.last_face[1]``
   inverted, ``prefix_done`` stuck at 0 in the hold term of ``u_seq.prefix`` and
