@@ -168,8 +168,16 @@ $(ECO_LAYOUT)/$(TOP).routed.png: $(ECO_LAYOUT)/6_final.odb
 	    $(FLOW_REPO)/scripts/layout_image.tcl > $(ECO_FLOW)/logs/asap7/$(TOP)/base/6_4_layout_image.log 2>&1 \
 	    || { tail -20 $(ECO_FLOW)/logs/asap7/$(TOP)/base/6_4_layout_image.log; exit 1; }
 
+# The patch's nets alone, over the cells around them
+$(ECO_LAYOUT)/$(TOP).patch.png: $(ECO_LAYOUT)/6_final.odb $(ECO_STAGE)/image.tcl
+	cd $(ECO_FLOW) && IMAGE_LEFS="$(FLOW_LEFS)" IMAGE_DEF=$(abspath $(ECO_LAYOUT))/$(TOP).final.def \
+	    IMAGE_NETS=$(abspath $(ECO_PATCH))/touched_nets.txt IMAGE_FILE=$(abspath $@) \
+	    QT_QPA_PLATFORM=offscreen $(FLOW_VIEWER) -exit -no_splash -no_init $(FLOW_REPO)/$(ECO_STAGE)/image.tcl \
+	    > $(ECO_FLOW)/logs/asap7/$(TOP)/base/6_5_patch_image.log 2>&1 \
+	    || { tail -20 $(ECO_FLOW)/logs/asap7/$(TOP)/base/6_5_patch_image.log; exit 1; }
+
 .PHONY: eco-layout
-eco-layout: eco-patch $(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/$(TOP).routed.png
+eco-layout: eco-patch $(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/$(TOP).routed.png $(ECO_LAYOUT)/$(TOP).patch.png
 
 # ---------------------------------------------------------------------------
 # Own checks on the ECO
