@@ -13,9 +13,11 @@ came from the plan, and SR-1 to SR-6 from a second review of the revised design.
 PR-1 to PR-6 came from the power and area recovery of release 1.2. SG-1 to
 SG-5 came from the plan review of the 1.25 GHz speed grade, GR-1 to GR-4
 from the findings of release 1.2 that the grade takes up, and TP-1 to TP-10
-from the classes of failing paths of the grade's placed trial. Every
-finding has been fixed in the design described in the Gadulka-CSE
-Specification, except where its row says what stays open.
+from the classes of failing paths of the grade's placed trial. EC-1 to EC-4
+came from the plan review of ECO 1, the access-error change of release 2.1,
+and RF-1 to RF-3 from the review of release 2.0's records. Every finding
+has been fixed in the design described in the Gadulka-CSE Specification,
+except where its row says what stays open.
 
 1. Findings
 ===========
@@ -421,6 +423,80 @@ are those of the runs of section 2.
      - The prefix sum reads, sums and writes a pair in three cycles; the
        step ends on the registered last transfer.
      - Run 57: +47.4 ps and +53.1 ps.
+   * - EC-1
+     - high
+     - The router's incremental ECO mode on the final database moves
+       neighbours and clock trunks on M4 to M7, so the held layers change,
+       and the ``eg_`` pins beside the AHB-Lite pins carry the 1.25 GHz
+       grade's worst path.
+     - The patch nets are routed in a scratch session from the DEF with
+       every other net held as special wiring, released nets keep their
+       wiring and get branches, and the result is spliced into the patched
+       DEF (flow README, section 12).
+     - Runs 73 and 74 (run record 22): ``frozen`` 17 of 17 in both
+       configurations; ``eg_ready`` setup +17.9 to +18.7 ps at 0.8 ns,
+       hold at FF +6.1 ps before and after.
+   * - EC-2
+     - high
+     - The patched synthesis has no port buffers, so spare inputs joined by
+       name would hang before the AHB-Lite port buffers.
+     - Only register and port names are matched, and a port joins at the
+       output net of its port buffer, found by query. Hold-buffered ports
+       that feed several gates get a spare buffer.
+     - Runs 73 and 74: ``electrical`` 13 of 13 (layout E2 failed it on
+       slew at two hold-buffered ports), ``rebuilt`` 4 of 4 on the ECO
+       views, ``make eco-handoff-check``.
+   * - EC-3
+     - high
+     - The synthesis script reads ``design.json`` from its working folder,
+       so the patched RTL would not be synthesized, or the base would be
+       laid out again.
+     - The patched RTL is synthesized in ``build/eco1/synth`` with the
+       ECO's own design file, and that netlist is ``files.synth`` of both
+       ECO configurations.
+     - Base DEF hash equal to run 67's in every ``make eco-base``;
+       ``equiv``, ``rtl`` and ``gatesim`` passed in runs 73 and 74.
+   * - EC-4
+     - high
+     - ECO views beside the base's would break the base configurations'
+       ``rebuilt`` check, and copied configurations would judge release
+       2.0's views.
+     - The ECO views are built in ``build/eco1/handoff`` and committed in
+       ``eco/eco1/views``, named by ``[[rebuilt]]`` in the ECO
+       configurations only.
+     - ``rebuilt`` 4 of 4 in runs 73 and 74, and in the base
+       configurations on the rebuilt base (``make eco-base-checks``).
+   * - RF-1
+     - low
+     - The run table had no row for run 62 (+18.9 ps routed), which the
+       drain's skid-slot change and TP-5 name.
+     - Row 62 added from run record 19. Its overflow and router markers
+       were not recorded and are left empty.
+     - Run table, row 62.
+   * - RF-2
+     - medium
+     - The timing abstract was compared with flat timing under the 1.0 GHz
+       grade's constraints only.
+     - ``make handoff-check-grades`` and ``make eco-handoff-check`` compare
+       it under both grades' constraints (``HANDOFF_GRADE=g125``).
+     - Release 2.0's and the ECO's views: no port optimistic at either
+       grade; 422, 43 and 1 ports beyond the accuracy target at 1.0 GHz
+       and 114, 418 and 1 at 1.25 GHz (run record 22, section 4).
+   * - RF-3
+     - medium
+     - The 6.41 ps of hold pessimism at ``fp_ready`` (TT) in the abstract
+       was not traced.
+     - Traced, not fixed. The view session times the two inputs of
+       ``_084103_`` (OAI221xp5) that share net ``_045296_`` as switching
+       together, which gives its output an early rise slew of 15.5 ps
+       against 24.8 ps in the sign-off timer, so the AOI221xp5 behind it
+       switches 6.8 ps sooner and the hold table of ``fp_ready`` rises by
+       7.7 ps. Views built with that timing off came within 0.22 ps of
+       flat timing at ``fp_ready`` in a scratch build. The setting is
+       left as it is, so that release 2.0's and release 2.1's views come
+       from one view script, and the pessimism stays on the safe side.
+     - Trace on run 67's layout at TT and FF; the row handoff_liberty of
+       ``signoff/pending``.
 
 2. Runs behind the table
 ========================

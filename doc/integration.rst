@@ -469,3 +469,45 @@ The LEF, Liberty, netlist and SPEF views must be taken again as a set, with
 the functional constraints of the chosen grade. The ``eg_`` and ``fp_``
 outputs now come from registers beside their pins, and the step ends one
 cycle after the last ``fp_`` transfer, which no port protocol sees.
+
+13. ECO notice: release 2.1
+===========================
+
+Release 2.1 is release 2.0's layout with ECO 1, a metal-only change on the
+spare cells. The block now gives the two-cycle ERROR response to AHB-Lite
+accesses that the register map cannot serve: a read or write of an unmapped
+word (0x008, 0x00C, 0x01C, 0x02C, 0x03C, 0x048, 0x04C, 0x05C and 0x068 to
+0xFFC), a write to ``ID``, ``PARAMS``, ``LINK``, ``STEP_COUNT``,
+``LAST_COMMIT`` or ``LAST_COUNTS``, and a read of ``COMMIT`` (Gadulka-CSE
+Interface Datasheet, section 5.1). Release 2.0 answered these accesses with
+OKAY, with reads returning 0 and writes ignored. Tile software that relies
+on that must change with release 2.1. Fields, reset values, ports, the core
+side and every other response stay as they were.
+
+.. table:: Changes from release 2.0
+
+   ============================ ============================ ============================
+   Item                         Release 2.0                  Release 2.1
+   ============================ ============================ ============================
+   AHB-Lite responses           OKAY on unmapped words, RO   ERROR on these accesses
+                                writes and COMMIT reads
+   Cells and placement          run 67                       unchanged
+   Spare cells in use           none                         42 of 640 spare gates
+   Masks                        -                            M1, V1, M2, V2, M3, V3 and M4
+                                                             change; base layers and V4 to
+                                                             M9 unchanged
+   Pins, outline, LEF           run 67                       unchanged in content (LEF
+                                                             rewritten, supplies listed
+                                                             first)
+   Liberty                      ``views/``                   ``eco/eco1/views``; the
+                                                             AHB-Lite input arcs move
+   Netlist, SPEF, GDS           run 67                       the ECO layout's, rebuilt by
+                                                             ``make signoff``
+   Functional constraints       both grades                  unchanged
+   ============================ ============================ ============================
+
+The tile must take the netlist, SPEF, GDS and Liberty views of release 2.1
+as a set, with the Liberty files from ``eco/eco1/views``, and run its own
+timing and checks of section 10 again. The ECO's timing figures at both
+grades are in the run record "Runs 73 and 74: ECO 1, Access Errors on
+Spares".
