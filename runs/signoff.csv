@@ -20,6 +20,48 @@ gadulka_cse,setup_slack_ns,0.217912
 gadulka_cse,synth_cells,46943
 gadulka_cse,timed_endpoints,64042
 gadulka_cse,wire_length_um,473608
+gadulka_cse_eco1,bench_drain_latency_cycles,0
+gadulka_cse_eco1,bench_sort_cycles,1231
+gadulka_cse_eco1,bench_sort_cycles_lattice_x_inner,965
+gadulka_cse_eco1,bench_sort_cycles_lattice_y_inner,965
+gadulka_cse_eco1,bench_sort_cycles_lattice_z_inner,965
+gadulka_cse_eco1,bench_sort_cycles_previous_sorted,965
+gadulka_cse_eco1,bench_sort_cycles_previous_sorted_random,1093
+gadulka_cse_eco1,bench_sort_cycles_random,1244
+gadulka_cse_eco1,cell_area_um2,8163.5
+gadulka_cse_eco1,core_area_um2,45083.2
+gadulka_cse_eco1,die_area_um2,45083.2
+gadulka_cse_eco1,excepted_endpoints,1336
+gadulka_cse_eco1,exceptions,13
+gadulka_cse_eco1,hold_slack_ns,0.00609
+gadulka_cse_eco1,max_delays_ns,1.5
+gadulka_cse_eco1,period_ns,1
+gadulka_cse_eco1,power_mw,72.0695
+gadulka_cse_eco1,setup_slack_ns,0.218662
+gadulka_cse_eco1,synth_cells,47146
+gadulka_cse_eco1,timed_endpoints,64042
+gadulka_cse_eco1,wire_length_um,475239
+gadulka_cse_eco1_g125,bench_drain_latency_cycles,0
+gadulka_cse_eco1_g125,bench_sort_cycles,1231
+gadulka_cse_eco1_g125,bench_sort_cycles_lattice_x_inner,965
+gadulka_cse_eco1_g125,bench_sort_cycles_lattice_y_inner,965
+gadulka_cse_eco1_g125,bench_sort_cycles_lattice_z_inner,965
+gadulka_cse_eco1_g125,bench_sort_cycles_previous_sorted,965
+gadulka_cse_eco1_g125,bench_sort_cycles_previous_sorted_random,1093
+gadulka_cse_eco1_g125,bench_sort_cycles_random,1244
+gadulka_cse_eco1_g125,cell_area_um2,8163.5
+gadulka_cse_eco1_g125,core_area_um2,45083.2
+gadulka_cse_eco1_g125,die_area_um2,45083.2
+gadulka_cse_eco1_g125,excepted_endpoints,1336
+gadulka_cse_eco1_g125,exceptions,13
+gadulka_cse_eco1_g125,hold_slack_ns,0.00609
+gadulka_cse_eco1_g125,max_delays_ns,2.7
+gadulka_cse_eco1_g125,period_ns,0.8
+gadulka_cse_eco1_g125,power_mw,89.5998
+gadulka_cse_eco1_g125,setup_slack_ns,0.018663
+gadulka_cse_eco1_g125,synth_cells,47146
+gadulka_cse_eco1_g125,timed_endpoints,64042
+gadulka_cse_eco1_g125,wire_length_um,475239
 gadulka_cse_g125,bench_drain_latency_cycles,0
 gadulka_cse_g125,bench_sort_cycles,1231
 gadulka_cse_g125,bench_sort_cycles_lattice_x_inner,965
