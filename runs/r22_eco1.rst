@@ -44,22 +44,22 @@ closer than 36 um to a port buffer.
 
 .. table:: Spares used by group
 
-   ===== ============== ===== ============================ ==============
-   Group Place (um)     Cells Types                        To the register
-   ===== ============== ===== ============================ ==============
-   7     (58.3, 14.8)   5     2 NAND2, 2 NOR2, BUF         9.6
-   5     (66.0, 12.7)   5     2 NAND2, 2 NOR2, BUF         14.3
-   1     (73.3, 12.7)   3     2 NAND2, NOR2                21.7
-   6     (83.4, 14.3)   3     2 NAND2, INV                 33.4
-   11    (55.9, 39.4)   4     2 NAND2, 2 NOR2              36.6
+   ===== ============== ===== ============================= ==============
+   Group Place (um)     Cells Types                         To the register
+   ===== ============== ===== ============================= ==============
+   7     (58.3, 14.8)   5     2 NAND2, 2 NOR2, BUF          9.6
+   5     (66.0, 12.7)   5     2 NAND2, 2 NOR2, BUF          14.3
+   1     (73.3, 12.7)   3     2 NAND2, NOR2                 21.7
+   6     (83.4, 14.3)   3     2 NAND2, INV                  33.4
+   11    (55.9, 39.4)   4     2 NAND2, 2 NOR2               36.6
    15    (66.2, 39.7)   7     2 NAND2, 2 NOR2, 2 INV, OAI22 41.5
-   9     (46.3, 38.1)   4     2 NAND2, NOR2, BUF           44.8
-   12    (73.6, 39.1)   4     2 NAND2, 2 NOR2              48.4
-   18    (85.2, 42.9)   4     2 NAND2, 2 NOR2              63.8
-   31    (56.0, 66.7)   1     NAND2                        63.7
-   24    (64.0, 65.6)   1     NOR2                         65.3
-   20    (73.8, 65.6)   1     NAND2                        75.0
-   ===== ============== ===== ============================ ==============
+   9     (46.3, 38.1)   4     2 NAND2, NOR2, BUF            44.8
+   12    (73.6, 39.1)   4     2 NAND2, 2 NOR2               48.4
+   18    (85.2, 42.9)   4     2 NAND2, 2 NOR2               63.8
+   31    (56.0, 66.7)   1     NAND2                         63.7
+   24    (64.0, 65.6)   1     NOR2                          65.3
+   20    (73.8, 65.6)   1     NAND2                         75.0
+   ===== ============== ===== ============================= ==============
 
 The patch touches 94 nets: the 42 spares' outputs and their tie nets, 26
 nets of the released layout that gained a branch (the port buffer outputs
