@@ -10,70 +10,81 @@ tiles through per-face FIFOs. It is one flat block on ASAP7 with about
 One layout is signed off at two speed grades of the core clock, 1.0 GHz and
 1.25 GHz (SS, 0.63 V, 100 C).
 
-![Routed layout](doc/images/gadulka_cse_routed.png)
+![Routed layout](doc/images/gadulka_cse_eco1_routed.png)
 
-**Release 2.0 is commit f012f08, signed off at both grades.** A clean clone
-of it with an empty build folder ran `make signoff THREADS=4` (run 70),
-which rebuilt run 67's layout byte for byte and signed it off with
-`signoff/gadulka_cse_g125.toml` and `signoff/gadulka_cse.toml`, and `signoff
-run ... --release` with each configuration (runs 71 and 72), on
-2026-12-21, both modes at SS, TT and FF. All four ended in `SIGNOFF PASS`
-with 30 checks passed, and the release runs' reports are marked as releases
-with nothing left unrun (`runs/r21_release.rst`). `make signoff` exits with
-2 on one of the project's own targets, the timing abstract's accuracy,
-which it misses on the pessimistic side only, and the placed trial's aim is
-also listed as missed (`signoff/pending`, and below). Release 1.2 (commit
-e9d70ed, runs 48 to 51) is the one before.
+**Release 2.1 is commit 5b16ae6: release 2.0's layout with ECO 1, signed
+off at both grades.** ECO 1 gives the two-cycle ERROR response to AHB-Lite
+accesses that the register map cannot serve (unmapped words, writes to
+read-only registers, reads of `COMMIT`), which release 2.0 answered with
+OKAY. It is a metal-only change: 42 spare cells carry the new response
+logic, joined by 2,129 um of new wiring on M1 to M4, and every cell,
+placement, base layer and every shape on V4 to M9 is release 2.0's
+(`runs/r22_eco1.rst`). Tile software that relies on the old OKAY must
+change (Gadulka-CSE Integration Notes, section 13). RELEASE_RUNS
 
-**What release 2.0 changes.** The RTL was changed where the placed trial at
-0.8 ns failed (`runs/r18_grade_trial.rst`): the quantizer's product is split
-between two stages, the prefix sum reads, sums and writes a pair in three
-cycles, `eg_ready` and `fp_ready` select last between outcomes formed from
-registers, no clock gate's enable depends on a ready, the drain's entries
-behind the port register became skid slots, and the step ends on the
-registered last transfer. The fixed latencies of the specification hold:
-one-cycle counter updates, drain latency 0 cycles, a full box in 1,244
-cycles at worst. The clock tree feeds the SRAM clock joins through tap
-buffers (`runs/r16_clock_tree.rst`), the measurement and the flow extract
-with sign-off's cut resistances (`runs/r17_correlation.rst`), and the
-layout carries 64 spare groups for later ECOs (`runs/r20_spare_cells.rst`).
-The outline was derived again at 52% (Gadulka-CSE Integration Notes,
-section 12).
+**Release 2.0 is commit f012f08** (runs 67 to 72, `runs/r21_release.rst`),
+and `make signoff-base` still rebuilds and signs it off: its RTL,
+testbench, model, constraints and flow scripts are unchanged, and `make
+signoff` checks the rebuilt layout's DEF against run 67's sha256 before
+ECO 1 is applied. Release 2.0 made the layout for the 1.25 GHz grade: the
+quantizer's product is split between two stages, the prefix sum reads,
+sums and writes a pair in three cycles, `eg_ready` and `fp_ready` select
+last between outcomes formed from registers, the drain's entries behind
+the port register became skid slots, the SRAM clock joins have tap
+buffers (`runs/r16_clock_tree.rst`), the flow extracts with sign-off's
+cut resistances (`runs/r17_correlation.rst`), and the layout carries 64
+spare groups (`runs/r20_spare_cells.rst`).
+
+**How an ECO is kept.** ECO 1 lives in `eco/eco1`: its RTL, model and
+testbench changes as patches that `make` applies to copies in
+`build/eco1`, the base layout's hash, its hand-off views, and a
+verification record. The stage in `eco/eco.mk` and `eco/stage` finds the
+registers whose next state changed between the two synthesized netlists,
+maps their cones onto the spare gate types, places each gate on a free
+spare near its pins, moves the spare pins on the released database, and
+routes only the patch's nets with every other net held, adding branches
+to released wires (flow README, section 12). The ECO's own configurations,
+`signoff/gadulka_cse_eco1.toml` and `signoff/gadulka_cse_eco1_g125.toml`,
+include the same locked limits and add a `[frozen]` table against
+release 2.0's layout and the ECO's goals.
 
 ## Targets and results
 
-Every figure below is from the layout of run 67 and the sign-off runs 68
-(1.25 GHz) and 69 (1.0 GHz) of `make signoff` in a clean clone, or from the
-project's own checks that the same `make signoff` ran on that layout. The
-release runs 70 to 72 rebuilt that layout byte for byte and gave the same
-figures. The recovery's figures of release 1.2 (run 50) are given beside
-them. The kit calibration tables are those of layout C1, the grade's first
-layout, and held on the released layout (`runs/r21_release.rst`).
+Every sign-off figure below is from the ECO 1 layout's sign-off runs 73
+(1.25 GHz) and 74 (1.0 GHz), SIGNOFF PASS with 30 checks each, and the
+release runs of release 2.1 gave the same figures (RELEASE_RUN_NAMES). Rows
+that name run 67 are the project's measurements of release 2.0's layout,
+whose cells, placement and clock tree the ECO keeps; the power split is
+that of runs 68 and 69 (release 2.0), whose totals the ECO moves by 0.002
+mW. The kit calibration tables are those of layout C1 (`runs/r21_release.rst`).
 
-| Target | Limit | 1.25 GHz grade (run 68) | 1.0 GHz grade (run 69) | Source |
+| Target | Limit | 1.25 GHz grade (run 73) | 1.0 GHz grade (run 74) | Source |
 |---|---|---|---|---|
 | Clock | `clk` 0.8 ns or 1.0 ns, `fclk` 2.5 ns, 10 ns in `shift` | 0.8 ns | 1.0 ns | sign-off `sdc` PASS |
-| Setup slack, SS, 5% OCV, 30/75 ps uncertainty | no negative slack | +17.9 ps (`func`), +396.2 ps (`shift`) | +217.9 ps, +396.2 ps | sign-off `slack` PASS |
+| Setup slack, SS, 5% OCV, 30/75 ps uncertainty | no negative slack | +18.7 ps (`func`, release 2.0: +17.9), +396.2 ps (`shift`) | +218.7 ps, +396.2 ps | sign-off `slack` PASS |
 | Hold slack, SS and FF, 10 ps uncertainty | no negative slack | +6.1 ps at FF, +22.8 ps at SS, both modes | the same | sign-off `slack` PASS |
-| Port budgets (400, 500, 550, 1,100 ps) | from the mean clock arrival | port skew 11.8 ps | the same | sign-off `sdc`, `clocks` PASS |
+| Port budgets (400, 500, 550, 1,100 ps) | from the mean clock arrival | port skew 11.9 ps | the same | sign-off `sdc`, `clocks` PASS |
 | Clock skew at the registers | sign-off's clock limits | 23.5 ps (release 1.2: 33.2 ps) | the same | sign-off `clocks` PASS |
 | Size | about 48,000 cells | 46,943 synthesized, 55,368 placed | the same | sign-off `size` PASS |
 | Die area | at most 45,300 um2 | 45,083 um2 (release 1.2: 44,398 um2) | the same | sign-off `goals` PASS |
 | Static IR drop, per rail | at most 2% | 1.77% (5.0 and 3.75 mW macros) | 1.42% (4.0 and 3.0 mW) | sign-off `ir` PASS (estimate: SRAM views are typical only) |
-| Block power, TT, workload | as the split | 89.60 mW: standard cells 14.09, memory libraries 31.76, assumed macro power 43.75 | 72.07 mW: 11.42, 25.64, 35.00 (release 1.2: 71.34 mW: 10.62, 25.72, 35.00) | sign-off `power` (memories: estimate) |
+| Block power, TT, workload | as the split | 89.60 mW (runs 68 and 73): standard cells 14.09, memory libraries 31.76, assumed macro power 43.75 (run 68) | 72.07 mW (runs 69 and 74): 11.42, 25.64, 35.00 (run 69) | sign-off `power` (memories: estimate) |
 | Cell area | reported against release 1.2 | 8,163.5 um2 (release 1.2: 7,827.7 um2; +259.3 for the grade, +76.5 for the spare cells) | the same | sign-off |
 | Full box, first input to drain start | under 1,300 cycles | worst 1,244 (random order), 965 (lattice order) | the same | sign-off `bench` and `goals` PASS |
 | Force-pipeline ready to first record | at most 6 cycles | 0 | 0 | sign-off `goals` PASS |
 | DRC (kit deck), LVS, routing | clean | no DRC marker beyond the stock classes, LVS clean (SRAMs as black boxes), 0 routing markers | the same | sign-off `drc`, `lvs`, `routing` PASS |
-| Spare cells | the plan of the flow README, section 10 | 832 of 832 in 64 groups, 76.5 um2 | the same | `make floorplan-check`, run 67 |
+| Metal-only change | cells, placement, base layers and V4 to M9 as released | no cell added, removed, moved or resized; 94 nets rerouted (the patch's own); `frozen` 17 of 17 | the same | sign-off `frozen` and `goals` PASS |
+| Function of ECO 1 | ERROR on accesses the map cannot serve | `equiv` and `rtl` against the patched RTL; eleven testbench runs, `access_error` among them, on the RTL and both netlists | the same | sign-off `equiv`, `rtl`, `bench`, `gatesim` PASS |
+| AHB-Lite paths into the response registers | no negative slack | setup +333.1 ps at SS, hold +55.9 ps at FF (release 2.0: +760.8, +53.2) | the same (`fclk`) | `make eco-paths` on the flow's extraction |
+| Spare cells | the plan of the flow README, section 10 | 832 of 832 in 64 groups, 76.5 um2; 42 of 640 spare gates used by ECO 1 | the same | `make floorplan-check`, run 67; `runs/r22_eco1.rst` |
 | Starting utilization | 52% over the L | 52.07% | the same layout | `make measure-util`, run 67 |
 | SLVT share | at most 25% of cells | 5.7% (3,163 of 55,368; release 1.2: 2.5%) | the same layout | `make measure-slvt`, run 67 |
 | Layer RC against OpenRCX | within 5% per layer | M2 to M7 within 0.2% (R) and 3.5% (C) | the same layout | `make measure-rc`, run 67 |
 | Global route against extracted slack, at 0.8 ns | 15 ps on 90% of the worst 1,000 | 98.4% (release 1.2: 93.4%) | not measured at 1.0 ns | `make measure-grt`, run 67 |
 | Setup stage margins (placement 145, tree 55, global route 25 ps), at 0.8 ns | under 2% of endpoints beyond | 0.30%, 1.41%, 0.82% | not measured at 1.0 ns | `make measure-margins`, run 67 |
 | Hold stage margins (tree 7, global route 7 ps), `func` and `shift` | under 2% of endpoints below 20 ps beyond | 0.05% and 0.00% in both modes | the same layout | `make measure-hold`, run 67 |
-| Timing abstract, never optimistic | no port slack better than flat timing | none better by more than 0.05 ps | checked under the 1.0 GHz constraints | `make handoff-check-liberty`, run 67 |
-| Timing abstract, accuracy | port slacks within 1 ps or 1% of flat timing | **422, 43 and 1 ports** beyond at SS, TT, FF, worst 6.41 ps, all pessimistic | the same views | `make handoff-check-liberty-target`, run 67; open |
+| Timing abstract, never optimistic | no port slack better than flat timing | none better than flat timing, under either grade's constraints | the same views | `make eco-handoff-check` on the ECO views (ECO 1 layout) |
+| Timing abstract, accuracy | port slacks within 1 ps or 1% of flat timing | **114, 418 and 1 ports** beyond at SS, TT, FF under the 1.25 GHz constraints, worst 6.41 ps, all pessimistic | **422, 43 and 1** under the 1.0 GHz constraints | `make eco-handoff-check` on the ECO views; open |
 The power figures are those of the testbench's `workload` run at each
 grade's period (Gadulka-CSE Integration Notes, section 8.1). Of the cell
 area's growth, 76.5 um2 are the spare cells and the rest the grade's
@@ -85,12 +96,15 @@ went from 2.5% to 5.7% of the cells.
 | Document | Contents |
 |---|---|
 | `doc/specification.rst` | The plan of the block: phases, units, memories, clocks, floorplan, power grid, budgets |
+| `eco/eco1/verification.rst` | ECO 1's tests, mutants, coverage and misses |
+| `signoff/gadulka_cse_eco1.toml`, `signoff/gadulka_cse_eco1_g125.toml` | Sign-off configurations of release 2.1 at both grades, with the `[frozen]` table and the ECO's goals |
+| `eco/eco1/views/README.rst` | Release 2.1's LEF and Liberty abstracts |
 | `signoff/gadulka_cse.toml`, `signoff/gadulka_cse_g125.toml` | Sign-off configurations of the 1.0 GHz and the 1.25 GHz grade, with `design.json` and `designs/gadulka_cse_g125.json` |
 | `doc/interface.rst` | Ports, registers and port-level behaviour, enough to verify from |
 | `doc/design_review.rst` | Findings of the plan reviews, their fixes and the tests that cover them |
 | `doc/integration.rst` | Notes for tile integration and the hand-off views |
 | `views/README.rst` | Committed LEF and Liberty abstracts, and how they are made |
-| `flow/README.rst` | Layout flow: outline, macros, pins, grid, scan |
+| `flow/README.rst` | Layout flow: outline, macros, pins, grid, scan, spare cells, and functional ECOs (section 12) |
 | `kit/asap7/README.rst` | Kit set-up: cell lists, layer RC, stage margins, SLVT cap |
 | `tb/README.rst` | Testbench runs and what each covers |
 | `runs/runs.rst` | Table of runs, with a record of each run that decided something |
@@ -111,7 +125,11 @@ where everything is written.
 | `make early` | Sign-off constraint and tap check on the placed design |
 | `make layout` | Clock tree, routing, the ECO stage, fill, DEF and GDS |
 | `make handoff` | Hand-off views in `build/handoff` (GDS, LEF, Liberty, netlists, SPEF, SDC, manifest) and their checks |
-| `make signoff` | Layout, hand-off views, the sign-off command at both grades, and the project's own checks |
+| `make signoff` | Release 2.1: the base layout and its hash, ECO 1, both views, the ECO configurations at both grades, the project's own checks on the ECO, and the base configurations' source and view checks |
+| `make signoff-base` | Release 2.0: layout, hand-off views, the sign-off command at both grades, and the project's own checks |
+| `make eco-layout` | ECO 1 on the base layout: patched sources and synthesis, patch, spare assignment, patch routing, final database, pictures |
+| `make eco-bench` | The patched testbench on the patched RTL at both grades, through the sign-off command |
+| `make eco-paths` | Setup and hold into the ECO's changed registers, on the base and the ECO layout |
 | `make flow-place-repair` | Trial of a speed grade: placed slack after a repair in RVT and LVT, by path class |
 | `make measure` | Utilization, SLVT share, layer RC, global-route correlation, the global-route estimate scale, route lengths by layer, and setup and hold stage margins |
 | `make power-breakdown` | Standard-cell power and area by unit, kind, clock gate, tree level and flow stage, from the layout and the sign-off power in `build/power` |
@@ -131,15 +149,34 @@ platform, OpenROAD, Yosys, Verilator and KLayout are used as installed.
 
 ## Closed and open
 
-Closed at both grades on one layout: the function and its testbench (ten
-runs, mutants 100% and 100%, coverage 100% of lines and 99.7% of branches),
-equivalence of the synthesized and final netlists to the RTL, clock-domain
-crossings, structure, timing in `func` and `shift` at SS, TT and FF,
-electrical limits, clocks, power grid and static drop, DRC, LVS and routing,
-placement and macros, the four-state reset check, the scan shift through all
-16 chains, and the hand-off views with four of their five checks. The
-testbench and the model are locked at their release 1.1 content (`signoff
-lock` passes). `NUM_CELLS` is 112.
+Closed for release 2.1 at both grades, on the ECO 1 layout: the function and
+its patched testbench (eleven runs, `access_error` among them; mutants 100%
+and 100%, coverage 100% of lines and 99.75% of branches, on the patched
+RTL), equivalence of the patched synthesis and the final netlist to the
+patched RTL (sign-off `equiv` and `rtl`, and the team's checker), the
+metal-only `[frozen]` items and the ECO's goals, clock-domain crossings,
+structure, timing in `func` and `shift` at SS, TT and FF, electrical
+limits, clocks, power grid and static drop, DRC, LVS and routing,
+placement and macros, the four-state reset check on the patched RTL, the
+scan shift through all 16 chains of the final netlist, and the hand-off
+views with four of their five checks, at both grades' constraints. The
+base's testbench and model stay locked at their release 1.1 content
+(`signoff lock` passes), pass on the base RTL, and the base configurations
+pass `lock`, `rebuilt`, `design` and `bench` on the rebuilt base.
+`NUM_CELLS` is 112.
+
+ECO 1's own weaknesses, listed in its run record:
+
+- The patch is the whole response cone (39 gates and 3 buffers in 12
+  spare groups), not a delta on the released logic, because only register
+  and port names join the two netlists, and two released gates are left
+  without a use.
+- No spare group lies within 36 um of the AHB-Lite port buffers, so hold
+  buffers on three ports needed spare buffers to meet the slew limit.
+- The routing stage passed over three tap segments after router or check
+  markers before its fourth try was clean.
+- The AHB-Lite path figures come from the flow's extraction, not from
+  sign-off's parasitics.
 
 Release 1.2's weaknesses that release 2.0 took up:
 
@@ -161,8 +198,6 @@ Weaknesses, listed in the run records:
 - Hold at FF is +6.1 ps, on scan-input paths between neighbours in a chain.
 - The memories' own clocks are not gated, which would save an estimated
   18 mW at 1.0 GHz on this workload.
-- A spare cell has not yet been taken through a whole ECO (the flow README
-  says how one is reconnected, and a trial stopped before detailed route).
 - The power recovery stage gains little at 0.8 ns (7 um2 on run 67).
 
 Open, in `signoff/pending` with its figure and cause:
