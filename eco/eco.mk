@@ -266,9 +266,7 @@ eco-equiv-case: $(ECO_LAYOUT)/6_final.odb
 	        EQUIV_BUILD=$(ECO_BUILD)/equiv_case EQUIV_PLACED=$(ECO_LAYOUT)/6_final.odb > $(ECO_BUILD)/equiv_case/make.log 2>&1; then \
 	    echo "eco-equiv-case: FAIL the ECO netlist passes against release 2.0's RTL"; exit 1; \
 	fi
-	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_BUILD)/equiv_case/placed/eqcheck.out \
-	    || { tail -5 $(ECO_BUILD)/equiv_case/make.log; echo "eco-equiv-case: FAIL no difference found"; exit 1; }
-	@grep -h 'diagnosis: suspect\|Verdict' $(ECO_BUILD)/equiv_case/placed/eqcheck.out | head -5
+	$(call eco_equiv_differs,$(ECO_BUILD)/equiv_case,$(ECO_BUILD)/equiv_case/make.log)
 	@echo "eco-equiv-case: pass, the ECO netlist differs from release 2.0's RTL"
 
 # ---------------------------------------------------------------------------
