@@ -501,7 +501,8 @@ are those of the runs of section 2.
 2. Runs behind the table
 ========================
 
-The rows rest on the runs below. The testbench ran on the RTL of release
+The rows rest on the runs below. The rows EC-1 to EC-4 rest on the ECO's
+runs, and the others on release 2.0's. The testbench ran on the RTL of release
 2.0, through the sign-off bench check, with the testbench and the model
 locked at their release 1.1 content. The floorplan check, the scan shift and
 the sign-off command at both grades ran in ``make signoff`` on run 67's
@@ -524,6 +525,10 @@ layout, in a clean clone with an empty build folder (runs 68 and 69).
    check of ``make scan-shift``)                    run 67
    Placed trial (``make flow-place-repair``)        Runs 52 to 57                     Run record 18
    ``python3 model/bank_conflicts.py 1 112``        Model of the sorted map only      Table printed, no verdict
+   Full sign-off of ECO 1, both grades (runs 73     ECO 1 layout on run 67's, patched 30 checks passed each,
+   and 74)                                          RTL, bench and model              ``SIGNOFF PASS``
+   Patched testbench, eleven runs                   Patched RTL, both grades          11 of 11 ``BENCH PASS``
+   (``make eco-bench``)
    ================================================ ================================= ===================================
 
 In runs 68 and 69 the sign-off ``gatesim`` check also ran the ten testbench
