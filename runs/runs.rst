@@ -98,6 +98,9 @@ not give. Each run has a record in this folder.
    72  Release clone, --release, 1.0  signoff  +217.9    0          +6.1    -        0     8,164     r21_release.rst
    73  ECO 1 layout, sign-off 1.25    signoff  +18.7     0          +6.1    -        0     8,164     r22_eco1.rst
    74  ECO 1 layout, sign-off 1.0     signoff  +218.7    0          +6.1    -        0     8,164     r22_eco1.rst
+   75  Release 2.1 clone, signoff     signoff  +18.7     0          +6.1    -        0     8,164     r23_release21.rst
+   76  Release 2.1, --release, 1.25   signoff  +18.7     0          +6.1    -        0     8,164     r23_release21.rst
+   77  Release 2.1, --release, 1.0    signoff  +218.7    0          +6.1    -        0     8,164     r23_release21.rst
    === ============================== ======== ========= ========== ======= ======== ===== ========= ===================
 
 Runs 63 to 66 were made beside runs 52 to 62, on the netlist of commit
