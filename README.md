@@ -12,7 +12,7 @@ One layout is signed off at two speed grades of the core clock, 1.0 GHz and
 
 ![Routed layout](doc/images/gadulka_cse_eco1_routed.png)
 
-**Release 2.1 is commit 5b16ae6: release 2.0's layout with ECO 1, signed
+**Release 2.1 is commit 940dc7c: release 2.0's layout with ECO 1, signed
 off at both grades.** ECO 1 gives the two-cycle ERROR response to AHB-Lite
 accesses that the register map cannot serve (unmapped words, writes to
 read-only registers, reads of `COMMIT`), which release 2.0 answered with
@@ -20,7 +20,13 @@ OKAY. It is a metal-only change: 42 spare cells carry the new response
 logic, joined by 2,129 um of new wiring on M1 to M4, and every cell,
 placement, base layer and every shape on V4 to M9 is release 2.0's
 (`runs/r22_eco1.rst`). Tile software that relies on the old OKAY must
-change (Gadulka-CSE Integration Notes, section 13). RELEASE_RUNS
+change (Gadulka-CSE Integration Notes, section 13). A clean clone of commit
+940dc7c with an empty build folder, on a machine with no earlier results,
+ran `make signoff` (run 75). It rebuilt release 2.0's layout with run
+67's DEF hash, applied ECO 1 to the same DEF byte for byte, and ended in
+SIGNOFF PASS at both grades with 31 checks each. `signoff run --release`
+then passed for both ECO configurations: run 76 at 1.25 GHz and run 77 at
+1.0 GHz, on 2026-12-21 from 22:24 to 23:28 UTC (`runs/r23_release21.rst`).
 
 **Release 2.0 is commit f012f08** (runs 67 to 72, `runs/r21_release.rst`),
 and `make signoff-base` still rebuilds and signs it off: its RTL,
@@ -52,7 +58,7 @@ release 2.0's layout and the ECO's goals.
 
 Every sign-off figure below is from the ECO 1 layout's sign-off runs 73
 (1.25 GHz) and 74 (1.0 GHz), SIGNOFF PASS with 30 checks each, and the
-release runs of release 2.1 gave the same figures (RELEASE_RUN_NAMES). Rows
+release runs of release 2.1 gave the same figures (runs 75 to 77, `runs/r23_release21.rst`). Rows
 that name run 67 are the project's measurements of release 2.0's layout,
 whose cells, placement and clock tree the ECO keeps; the power split is
 that of runs 68 and 69 (release 2.0), whose totals the ECO moves by 0.002
@@ -213,4 +219,6 @@ Open, in `signoff/pending` with its figure and cause:
   and loads, but some port slacks lie more than 1 ps and 1% below flat
   timing. The pessimism is carried on purpose (`views/README.rst`,
   section 3.3). The tile loses that much slack at those ports unless it
-  times the block flat.
+  times the block flat. Because of this miss, `make signoff` exits with 2 after
+  running every step (run 75), while the sign-off command passes at both
+  grades.
