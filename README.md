@@ -56,15 +56,18 @@ release 2.0's layout and the ECO's goals.
 
 ## Targets and results
 
-Every sign-off figure below is from the ECO 1 layout's sign-off runs 73
-(1.25 GHz) and 74 (1.0 GHz), SIGNOFF PASS with 30 checks each, and the
-release runs of release 2.1 gave the same figures (runs 75 to 77, `runs/r23_release21.rst`). Rows
+Every sign-off figure below is from release 2.1's release run. That is
+run 75 (`make signoff` in a clean clone), with `--release` run 76 at
+1.25 GHz and run 77 at 1.0 GHz: SIGNOFF PASS with 31 checks each
+(`runs/r23_release21.rst`). Each figure equals that of the ECO 1 layout's
+recorded sign-off runs 73 and 74, which passed with 30 checks before
+their figures were recorded. Rows
 that name run 67 are the project's measurements of release 2.0's layout,
 whose cells, placement and clock tree the ECO keeps; the power split is
 that of runs 68 and 69 (release 2.0), whose totals the ECO moves by 0.002
 mW. The kit calibration tables are those of layout C1 (`runs/r21_release.rst`).
 
-| Target | Limit | 1.25 GHz grade (run 73) | 1.0 GHz grade (run 74) | Source |
+| Target | Limit | 1.25 GHz grade (runs 75 and 76; 73) | 1.0 GHz grade (runs 75 and 77; 74) | Source |
 |---|---|---|---|---|
 | Clock | `clk` 0.8 ns or 1.0 ns, `fclk` 2.5 ns, 10 ns in `shift` | 0.8 ns | 1.0 ns | sign-off `sdc` PASS |
 | Setup slack, SS, 5% OCV, 30/75 ps uncertainty | no negative slack | +18.7 ps (`func`, release 2.0: +17.9), +396.2 ps (`shift`) | +218.7 ps, +396.2 ps | sign-off `slack` PASS |
@@ -74,7 +77,7 @@ mW. The kit calibration tables are those of layout C1 (`runs/r21_release.rst`).
 | Size | about 48,000 cells | 46,943 synthesized, 55,368 placed | the same | sign-off `size` PASS |
 | Die area | at most 45,300 um2 | 45,083 um2 (release 1.2: 44,398 um2) | the same | sign-off `goals` PASS |
 | Static IR drop, per rail | at most 2% | 1.77% (5.0 and 3.75 mW macros) | 1.42% (4.0 and 3.0 mW) | sign-off `ir` PASS (estimate: SRAM views are typical only) |
-| Block power, TT, workload | as the split | 89.60 mW (runs 68 and 73): standard cells 14.09, memory libraries 31.76, assumed macro power 43.75 (run 68) | 72.07 mW (runs 69 and 74): 11.42, 25.64, 35.00 (run 69) | sign-off `power` (memories: estimate) |
+| Block power, TT, workload | as the split | 89.60 mW (runs 68, 73 and 76): standard cells 14.09, memory libraries 31.76, assumed macro power 43.75 (run 68) | 72.07 mW (runs 69, 74 and 77): 11.42, 25.64, 35.00 (run 69) | sign-off `power` (memories: estimate) |
 | Cell area | reported against release 1.2 | 8,163.5 um2 (release 1.2: 7,827.7 um2; +259.3 for the grade, +76.5 for the spare cells) | the same | sign-off |
 | Full box, first input to drain start | under 1,300 cycles | worst 1,244 (random order), 965 (lattice order) | the same | sign-off `bench` and `goals` PASS |
 | Force-pipeline ready to first record | at most 6 cycles | 0 | 0 | sign-off `goals` PASS |
