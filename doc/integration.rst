@@ -510,4 +510,7 @@ The tile must take the netlist, SPEF, GDS and Liberty views of release 2.1
 as a set, with the Liberty files from ``eco/eco1/views``, and run its own
 timing and checks of section 10 again. The ECO's timing figures at both
 grades are in the run record "Runs 73 and 74: ECO 1, Access Errors on
-Spares".
+Spares". Release 2.1 was rebuilt from a clean clone with an empty build
+folder. Its views came out byte-equal to those in ``eco/eco1/views``, and
+it passed sign-off with the release bars at both grades (run record "Runs
+75 to 77: Release 2.1").
