@@ -23,6 +23,7 @@ include flow/flow.mk
 -include scripts/handoff/handoff.mk
 -include scripts/integration.mk
 -include scripts/power/power.mk
+-include checks/release21.mk
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -138,6 +139,8 @@ signoff-record: layout
 
 .PHONY: ci
 ci:
+	$(MAKE) release21-inputs
+	$(MAKE) release21-inputs-case
 	$(MAKE) function
 	$(MAKE) eco-bench
 	$(MAKE) reset-x
