@@ -1,0 +1,254 @@
+..
+   --------------------------------------------------------------------------
+   derivative.rst : plan of the rectangular derivative Gadulka-CSE-R
+   --------------------------------------------------------------------------
+
+=============================
+Gadulka-CSE-R Plan
+=============================
+
+1. Design
+=========
+
+Gadulka-CSE-R is the rectangular derivative of Gadulka-CSE, for a tile plan in
+which the integrator abuts the block's whole east edge instead of filling a
+notch. Its function is that of release 2.1: the RTL of release 2.0 with the
+patch of ECO 1 (``eco/eco1``), ``NUM_CELLS`` = 112, the same ports, clocks,
+modes, port budgets and constraints of both speed grades. Everything seen at
+the ports and registers is as the Gadulka-CSE Interface Datasheet gives it for
+release 2.1. The RTL, testbench, model and constraints are the L's own files,
+patched by ``make`` into ``build/eco1/src`` as for ECO 1.
+
+The derivative has two levels, ``gadulka_cse_r`` (1.0 GHz) and
+``gadulka_cse_r_g125`` (1.25 GHz), configured in ``signoff/gadulka_cse_r.toml``
+and ``signoff/gadulka_cse_r_g125.toml``. Their limits are the L's with the die
+goal of the rectangle, at most 39,400 um2. One layout, built at 0.8 ns, is
+signed off at both grades. The netlist is ECO 1's patched synthesis, so the
+derivative carries ECO 1's logic as synthesized gates, where the L carries it
+on spare cells.
+
+The L stays as released. Every input of release 2.1's layouts and views keeps
+its content, which ``make release21-inputs`` checks in continuous integration
+against the hashes in ``checks/release21_inputs.sha256``. The derivative's
+outline-specific scripts are its own, in ``gadulka_cse_r/``, and the stages
+that do not depend on the outline are the L's, called by path.
+
+2. Outline
+==========
+
+The rectangle keeps the L's bounding-box height of 212.22 um, so that the block
+keeps the tile row's pitch. Its width gives a starting utilization of 52% over
+the rectangle, counting the cells at the size of their scan twins, the planned
+spare cells and the macros, as the L's outline does. The figures below come
+from the floorplan of the patched netlist (``gadulka_cse_r/floorplan.tcl``).
+
+.. table:: Outline
+
+   ============================================== ===================
+   Quantity                                       Value
+   ============================================== ===================
+   Cells at scan size (12,041 flops)              7,483.0 um2
+   Spare cells, 64 groups                         76.5 um2
+   Macros, 8 x 16.72 x 84.0 + 33.25 x 46.8        12,791.9 um2
+   Target area, sum / 0.52                        39,137.5 um2
+   Height, 393 rows of 0.54 um                    212.220 um
+   Width, area / height, to two sites             184.464 um
+   Die area                                       39,147.0 um2
+   Starting utilization                           51.99%
+   ============================================== ===================
+
+Core and die coincide, so the macros stand flush with the die edges.
+
+3. Macros
+=========
+
+The data flow runs from east to west. The records enter on the east edge, are
+quantized and counted next to it, are staged in the eastern half, cross the
+middle through the scatter crossbar and its register stage, and leave the
+sorted banks on the west edge. The macros stand in five columns, as listed
+below. Positions are the lower left corners in um.
+
+.. table:: Macro placement
+
+   ============== ====================== ================== =========== ========
+   Macro          Instance               Position           Orientation Pin edge
+   ============== ====================== ================== =========== ========
+   Sorted bank 0  ``u_sorted.bank0``     (0.000, 128.208)   MY          East
+   Sorted bank 2  ``u_sorted.bank2``     (0.000, 43.200)    MY          East
+   Sorted bank 1  ``u_sorted.bank1``     (28.944, 128.208)  MY          East
+   Sorted bank 3  ``u_sorted.bank3``     (28.944, 43.200)   MY          East
+   Face FIFO      ``u_migrate.fifo_ram`` (57.888, 0.000)    MY          East
+   Staging bank 0 ``u_stage.bank0``      (102.384, 128.208) MY          East
+   Staging bank 1 ``u_stage.bank1``      (102.384, 43.200)  MY          East
+   Staging bank 2 ``u_stage.bank2``      (143.424, 128.208) R0          West
+   Staging bank 3 ``u_stage.bank3``      (143.424, 43.200)  R0          West
+   ============== ====================== ================== =========== ========
+
+The four sorted banks stand in two columns of two against the west edge, as on
+the L, with their pins east towards the drain and the crossbar. Two stacked
+banks leave 43.2 um below them, less than the FIFO's 46.8 um, so the FIFO takes
+a column of its own at the south edge, one channel east of the sorted store.
+Its pins face east, towards the migration logic and the quantizer lanes that
+feed it. The crossbar's register stage has the middle column above the FIFO.
+
+The staging banks stand in two columns of two in the eastern half. Lane 0
+writes banks 0 and 2 in the upper row, and lane 1 banks 1 and 3 in the lower
+row. The two banks of a lane face each other across a shared channel of two
+widths, where that lane's registers stand, as on the L's northwest leg. Two
+channels, 24.3 um, are left between the eastern column and the east edge for
+the input registers and the quantizer lanes.
+
+Every pin edge has a channel of at least 10 um, as listed below. A macro that
+would face the die edge is mirrored. The rows stand 1 um apart, since abutting
+banks left M4 spacing faults at their shared corner on the L.
+
+.. table:: Channels on the pin edges
+
+   ============================ =========== ================================
+   Pin edge                     Channel     Neighbour
+   ============================ =========== ================================
+   Sorted banks 0 and 2         12.22 um    Back of sorted banks 1 and 3
+   Sorted bank 1                56.72 um    Staging bank 0
+   Sorted bank 3                12.22 um    FIFO (3.6 um of shared height)
+   FIFO                         11.25 um    Staging bank 1 (3.6 um shared)
+   Staging banks 0 and 1        24.32 um    Staging banks 2 and 3
+   Staging banks 2 and 3        24.32 um    Staging banks 0 and 1
+   ============================ =========== ================================
+
+Where two macros share more than half of a macro's height across a channel
+of under 13 um, a soft blockage over the shared height keeps other logic out
+of it, as on the L. The FIFO shares only 3.6 um with its neighbours, so its
+channels stay open.
+
+4. Pins
+=======
+
+Each interface sits on the edge next to its logic. Pins spread evenly over the
+free tracks of their edge, in the order below, with at least two tracks
+between neighbours. The counts and layers are listed below.
+
+.. table:: Pins by edge
+
+   ====== ====== ======= ===========================================================
+   Edge   Layer  Pins    Order (south to north, or west to east)
+   ====== ====== ======= ===========================================================
+   East   M4     263     ``in_data[255:128]`` (lane 1), ``in_keep[1]``,
+                         ``in_valid``, ``in_last``, ``clk``, ``rst_n``,
+                         ``in_ready``, ``in_keep[0]``, ``in_data[127:0]`` (lane 0)
+   West   M6     279     ``fp_`` lane 0 (keep, first, cell, data), ``fp_valid``,
+                         ``fp_ready``, ``fp_last``, ``fp_`` lane 1
+   South  M5     254     ``scan_en``, ``scan_in``, ``fclk``, AHB-Lite, ``eg_data[63:0]``,
+                         ``eg_ready``, ``eg_valid``, ``eg_face``, ``eg_data[127:64]``,
+                         ``scan_out``
+   North  none   0
+   ====== ====== ======= ===========================================================
+
+``clk`` and ``rst_n`` stand at the middle of the east edge, next to the input
+registers, and ``fclk`` on the south edge next to the AHB-Lite pins. Lane 1
+enters on the southern half of the east edge, under the staging banks that it
+writes, and lane 0 on the northern half. The straps on the layers next to a pin
+layer are cut back along each pin edge, as on the L. Signals use M1 to M7, and
+M8 and M9 carry power only.
+
+5. Power grid and bump sites
+============================
+
+The grid is the L's: M1 and M2 rails, M5 and M6 straps every 5.4 um, also over
+the macros, M7 straps that join M6 to M8, M8 straps of 2.0 um in pairs every
+12.5 um, and M9 straps under the bump pads. Only the M9 offsets follow the
+rectangle.
+
+The tile's bumps keep a pitch of 50 um for each rail in both directions. On
+the rectangle, the tile plan sets their offset from the east edge, so that each
+rail has a column within 25 um of that edge, where the input registers and the
+quantizer lanes draw their current. With the L's offsets, the rectangle's
+width would leave the nearest VSS column 47 um from the east edge. The rails'
+columns stand 15 um apart, and their rows half a pitch apart, so that the
+16 um pads do not meet. Each pad lands on three 2.0 um M9 straps of its rail,
+5 um apart, which keep 1 um from the other rail's pads.
+
+.. table:: Bump sites
+
+   ===== =================================== =============================== =======
+   Rail  Columns, x (um)                     Rows, y (um)                    Bumps
+   ===== =================================== =============================== =======
+   VDD   W - 24.5 - 50i: 159.96, 109.96,     12.5 + 50j: 12.5, 62.5,         16
+         59.96, 9.96                         112.5, 162.5
+   VSS   W - 9.5 - 50i: 174.96, 124.96,      37.5 + 50j: 37.5, 87.5,         16
+         74.96, 24.96                        137.5, 187.5
+   ===== =================================== =============================== =======
+
+The derivative writes its own feed table, ``signoff/gadulka_cse_r.power.toml``
+(``make -f gadulka_cse_r/flow.mk r-power-table``), which only its
+configurations include. The L's table stays as released. The drop is estimated
+on the placed rectangle at 0.8 ns with the 1.25 GHz grade's macro power before
+the outline is frozen (``r-ir-estimate``).
+
+6. Spare cells
+==============
+
+The spare plan is the L's: 64 groups of 13 cells (two NAND2, two NOR2, AOI22,
+OAI22, XOR2, two INV, BUF, a flop and two TIELO ties), 832 cells and
+76.5 um2 in all. The groups are spread after global placement over 8 x 8 bins
+in proportion to the cell area in each bin. Both halves of the rectangle must
+hold groups, since an ECO on either side of the crossbar needs spares of its
+own half, and the spare script stops otherwise.
+
+7. Scan chains and clock tree
+=============================
+
+The scan and clock rules are the L's and come from the L's unchanged stages.
+Every flop becomes a scan flop after the floorplan, and 16 chains are stitched
+by location after a first global placement: chains 0 to 14 hold the ``clk``
+registers and chain 15 the ``fclk`` registers. The two stages of each
+synchronizer are adjacent and no chain ends on a first stage. The ``clk`` tree
+is a BUFx12 tree in LVT, and the nine SRAM clock pins join its leaves after it
+is built.
+
+8. Flow
+=======
+
+The derivative's flow stands in ``gadulka_cse_r/`` and builds in
+``build/gadulka_cse_r``. The scripts are listed below.
+
+.. table:: Derivative flow
+
+   ============================ ==================================================
+   File                         Use
+   ============================ ==================================================
+   ``config.mk``                Flow settings, with the hooks below
+   ``flow.mk``                  Stages to placement, the placed trial, the drop
+                                estimate and the feed table; the L's ``route.mk``
+                                for the stages from the clock tree to the GDS
+   ``floorplan.tcl``            Rectangle sized from the netlist's area
+   ``macros.tcl``               Macro columns and channel check
+   ``pins.tcl``                 Pins by interface on three edges
+   ``pdn.tcl``                  Grid, with the M9 straps under the bump sites
+   ``power_sources.tcl``        Feed points at the bump sites
+   ``spare_cells.tcl``          Spare groups by cell area, both halves held
+   ``floorplan_check.tcl``      Placed layout against this plan and the scan
+                                targets
+   ============================ ==================================================
+
+The scan swap and stitch, port buffers, clock tree, repairs, global and
+detailed routing, router ECO, power recovery, fill and reports are the L's
+scripts in ``flow/``, called by path. The L's stages read the inner corner of
+its notch from database properties, which the derivative's floorplan sets to
+the rectangle's far corner, so that the notch has no area.
+
+The kit set-up is reused unchanged. Its calibration (layer RC scale, global
+route estimate scale, stage margins) was fitted on the L and is not refitted,
+so the derivative's correlation and margin figures are measured on a layout
+that the fit never saw.
+
+9. Targets
+==========
+
+Every target of the specification and of release 2.0 holds for the derivative
+at both grades: no negative setup or hold slack at SS with 5% OCV and hold at
+FF, the uncertainties and port budgets, 52% starting utilization, SLVT at most
+25% of cells, static drop at most 2% on each rail, clean DRC, LVS and routing,
+the full box under 1,300 cycles and the first sorted record within 6 cycles,
+and the project's own skew, correlation, stage margin, scan and abstract checks.
+The L's first known risk, the crossbar across the inner corner, does not apply,
+since the rectangle has no inner corner.
