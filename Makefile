@@ -24,6 +24,7 @@ include flow/flow.mk
 -include scripts/integration.mk
 -include scripts/power/power.mk
 -include checks/release21.mk
+-include gadulka_cse_r/gadulka_cse_r.mk
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
