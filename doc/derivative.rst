@@ -91,12 +91,22 @@ a column of its own at the south edge, one channel east of the sorted store.
 Its pins face east, towards the migration logic and the quantizer lanes that
 feed it. The crossbar's register stage has the middle column above the FIFO.
 
-The staging banks stand in two columns of two in the eastern half. Lane 0
-writes banks 0 and 2 in the upper row, and lane 1 banks 1 and 3 in the lower
-row. The two banks of a lane face each other across a shared channel of two
-widths, where that lane's registers stand, as on the L's northwest leg. Two
+The staging banks stand in two columns of two in the eastern half, both
+facing west, two channels apart. The lane swap writes banks 0 and 2 from one
+output and banks 1 and 3 from the other, and every bank's read data goes west
+to the scatter unit, so each column holds the two banks of one swap output,
+whose write and read registers then stand on the column's pin side. Two
 channels, 24.3 um, are left between the eastern column and the east edge for
 the input registers and the quantizer lanes.
+
+The first arrangement followed the L: the two banks of a swap output faced
+each other across a shared channel of two widths, the western column with
+its pins east. The placed trial put the western banks' write registers in
+the shared channel and their read registers west of them, so half of their
+cell pins lay behind their pin edge, and the floorplan check failed their
+orientation (run 81). Turning the western column to face west moved the
+write registers behind it instead (run 82). With a swap output in each
+column the check passes (run 83).
 
 Every pin edge has a channel of at least 10 um, as listed below. A macro that
 would face the die edge is mirrored. The rows stand 1 um apart, since abutting
@@ -110,9 +120,10 @@ banks left M4 spacing faults at their shared corner on the L.
    Sorted banks 0 and 2         12.22 um    Back of sorted banks 1 and 3
    Sorted bank 1                56.72 um    Staging bank 0
    Sorted bank 3                12.22 um    FIFO (3.6 um of shared height)
-   FIFO                         11.25 um    Staging bank 1 (3.6 um shared)
-   Staging banks 0 and 1        24.32 um    Staging banks 2 and 3
-   Staging banks 2 and 3        24.32 um    Staging banks 0 and 1
+   FIFO                         11.25 um    Staging bank 2 (3.6 um shared)
+   Staging bank 0               56.72 um    Sorted bank 1
+   Staging bank 2               11.25 um    FIFO (3.6 um shared)
+   Staging banks 1 and 3        24.32 um    Back of staging banks 0 and 2
    ============================ =========== ================================
 
 Where two macros share more than half of a macro's height across a channel
@@ -145,8 +156,8 @@ between neighbours. The counts and layers are listed below.
 
 ``clk`` and ``rst_n`` stand at the middle of the east edge, next to the input
 registers, and ``fclk`` on the south edge next to the AHB-Lite pins. Lane 1
-enters on the southern half of the east edge, under the staging banks that it
-writes, and lane 0 on the northern half. The straps on the layers next to a pin
+enters on the southern half of the east edge and lane 0 on the northern half,
+each next to its quantizer lane. The straps on the layers next to a pin
 layer are cut back along each pin edge, as on the L. Signals use M1 to M7, and
 M8 and M9 carry power only.
 

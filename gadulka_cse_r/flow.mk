@@ -4,8 +4,9 @@
 
 # Run as its own make: make -f gadulka_cse_r/flow.mk TARGET. The floorplan,
 # macro, pin, grid, bump-site and spare scripts are the derivative's. The
-# scan, clock tree, repair, routing, ECO, recovery, fill and report stages
-# are the L's, called by path from flow/ with the L's route.mk.
+# scan, clock tree, repair, routing, ECO, fill and report stages are the
+# L's, called by path from flow/. The power recovery is a copy of the L's
+# (flow README, section 13).
 R_SOURCE     := $(abspath $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST)))))
 FLOW_REPO    := $(abspath $(R_SOURCE)/..)
 FLOW_SOURCE  := $(FLOW_REPO)/flow
@@ -142,7 +143,7 @@ r-place-repair: r-place
 # Clock tree to GDS
 # ---------------------------------------------------------------------------
 
-include $(FLOW_SOURCE)/route.mk
+include $(R_SOURCE)/route.mk
 
 .PHONY: r-layout
 r-layout: r-place flow-final

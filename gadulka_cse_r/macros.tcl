@@ -79,11 +79,15 @@ set lower    [snap_down [expr {$upper - $bank_height - 1.0}] $y_step]
 set fifo_x [snap_up [expr {$column_b + $bank_width + $channel}] $x_step]
 
 # Staging store: two columns of two in the eastern half, rows as in the
-# sorted store. Lane 0 writes banks 0 and 2 (upper row), lane 1 banks 1
-# and 3 (lower row). The two banks of a lane face each other across a
-# shared channel of two widths, where that lane's registers sit. Two
-# channels are left between the eastern column and the east edge for the
-# input registers, the quantizer lanes and the counter file.
+# sorted store, both facing west, two channels apart. Two channels are left
+# between the eastern column and the east edge for the input registers and
+# the quantizer lanes. The lane swap writes banks 0 and 2 from one output
+# and banks 1 and 3 from the other, and every bank's read data goes west
+# to the scatter unit, so each column holds the two banks of one swap
+# output: its write registers and its read registers then stand on the
+# column's pin side. With the two banks of a swap output facing each other
+# across a shared channel, as on the L, the western column's cell pins lay
+# on both of its sides (floorplan check, runs 81 and 82).
 set east_x   [snap_down [expr {$width - 2 * $channel - $bank_width}] $x_step]
 set west_x   [snap_down [expr {$east_x - 2 * $channel - $bank_width}] $x_step]
 
@@ -93,9 +97,9 @@ set plan [list \
     sorted2 $column_a $lower    MY \
     sorted3 $column_b $lower    MY \
     fifo    $fifo_x   0.0       MY \
-    stage0  $west_x   $upper    MY \
-    stage2  $east_x   $upper    R0 \
-    stage1  $west_x   $lower    MY \
+    stage0  $west_x   $upper    R0 \
+    stage2  $west_x   $lower    R0 \
+    stage1  $east_x   $upper    R0 \
     stage3  $east_x   $lower    R0]
 
 foreach {key x y orientation} $plan {

@@ -30,9 +30,9 @@ proc bus {name high {low 0}} {
 }
 
 # The integrator abuts the whole east edge. Lane 1 enters on its southern
-# half, under the staging banks that it writes, and lane 0 on its northern
-# half. The clock, the core reset and the handshake sit at the middle,
-# next to the input registers.
+# half and lane 0 on its northern half, each next to its quantizer lane.
+# The clock, the core reset and the handshake sit at the middle, next to
+# the input registers.
 set east [concat [bus in_data 255 128] {in_keep[1]} in_valid in_last clk rst_n \
                  in_ready {in_keep[0]} [bus in_data 127]]
 
