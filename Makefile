@@ -109,9 +109,32 @@ OWN_CHECKS := reset-x floorplan-check equiv measure scan-shift handoff-check
 layout: synth
 	$(MAKE) flow-final
 
-# Release 2.1 is release 2.0's layout with ECO 1, signed off by the ECO's
-# configurations (eco/eco.mk). signoff-base signs off release 2.0 itself.
-signoff: eco-signoff
+# Release 3.0 holds two products. The L is release 2.1, release 2.0's
+# layout with ECO 1, signed off by the ECO's configurations (eco/eco.mk) and
+# held to the hashes of its base DEF, ECO DEF and ECO GDS. Gadulka-CSE-R is
+# signed off by its own configurations (gadulka_cse_r/gadulka_cse_r.mk).
+# Both start from ECO 1's patched synthesis, made once here, and then build
+# side by side, each with its log in build/signoff. Every step runs,
+# whatever the others found. signoff-base signs off release 2.0 itself.
+.PHONY: signoff-l
+signoff: eco-synth
+	@mkdir -p build/signoff
+	@echo "signoff: the L in build/signoff/l.log, Gadulka-CSE-R in build/signoff/r.log"
+	@status=0; \
+	$(MAKE) -o eco-synth -o eco-sources signoff-l > build/signoff/l.log 2>&1 & l=$$!; \
+	$(MAKE) -o eco-synth -o eco-sources r-signoff > build/signoff/r.log 2>&1 & r=$$!; \
+	wait $$l || { echo "signoff: the L failed"; status=1; }; \
+	wait $$r || { echo "signoff: Gadulka-CSE-R failed"; status=1; }; \
+	grep -h '^SIGNOFF \|^signoff: \|^r-own-checks: \|^release21-\|SCAN_SHIFT \|RESET_X \|^equiv: ' \
+	    build/signoff/l.log build/signoff/r.log; \
+	exit $$status
+
+signoff-l:
+	@status=0; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) release21-layout || status=1; \
+	$(MAKE) release21-layout-case || status=1; \
+	exit $$status
 
 signoff-base: layout
 	$(MAKE) handoff-views
@@ -150,6 +173,9 @@ ci:
 	$(MAKE) equiv-placed
 	$(MAKE) early
 	$(MAKE) integration-case
+	$(MAKE) r-place
+	$(MAKE) r-floorplan-check
+	$(MAKE) r-early
 
 # ---------------------------------------------------------------------------
 # Help
@@ -164,10 +190,13 @@ help:
 	@echo "make early            sign-off constraint check on the placed design"
 	@echo "make reset-x          four-state check that no control output is unknown after reset"
 	@echo "make layout           clock tree, routing, fill and GDS"
-	@echo "make signoff          release 2.1: the base layout, ECO 1 and its sign-off at both speed grades"
+	@echo "make signoff          release 3.0: the L as release 2.1 and Gadulka-CSE-R, both at both speed grades"
 	@echo "make signoff-base     release 2.0: sign-off of the base layout at both speed grades"
 	@echo "make eco-layout       ECO 1 on the base layout (patch, spare cells, routing, final database)"
 	@echo "make handoff          hand-off views of the routed block in build/handoff, and their checks"
 	@echo "make integration-tables  pin, strap and scan chain tables of the integration notes"
 	@echo "make power-breakdown  power and cell area by unit, kind, clock gate and stage"
+	@echo "make r-place          Gadulka-CSE-R: floorplan and placement on the rectangle"
+	@echo "make r-trial          Gadulka-CSE-R: placed slack after repair and the drop estimate"
+	@echo "make r-signoff        Gadulka-CSE-R: layout, views and sign-off at both speed grades"
 	@echo "make ci               what continuous integration runs"

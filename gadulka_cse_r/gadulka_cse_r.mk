@@ -89,3 +89,15 @@ r-ir:
 # Writes the derivative's figures into runs/signoff.csv, to be committed.
 r-signoff-record: r-views
 	for config in $(R_CONFIGS); do $(SIGNOFF) run $$config --record || exit 1; done
+
+# ---------------------------------------------------------------------------
+# Integration tables
+# ---------------------------------------------------------------------------
+
+# Pin, strap and scan chain tables of the derivative's integration notes,
+# from its final layout
+.PHONY: r-integration-tables
+r-integration-tables:
+	$(MAKE) integration-tables INTEGRATION_LAYOUT=$(R_BUILD)/flow INTEGRATION_TABLES=doc/integration_tables_r.rst
+	sed -i '3s/integration_tables\.rst : layout figures/integration_tables_r.rst : layout figures of Gadulka-CSE-R/' \
+	    doc/integration_tables_r.rst
