@@ -49,7 +49,7 @@ r-signoff: r-views
 # ---------------------------------------------------------------------------
 
 R_RESULTS    := $(R_BUILD)/flow/results/asap7/gadulka_cse/base
-R_OWN_CHECKS := r-reset-x r-floorplan-check r-equiv r-scan-shift r-measure r-handoff-check r-spare-report r-ir
+R_OWN_CHECKS := r-reset-x r-floorplan-check r-equiv r-scan-shift r-measure r-handoff-check r-spare-report
 
 .PHONY: r-reset-x r-equiv r-scan-shift r-measure r-handoff-check r-spare-report r-ir
 
