@@ -49,9 +49,10 @@ r-signoff: r-views
 # ---------------------------------------------------------------------------
 
 R_RESULTS    := $(R_BUILD)/flow/results/asap7/gadulka_cse/base
-R_OWN_CHECKS := r-reset-x r-floorplan-check r-equiv r-scan-shift r-measure r-handoff-check r-spare-report
+R_OWN_CHECKS := r-reset-x r-floorplan-check r-equiv r-scan-shift r-measure r-handoff-check r-spare-report \
+                r-floorplan-cases r-handoff-cases
 
-.PHONY: r-reset-x r-equiv r-scan-shift r-measure r-handoff-check r-spare-report r-ir
+.PHONY: r-reset-x r-equiv r-scan-shift r-measure r-handoff-check r-spare-report r-floorplan-cases r-handoff-cases
 
 r-own-checks:
 	@status=0; \
@@ -77,14 +78,12 @@ r-scan-shift:
 	scripts/scan_shift.sh --netlist $(R_RESULTS)/6_final.v --chains $(R_BUILD)/flow/gadulka_cse.scan_chains.txt \
 	    --out $(R_BUILD)/verif/scan
 
-r-measure r-handoff-check:
+r-measure r-handoff-check r-floorplan-cases r-handoff-cases:
 	$(R_MAKE) $@
 
 r-spare-report:
 	$(R_MAKE) flow-spare-report
 
-r-ir:
-	$(R_MAKE) flow-ir
 
 # Writes the derivative's figures into runs/signoff.csv, to be committed.
 r-signoff-record: r-views

@@ -132,3 +132,27 @@ r-handoff-check:
 	echo "r-handoff-check: renamed views against the checked ones"; \
 	$(R_VIEWS_MAKE) r-views-compare || { echo "r-handoff-check: r-views-compare failed"; status=1; }; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Failing cases
+# ---------------------------------------------------------------------------
+
+# The derivative's LEF check must fail on a moved pin and on a corner
+# obstructed on every layer, and the comparison of a renamed view with its
+# source on a view changed beyond the name.
+R_VIEW_CASES = $(FLOW_REPO)/build/gadulka_cse_r/view_cases
+
+.PHONY: r-handoff-cases
+r-handoff-cases:
+	@mkdir -p $(R_VIEW_CASES) $(HANDOFF_CASES)
+	$(HANDOFF_TESTS)/handoff_lef_moved_pin.sh $(HANDOFF_OUT)/$(HANDOFF_TOP).lef $(R_VIEW_CASES)/moved_pin.lef clk 0.108
+	$(HANDOFF_TESTS)/r_handoff_lef_notch.sh $(HANDOFF_OUT)/$(HANDOFF_TOP).lef $(R_VIEW_CASES)/notch.lef
+	sed '0,/^\*DESIGN_FLOW/s/PIN_CAP NONE/PIN_CAP INPUT/' $(R_HANDOFF)/$(R_TOP)_SS.spef > $(R_VIEW_CASES)/$(R_TOP)_SS.spef
+	@cmp -s $(R_HANDOFF)/$(R_TOP)_SS.spef $(R_VIEW_CASES)/$(R_TOP)_SS.spef && { echo "r-handoff-cases: the SPEF was not changed"; exit 1; } || true
+	$(call handoff_case,r_lef_moved_pin,r-handoff-check-lef HANDOFF_CHECK_LEF=$(R_VIEW_CASES)/moved_pin.lef,^check_lef: pin clk: )
+	$(call handoff_case,r_lef_notch,r-handoff-check-lef HANDOFF_CHECK_LEF=$(R_VIEW_CASES)/notch.lef,^check_lef: outline: .* inside the DEF.s outline, outside the LEF.s)
+	@! $(PYTHON) $(R_SOURCE)/rename_views.py compare --old $(HANDOFF_TOP) --new $(R_TOP) \
+	    $(HANDOFF_OUT)/$(HANDOFF_TOP)_SS.spef $(R_VIEW_CASES)/$(R_TOP)_SS.spef > $(R_VIEW_CASES)/compare.log 2>&1 \
+	    || { echo "case r_rename_changed: the comparison passed"; exit 1; }
+	@grep -m1 'FAIL' $(R_VIEW_CASES)/compare.log
+	@echo "r-handoff-cases: every check failed on its bad input"
