@@ -15,7 +15,9 @@ SG-5 came from the plan review of the 1.25 GHz speed grade, GR-1 to GR-4
 from the findings of release 1.2 that the grade takes up, and TP-1 to TP-10
 from the classes of failing paths of the grade's placed trial. EC-1 to EC-4
 came from the plan review of ECO 1, the access-error change of release 2.1,
-and RF-1 to RF-3 from the review of release 2.0's records. Every finding
+RF-1 to RF-3 from the review of release 2.0's records, R-1 to R-6 from the
+plan review of Gadulka-CSE-R, the rectangular derivative of release 3.0, and
+RF-4 and RF-5 from the review of release 2.1's records. Every finding
 has been fixed in the design described in the Gadulka-CSE Specification,
 except where its row says what stays open.
 
@@ -497,6 +499,89 @@ are those of the runs of section 2.
        from one view script, and the pessimism stays on the safe side.
      - Trace on run 67's layout at TT and FF; the row handoff_liberty of
        ``signoff/pending``.
+   * - R-1
+     - high
+     - Parameterizing the L's flow scripts for the rectangle changes inputs
+       of release 2.1's floorplan, ECO and GDS steps, and a change that
+       reaches only ECO 1's final DEF or GDS passes unseen, since only the
+       base DEF is hashed.
+     - Every input of release 2.1's layouts and views stays as at commit
+       940dc7c, checked by ``make release21-inputs`` (163 files) in CI.
+       ECO 1's final DEF and the content of its GDS, dates zeroed, are
+       hashed from release run 75 and checked by ``make signoff`` beside the
+       base DEF hash. The derivative has its own folder and copies the two
+       files it changes (flow README, section 13).
+     - CI; ``make release21-layout`` on release run 75's layout and in the
+       release 3.0 run; ``make release21-cases``: a changed input file, a
+       moved filler in the ECO DEF and a moved shape in the ECO GDS each
+       fail the check, and a changed GDS date does not.
+   * - R-2
+     - high
+     - The L's power table target writes ``signoff/gadulka_cse.power.toml``,
+       which every L configuration includes; written for the rectangle it
+       would put feeds where the L has none.
+     - The derivative writes ``signoff/gadulka_cse_r.power.toml``
+       (``make -f gadulka_cse_r/flow.mk r-power-table``), which only its two
+       configurations include. Its copy of ``route.mk`` leaves the L's
+       table target out.
+     - Sign-off ``ir`` of the derivative at both grades (runs 86 and 87);
+       the L's table is among the inputs that ``make release21-inputs``
+       holds.
+   * - R-3
+     - high
+     - With the L's bump offsets, the rectangle's nearest VSS column lies
+       47 um from the east edge, where the input registers and the
+       quantizer lanes draw their current.
+     - The tile plan sets the bump columns from the east edge: VDD at
+       W - 24.5 - 50i and VSS at W - 9.5 - 50i, rows as on the L
+       (Gadulka-CSE-R Plan, section 5; Integration Notes, section 14).
+     - The floorplan check's ``bump_sites`` items (a feed of each rail
+       within 25 um of the east edge); the placed drop estimate at 0.8 ns
+       with the 1.25 GHz grade's macro power, VDD 2.13% and VSS 2.70%,
+       against 3.67% and 4.46% for the L's placed layout by the same
+       estimate (run 83); sign-off ``ir`` at both grades (runs 86 and 87).
+   * - R-4
+     - medium
+     - Both products would hand off a cell named ``gadulka_cse``, so a chip
+       that holds both tile plans could not load both views.
+     - The derivative's views are renamed to ``gadulka_cse_r`` after they
+       are built, and each renamed view is checked against its source with
+       the name mapped back (``gadulka_cse_r/views.mk``).
+     - Sign-off ``rebuilt`` 4 of 4 on ``gadulka_cse_r/views`` (runs 86 and
+       87); ``make -f gadulka_cse_r/flow.mk r-handoff-check``.
+   * - R-5
+     - medium
+     - An integrator of the notch's size beside a 212 um east edge leaves
+       most ``in_`` pins beyond it, and tile wiring eats into its 400 ps.
+     - The tile plan gives the integrator the whole east edge; the ``in_``
+       pins spread over it with ``clk`` and ``rst_n`` at its middle.
+     - Pin table of the Integration Notes, section 14; the floorplan
+       check's ``pin_sides`` item.
+   * - R-6
+     - low
+     - The plan promised the abstract's accuracy target, which the L misses
+       with the same scripts, and a comparison on the same netlist, where
+       the derivative synthesizes ECO 1 and the L carries it on spares.
+     - The accuracy target is listed for the derivative as for the L; the
+       run record's comparison names the difference of the netlists.
+     - Run record 24; ``signoff/pending``.
+   * - RF-4
+     - low
+     - The flow README, section 10.3, still said that the final layout is
+       run 66, built at 1.0 ns, since no 800 ps layout passed the power
+       recovery; release 2.0's final layout is run 67, built at 0.8 ns.
+     - The section names runs 63 and 66 as the first layouts with spares,
+       built at 1.0 ns, and run 67 as release 2.0's final layout.
+     - Flow README, section 10.3.
+   * - RF-5
+     - low
+     - The README's size row gave 46,943 synthesized cells for release 2.1,
+       where its runs report ``synth_cells`` 47,146, the patched synthesis
+       that is ``files.synth`` of the ECO configurations.
+     - The row gives both counts, each with its release: 46,943 for
+       release 2.0's synthesis and 47,146 for ECO 1's patched synthesis,
+       which release 2.1 and Gadulka-CSE-R sign off.
+     - README, targets table.
 
 2. Runs behind the table
 ========================

@@ -514,3 +514,80 @@ Spares". Release 2.1 was rebuilt from a clean clone with an empty build
 folder. Its views came out byte-equal to those in ``eco/eco1/views``, and
 it passed sign-off with the release bars at both grades (run record "Runs
 75 to 77: Release 2.1").
+
+14. Gadulka-CSE-R
+=================
+
+Gadulka-CSE-R (``gadulka_cse_r``) is the rectangular derivative of the block,
+for a tile plan in which the integrator abuts the block's whole east edge.
+Its function, ports, clocks, modes, port budgets, constraints, resets and
+scan rules are those of release 2.1 (sections 5 to 7 and 13), and its plan
+is the Gadulka-CSE-R Plan. It is signed off at 1.0 GHz
+(``signoff/gadulka_cse_r.toml``) and 1.25 GHz
+(``signoff/gadulka_cse_r_g125.toml``) on one layout built at 0.8 ns.
+
+14.1 Views and cell name
+------------------------
+
+The hand-off views name the cell ``gadulka_cse_r``, so that a chip can hold
+both outlines. ``make -f gadulka_cse_r/flow.mk r-views`` writes the set of
+section 2.1 under that name into ``build/gadulka_cse_r/handoff``
+(``gadulka_cse_r.gds``, ``.lef``, ``_SS.lib``, ``_TT.lib``, ``_FF.lib``,
+``.v``, ``.phys.v``, ``_SS.spef``, ``_TT.spef``, ``_FF.spef``, ``.func.sdc``,
+``.shift.sdc``, ``_g125.func.sdc`` and ``manifest.txt``). The LEF and the
+three Liberty views are also committed in ``gadulka_cse_r/views``, which the
+derivative's configurations hold equal to the built ones. The views are built
+by the L's scripts under the name ``gadulka_cse`` and then renamed, and each
+renamed view is read back and compared with its source (views README of the
+derivative).
+
+14.2 Outline and pins
+---------------------
+
+The outline is a rectangle of the L's bounding-box height, so that the block
+keeps the tile row's pitch. Pins sit on three edges. The integrator's ``in_``
+pins spread over the whole east edge, lane 1 on its southern half and lane 0
+on its northern half, with ``clk`` and ``rst_n`` at its middle. The ``fp_``
+pins spread over the west edge with the handshake at its middle, and the
+egress, AHB-Lite and scan pins over the south edge, ``fclk`` next to the
+AHB-Lite pins. The north edge has no pin.
+
+.. include:: integration_tables_r.rst
+   :start-after: .. begin outline
+   :end-before: .. end outline
+
+.. include:: integration_tables_r.rst
+   :start-after: .. begin edges
+   :end-before: .. end edges
+
+.. include:: integration_tables_r.rst
+   :start-after: .. begin ports
+   :end-before: .. end ports
+
+14.3 Supply straps and bump sites
+---------------------------------
+
+The block is fed on its M9 straps alone. Its static drop analysis assumes the
+tile's bumps above the block, 50 um apart for each rail in both directions,
+with their columns set from the east edge so that each rail has a column
+within 25 um of it: VDD at x = W - 24.5 - 50i and VSS at x = W - 9.5 - 50i,
+rows at y = 12.5 + 50j for VDD and 37.5 + 50j for VSS, with W = 184.464 um.
+Each 16 um pad lands on three 2.0 um straps of its rail, listed below. The
+rails' columns stand 15 um apart, so these bump sites differ from the L's, and
+a tile that holds both outlines has two bump patterns. A tile whose bumps lie
+elsewhere must have the drop analysis run again with its own feed points
+(``signoff/gadulka_cse_r.power.toml``).
+
+.. include:: integration_tables_r.rst
+   :start-after: .. begin supply
+   :end-before: .. end supply
+
+14.4 Scan chains
+----------------
+
+The chains follow the rules of section 7. They are stitched by location on
+the rectangle, so their order differs from the L's.
+
+.. include:: integration_tables_r.rst
+   :start-after: .. begin chains
+   :end-before: .. end chains
