@@ -101,7 +101,21 @@ not give. Each run has a record in this folder.
    75  Release 2.1 clone, signoff     signoff  +18.7     0          +6.1    -        0     8,164     r23_release21.rst
    76  Release 2.1, --release, 1.25   signoff  +18.7     0          +6.1    -        0     8,164     r23_release21.rst
    77  Release 2.1, --release, 1.0    signoff  +218.7    0          +6.1    -        0     8,164     r23_release21.rst
+   78  R trial, plan as written       place    -6.9      -0.03      -       -        -     7,906     r24_derivative.rst
+   79  R trial, handshakes centred    place    +13.9     0          -       -        -     7,899     r24_derivative.rst
+   80  R layout of run 79, stopped    eco      +11.7     0          +6.9    0        3     -         r24_derivative.rst
+   81  R run 80, recovery copy        final    +11.4     0          +6.9    0        3     8,236     r24_derivative.rst
+   82  R staging west column turned   final    +20.2     0          +5.0    0        0     8,188     r24_derivative.rst
+   83  R trial, staging by lane swap  place    +24.0     0          -       -        -     7,896     r24_derivative.rst
+   84  R layout of run 83             final    +16.5     0          +7.1    0        0     8,200     r24_derivative.rst
+   85  R layout, committed files      final    +16.5     0          +7.1    0        0     8,200     r24_derivative.rst
+   86  R sign-off, 1.25 GHz           signoff  +29.5     0          +6.4    -        0     8,200     r24_derivative.rst
+   87  R sign-off, 1.0 GHz            signoff  +229.5    0          +6.4    -        0     8,200     r24_derivative.rst
    === ============================== ======== ========= ========== ======= ======== ===== ========= ===================
+
+Runs 78 to 87 are those of Gadulka-CSE-R (R), the rectangular derivative,
+laid out from ECO 1's patched synthesis at 0.8 ns. Run 82's placed trial read
+-32.0 ps; its row gives the layout built on it.
 
 Runs 63 to 66 were made beside runs 52 to 62, on the netlist of commit
 5f5f471, where the spare cells were brought in. The area of runs 63 and 64,
