@@ -1,16 +1,38 @@
 # Gadulka-CSE
 
-Gadulka-CSE (`gadulka_cse`) is the cell-sort and migration engine of one node
-tile of a molecular-dynamics accelerator. After each integration step it takes
-the updated atom records of its home box, two per cycle, sorts the resident
+Gadulka-CSE is the cell-sort and migration engine of one node tile of a
+molecular-dynamics accelerator. After each integration step it takes the
+updated atom records of its home box, two per cycle, sorts the resident
 atoms by cell into a dense sorted store, streams the sorted box to the force
 pipeline with cell markers, and sends departing atoms to the six neighbour
 tiles through per-face FIFOs. It is one flat block on ASAP7 with about
-47,000 cells and nine SRAM macros, laid out as an L around the integrator.
-One layout is signed off at two speed grades of the core clock, 1.0 GHz and
-1.25 GHz (SS, 0.63 V, 100 C).
+47,000 cells and nine SRAM macros, signed off at two speed grades of the
+core clock, 1.0 GHz and 1.25 GHz (SS, 0.63 V, 100 C), from one layout
+built at 0.8 ns.
 
-![Routed layout](doc/images/gadulka_cse_eco1_routed.png)
+The block comes in two products with the same function, ports and
+constraints:
+
+- **the L** (`gadulka_cse`), laid out as an L around the integrator, which
+  fills a notch in its northeast corner (release 2.1, below);
+- **Gadulka-CSE-R** (`gadulka_cse_r`), the rectangular derivative for a
+  tile whose integrator abuts the block's whole east edge: a rectangle of
+  the L's height, 184.464 x 212.22 um, whose hand-off views name the cell
+  `gadulka_cse_r` (`doc/derivative.rst`, routed picture in
+  `doc/images/gadulka_cse_r_routed.png`).
+
+![Routed layout of the L](doc/images/gadulka_cse_eco1_routed.png)
+
+**Release 3.0 holds both products.** `make signoff` builds and signs off
+the L as release 2.1, held to the hashes of its base DEF, ECO DEF and ECO
+GDS, and Gadulka-CSE-R at both grades, side by side, with the project's
+own checks on each. Gadulka-CSE-R is laid out from ECO 1's patched
+synthesis by a flow of its own in `gadulka_cse_r/`, which calls the L's
+outline-independent stages by path and copies two of them with the reason
+(flow README, section 13). Every input of release 2.1's layouts and views
+keeps its content as at commit 940dc7c, which CI checks
+(`checks/release21_inputs.sha256`). Its sign-off runs 86 and 87 passed at
+both grades (`runs/r24_derivative.rst`).
 
 **Release 2.1 is commit 940dc7c: release 2.0's layout with ECO 1, signed
 off at both grades.** ECO 1 gives the two-cycle ERROR response to AHB-Lite
@@ -54,7 +76,7 @@ to released wires (flow README, section 12). The ECO's own configurations,
 include the same locked limits and add a `[frozen]` table against
 release 2.0's layout and the ECO's goals.
 
-## Targets and results
+## Targets and results of the L
 
 Every sign-off figure below is from release 2.1's release run. That is
 run 75 (`make signoff` in a clean clone), with `--release` run 76 at
@@ -74,7 +96,7 @@ mW. The kit calibration tables are those of layout C1 (`runs/r21_release.rst`).
 | Hold slack, SS and FF, 10 ps uncertainty | no negative slack | +6.1 ps at FF, +22.8 ps at SS, both modes | the same | sign-off `slack` PASS |
 | Port budgets (400, 500, 550, 1,100 ps) | from the mean clock arrival | port skew 11.9 ps | the same | sign-off `sdc`, `clocks` PASS |
 | Clock skew at the registers | sign-off's clock limits | 23.5 ps (release 1.2: 33.2 ps) | the same | sign-off `clocks` PASS |
-| Size | about 48,000 cells | 46,943 synthesized, 55,368 placed | the same | sign-off `size` PASS |
+| Size | about 48,000 cells | 47,146 synthesized (ECO 1's patched synthesis, `files.synth` of release 2.1; release 2.0's synthesis: 46,943), 55,368 placed | the same | sign-off `size` PASS |
 | Die area | at most 45,300 um2 | 45,083 um2 (release 1.2: 44,398 um2) | the same | sign-off `goals` PASS |
 | Static IR drop, per rail | at most 2% | 1.77% (5.0 and 3.75 mW macros) | 1.42% (4.0 and 3.0 mW) | sign-off `ir` PASS (estimate: SRAM views are typical only) |
 | Block power, TT, workload | as the split | 89.60 mW (runs 68, 73 and 76): standard cells 14.09, memory libraries 31.76, assumed macro power 43.75 (run 68) | 72.07 mW (runs 69, 74 and 77): 11.42, 25.64, 35.00 (run 69) | sign-off `power` (memories: estimate) |
@@ -100,20 +122,58 @@ area's growth, 76.5 um2 are the spare cells and the rest the grade's
 pipeline registers (384 more flops in the quantizers, 361 more in all) and sizing; SLVT cells
 went from 2.5% to 5.7% of the cells.
 
+## Targets and results of Gadulka-CSE-R
+
+Every sign-off figure below is from runs 86 (1.25 GHz) and 87 (1.0 GHz),
+`signoff run --record` on run 85's layout: SIGNOFF PASS with 29 checks
+each (`runs/r24_derivative.rst`). The project's own measurements are of the
+same layout. The derivative's limits are the L's, with the rectangle's die
+goal.
+
+| Target | Limit | 1.25 GHz grade (run 86) | 1.0 GHz grade (run 87) | Source |
+|---|---|---|---|---|
+| Clock | `clk` 0.8 ns or 1.0 ns, `fclk` 2.5 ns, 10 ns in `shift` | 0.8 ns | 1.0 ns | sign-off `sdc` PASS |
+| Setup slack, SS, 5% OCV, 30/75 ps uncertainty | no negative slack | +29.5 ps (`func`, `eg_ready` into the egress register; the L: +18.7), +382.8 ps (`shift`) | +229.5 ps, +382.8 ps | sign-off `slack` PASS |
+| Hold slack, SS and FF, 10 ps uncertainty | no negative slack | +6.4 ps at FF, +21.1 ps at SS, both modes | the same | sign-off `slack` PASS |
+| Port budgets (400, 500, 550, 1,100 ps) | from the mean clock arrival | port skew 14.3 ps | the same | sign-off `sdc`, `clocks` PASS |
+| Clock skew at the registers | sign-off's clock limits | 24.2 ps, insertion 231.6 ps at SS | the same | sign-off `clocks` PASS |
+| Size | about 48,000 cells | 47,146 synthesized (ECO 1's patched synthesis), 55,827 placed | the same | sign-off `size` PASS |
+| Die area | at most 39,400 um2 | 39,147 um2 (184.464 x 212.22 um) | the same | sign-off `goals` PASS |
+| Static IR drop, per rail | at most 2% | 1.24% (5.0 and 3.75 mW macros) | 0.99% (4.0 and 3.0 mW) | sign-off `ir` PASS (estimate: SRAM views are typical only) |
+| Block power, TT, workload | as the split | 90.47 mW: standard cells 14.74, memory libraries 31.98, assumed macro power 43.75 | 72.77 mW: 11.95, 25.82, 35.00 | sign-off `power` (memories: estimate) |
+| Cell area | reported against the L | 8,199.6 um2 (the L: 8,163.5 um2) | the same | sign-off |
+| Full box, first input to drain start | under 1,300 cycles | worst 1,244 (random order), 965 (lattice order) | the same | sign-off `bench` and `goals` PASS |
+| Force-pipeline ready to first record | at most 6 cycles | 0 | 0 | sign-off `goals` PASS |
+| DRC (kit deck), LVS, routing | clean | no DRC marker beyond the stock classes, LVS clean (SRAMs as black boxes), 0 routing markers | the same | sign-off `drc`, `lvs`, `routing` PASS |
+| Function | release 2.1's | `equiv` and `rtl` against the patched RTL; eleven testbench runs on the RTL and both netlists; mutants 100%, coverage 100% of lines and 99.75% of branches | the same | sign-off `equiv`, `rtl`, `bench`, `gatesim`, `mutants`, `coverage` PASS |
+| Floorplan and scan targets | the Gadulka-CSE-R Plan | 60 of 60: 52.00% at the start of placement, spares in both halves, 10 um channels, macro orientation, pin sides, bump columns within 25 um of the east edge, 16 chains | the same layout | `make r-floorplan-check` |
+| Starting utilization | 52% over the rectangle | 52.00% | the same layout | `make r-floorplan-check` |
+| SLVT share | at most 25% of cells | 5.0% (2,782 of 55,827) | the same layout | `make r-measure` |
+| Layer RC against OpenRCX | within 5% per layer | **M6 -8.6% and M7 -8.5% (C)**, M2 to M5 within 4.0% (C), R within 0.2%; the L's kit fit, not refitted | the same layout | `make r-measure`; open |
+| Global route against extracted slack, at 0.8 ns | 15 ps on 90% of the worst 1,000 | 98.8% | not measured at 1.0 ns | `make r-measure` |
+| Setup stage margins (placement 145, tree 55, global route 25 ps), at 0.8 ns | under 2% of endpoints beyond | 0.60%, 0.49%, 0.47% | not measured at 1.0 ns | `make r-measure` |
+| Hold stage margins (tree 7, global route 7 ps), `func` and `shift` | under 2% of endpoints below 20 ps beyond | 0.03% (`func`) and 0.20% (`shift`) | the same layout | `make r-measure` |
+| Scan shift, four-state reset, equivalence | every chain; no unknown control output; placed and final netlists equal to the patched RTL | 16 of 16 chains, RESET_X PASS, EQUIVALENT | the same | `make r-own-checks` |
+| Timing abstract, never optimistic | no port slack better than flat timing | none better, under either grade's constraints, with a 0.5 ps guard on setup, hold and early arcs | the same views | `make r-handoff-check` |
+| Timing abstract, accuracy | port slacks within 1 ps or 1% of flat timing | **44, 423 and 1 ports** beyond at SS, TT, FF, worst 12.79 ps, all pessimistic | **424, 127 and 1** | `make r-handoff-check`; open |
+
 ## Documents
 
 | Document | Contents |
 |---|---|
 | `doc/specification.rst` | The plan of the block: phases, units, memories, clocks, floorplan, power grid, budgets |
+| `doc/derivative.rst` | The plan of Gadulka-CSE-R: outline, macro columns, pins, grid, bump sites, spares, flow |
+| `signoff/gadulka_cse_r.toml`, `signoff/gadulka_cse_r_g125.toml` | Sign-off configurations of Gadulka-CSE-R at both grades, with `designs/gadulka_cse_r*.json` and its own feed table |
+| `gadulka_cse_r/views/README.rst` | Gadulka-CSE-R's LEF and Liberty abstracts, named `gadulka_cse_r` |
 | `eco/eco1/verification.rst` | ECO 1's tests, mutants, coverage and misses |
 | `signoff/gadulka_cse_eco1.toml`, `signoff/gadulka_cse_eco1_g125.toml` | Sign-off configurations of release 2.1 at both grades, with the `[frozen]` table and the ECO's goals |
 | `eco/eco1/views/README.rst` | Release 2.1's LEF and Liberty abstracts |
 | `signoff/gadulka_cse.toml`, `signoff/gadulka_cse_g125.toml` | Sign-off configurations of the 1.0 GHz and the 1.25 GHz grade, with `design.json` and `designs/gadulka_cse_g125.json` |
 | `doc/interface.rst` | Ports, registers and port-level behaviour, enough to verify from |
 | `doc/design_review.rst` | Findings of the plan reviews, their fixes and the tests that cover them |
-| `doc/integration.rst` | Notes for tile integration and the hand-off views |
+| `doc/integration.rst` | Notes for tile integration and the hand-off views, Gadulka-CSE-R in section 14 |
 | `views/README.rst` | Committed LEF and Liberty abstracts, and how they are made |
-| `flow/README.rst` | Layout flow: outline, macros, pins, grid, scan, spare cells, and functional ECOs (section 12) |
+| `flow/README.rst` | Layout flow: outline, macros, pins, grid, scan, spare cells, functional ECOs (section 12), and Gadulka-CSE-R's flow (section 13) |
 | `kit/asap7/README.rst` | Kit set-up: cell lists, layer RC, stage margins, SLVT cap |
 | `tb/README.rst` | Testbench runs and what each covers |
 | `runs/runs.rst` | Table of runs, with a record of each run that decided something |
@@ -134,7 +194,11 @@ where everything is written.
 | `make early` | Sign-off constraint and tap check on the placed design |
 | `make layout` | Clock tree, routing, the ECO stage, fill, DEF and GDS |
 | `make handoff` | Hand-off views in `build/handoff` (GDS, LEF, Liberty, netlists, SPEF, SDC, manifest) and their checks |
-| `make signoff` | Release 2.1: the base layout and its hash, ECO 1, both views, the ECO configurations at both grades, the project's own checks on the ECO, and the base configurations' source and view checks |
+| `make signoff` | Release 3.0: the L as release 2.1 (the base layout and its hash, ECO 1 and the hashes of its DEF and GDS, both views, the ECO configurations at both grades, the project's own checks on the ECO, the base configurations' source and view checks) and Gadulka-CSE-R (layout, views, both configurations, own checks), side by side; `SIGNOFF_ARGS=--release` runs the sign-off command with the release bars |
+| `make r-place`, `make r-floorplan-check`, `make r-early` | Gadulka-CSE-R: floorplan and placement on the rectangle, its floorplan check, and the sign-off constraint check on the placed design |
+| `make r-trial` | Gadulka-CSE-R: placed slack after the RVT and LVT repair, by path class, and the drop estimate on the placed rectangle |
+| `make r-layout`, `make r-views`, `make r-signoff` | Gadulka-CSE-R: layout to GDS, hand-off views named `gadulka_cse_r`, and sign-off at both grades with its own checks |
+| `make release21-inputs`, `make release21-layout` | Release 2.1's layout inputs against their hashes at 940dc7c, and its three layout hashes |
 | `make signoff-base` | Release 2.0: layout, hand-off views, the sign-off command at both grades, and the project's own checks |
 | `make eco-layout` | ECO 1 on the base layout: patched sources and synthesis, patch, spare assignment, patch routing, final database, pictures |
 | `make eco-bench` | The patched testbench on the patched RTL at both grades, through the sign-off command |
@@ -173,6 +237,35 @@ base's testbench and model stay locked at their release 1.1 content
 (`signoff lock` passes), pass on the base RTL, and the base configurations
 pass `lock`, `rebuilt`, `design` and `bench` on the rebuilt base.
 `NUM_CELLS` is 112.
+
+Closed for Gadulka-CSE-R at both grades, on run 85's layout (runs 86 and
+87): every check of the sign-off command, with the same function and
+testbench as release 2.1, the rectangle's die goal, and its own feed table;
+its floorplan check (60 of 60) and three cases that must fail it; the
+four-state reset check, the equivalence of the placed and the final netlist
+to the patched RTL, the scan shift through all 16 chains; utilization,
+SLVT share, global-route correlation and every stage margin; the hand-off
+views named `gadulka_cse_r`, with four of their five checks at both grades'
+constraints and the comparison of each renamed view with its source.
+
+Open for Gadulka-CSE-R, in `signoff/pending` with its figure and cause:
+
+- Layer RC: M6 and M7 capacitance 8.6% and 8.5% below extraction (limit
+  5%). The kit set-up's layer table was fitted on the L and is reused
+  unchanged, as the derivative's plan requires.
+- Timing abstract accuracy, missed on the pessimistic side as for the L,
+  worst 12.79 ps of setup at `hwdata[20]`, where the port has 1,020 ps of
+  slack. The derivative's abstracts carry a guard of 0.5 ps on setup, hold
+  and early arcs, without which they read up to 0.30 ps better than flat
+  timing at AHB-Lite ports (views README of the derivative, section 3).
+- The placed trial's aim of 105 ps: best +24.0 ps with 1,120 endpoints
+  below it (run 83), after three floorplan attempts; the RTL is release
+  2.1's and does not change.
+
+Weaknesses of Gadulka-CSE-R, listed in its run record: the staging store's
+write and read nets are 3 to 4 times as long as on the L, since their
+registers stand in the middle column, and the wire length is 5% above the
+L's.
 
 ECO 1's own weaknesses, listed in its run record:
 
