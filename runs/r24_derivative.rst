@@ -198,6 +198,11 @@ are the router's, and the net groups come from
    Drain to the ``fp_`` ports                   279 nets, 6,495 um   279 nets, 4,252 um
    Staging banks to the scatter unit            512 nets, 8,316 um   512 nets, 17,254 um
    Write nets of the staging banks              472 nets, 5,290 um   389 nets, 22,956 um
+   Starting utilization                         52.07% (run 67)      52.00%
+   SLVT share                                   5.7% (run 67)        5.0%
+   Layer C against OpenRCX, worst layer         3.5% (run 67)        8.6% (M6)
+   Global route within 15 ps, worst 1,000       98.4% (run 67)       98.8%
+   Setup margins beyond, place, tree, route     0.30, 1.41, 0.82%    0.60, 0.49, 0.47%
    ============================================ ==================== ====================
 
 The rectangle has 5% more wire, most of it in the staging store: its write
