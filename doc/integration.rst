@@ -591,3 +591,14 @@ the rectangle, so their order differs from the L's.
 .. include:: integration_tables_r.rst
    :start-after: .. begin chains
    :end-before: .. end chains
+
+14.5 Release
+------------
+
+Gadulka-CSE-R is part of release 3.0 (commit a6a61f2), beside the L as
+release 2.1. A clean clone with an empty build folder rebuilt its layout and
+views byte for byte as committed and passed sign-off with the release bars
+at both grades (run record "Runs 88 to 91: Release 3.0"). The tile takes
+its views as a set from ``build/gadulka_cse_r/handoff``, with the LEF and
+Liberty files also in ``gadulka_cse_r/views``, and runs its own timing and
+checks of section 10 with them.

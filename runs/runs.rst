@@ -111,10 +111,16 @@ not give. Each run has a record in this folder.
    85  R layout, committed files      final    +16.5     0          +7.1    0        0     8,200     r24_derivative.rst
    86  R sign-off, 1.25 GHz           signoff  +29.5     0          +6.4    -        0     8,200     r24_derivative.rst
    87  R sign-off, 1.0 GHz            signoff  +229.5    0          +6.4    -        0     8,200     r24_derivative.rst
+   88  Release 3.0 clone, L 1.25      signoff  +18.7     0          +6.1    -        0     8,164     r25_release30.rst
+   89  Release 3.0 clone, L 1.0       signoff  +218.7    0          +6.1    -        0     8,164     r25_release30.rst
+   90  Release 3.0 clone, R 1.25      signoff  +29.5     0          +6.4    -        0     8,200     r25_release30.rst
+   91  Release 3.0 clone, R 1.0       signoff  +229.5    0          +6.4    -        0     8,200     r25_release30.rst
    === ============================== ======== ========= ========== ======= ======== ===== ========= ===================
 
 Runs 78 to 87 are those of Gadulka-CSE-R (R), the rectangular derivative,
-laid out from ECO 1's patched synthesis at 0.8 ns. Run 82's placed trial read
+laid out from ECO 1's patched synthesis at 0.8 ns. Runs 88 to 91 are the
+four sign-off runs, with the release bars, of release 3.0's ``make
+signoff`` in a clean clone. Run 82's placed trial read
 -32.0 ps; its row gives the layout built on it.
 
 Runs 63 to 66 were made beside runs 52 to 62, on the netlist of commit

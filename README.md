@@ -23,16 +23,24 @@ constraints:
 
 ![Routed layout of the L](doc/images/gadulka_cse_eco1_routed.png)
 
-**Release 3.0 holds both products.** `make signoff` builds and signs off
-the L as release 2.1, held to the hashes of its base DEF, ECO DEF and ECO
-GDS, and Gadulka-CSE-R at both grades, side by side, with the project's
-own checks on each. Gadulka-CSE-R is laid out from ECO 1's patched
+**Release 3.0 is commit a6a61f2 and holds both products.** `make signoff`
+builds and signs off the L as release 2.1, held to the hashes of its base
+DEF, ECO DEF and ECO GDS, and Gadulka-CSE-R at both grades, side by side,
+with the project's own checks on each. A clean clone of commit a6a61f2 with
+an empty build folder ran `make signoff THREADS=4 SIGNOFF_ARGS=--release`
+on 2026-12-22 from 02:59 to 04:53 UTC: all three hashes of the L matched,
+the derivative's final DEF and views came out byte for byte as committed,
+and all four configurations ended in SIGNOFF PASS with the release bars,
+runs 88 and 89 for the L (31 checks each) and 90 and 91 for Gadulka-CSE-R
+(30 checks each). `make signoff` exits with 2 on three listed misses only:
+the abstract's accuracy target of both products and the derivative's M6 and
+M7 layer capacitance (`runs/r25_release30.rst`). Gadulka-CSE-R is laid out from ECO 1's patched
 synthesis by a flow of its own in `gadulka_cse_r/`, which calls the L's
 outline-independent stages by path and copies two of them with the reason
 (flow README, section 13). Every input of release 2.1's layouts and views
 keeps its content as at commit 940dc7c, which CI checks
-(`checks/release21_inputs.sha256`). Its sign-off runs 86 and 87 passed at
-both grades (`runs/r24_derivative.rst`).
+(`checks/release21_inputs.sha256`). The derivative's layout and first
+sign-off are in `runs/r24_derivative.rst`.
 
 **Release 2.1 is commit 940dc7c: release 2.0's layout with ECO 1, signed
 off at both grades.** ECO 1 gives the two-cycle ERROR response to AHB-Lite
@@ -78,18 +86,17 @@ release 2.0's layout and the ECO's goals.
 
 ## Targets and results of the L
 
-Every sign-off figure below is from release 2.1's release run. That is
-run 75 (`make signoff` in a clean clone), with `--release` run 76 at
-1.25 GHz and run 77 at 1.0 GHz: SIGNOFF PASS with 31 checks each
-(`runs/r23_release21.rst`). Each figure equals that of the ECO 1 layout's
-recorded sign-off runs 73 and 74, which passed with 30 checks before
-their figures were recorded. Rows
+Every sign-off figure below is from release 3.0's release runs 88 at
+1.25 GHz and 89 at 1.0 GHz, in `make signoff` with the release bars in a
+clean clone: SIGNOFF PASS with 31 checks each (`runs/r25_release30.rst`).
+Each figure equals that of release 2.1's release runs 75 to 77 and of the
+ECO 1 layout's recorded sign-off runs 73 and 74. Rows
 that name run 67 are the project's measurements of release 2.0's layout,
 whose cells, placement and clock tree the ECO keeps; the power split is
 that of runs 68 and 69 (release 2.0), whose totals the ECO moves by 0.002
 mW. The kit calibration tables are those of layout C1 (`runs/r21_release.rst`).
 
-| Target | Limit | 1.25 GHz grade (runs 75 and 76; 73) | 1.0 GHz grade (runs 75 and 77; 74) | Source |
+| Target | Limit | 1.25 GHz grade (run 88; 73, 76) | 1.0 GHz grade (run 89; 74, 77) | Source |
 |---|---|---|---|---|
 | Clock | `clk` 0.8 ns or 1.0 ns, `fclk` 2.5 ns, 10 ns in `shift` | 0.8 ns | 1.0 ns | sign-off `sdc` PASS |
 | Setup slack, SS, 5% OCV, 30/75 ps uncertainty | no negative slack | +18.7 ps (`func`, release 2.0: +17.9), +396.2 ps (`shift`) | +218.7 ps, +396.2 ps | sign-off `slack` PASS |
@@ -124,13 +131,15 @@ went from 2.5% to 5.7% of the cells.
 
 ## Targets and results of Gadulka-CSE-R
 
-Every sign-off figure below is from runs 86 (1.25 GHz) and 87 (1.0 GHz),
-`signoff run --record` on run 85's layout: SIGNOFF PASS with 29 checks
-each (`runs/r24_derivative.rst`). The project's own measurements are of the
-same layout. The derivative's limits are the L's, with the rectangle's die
+Every sign-off figure below is from release 3.0's release runs 90 at
+1.25 GHz and 91 at 1.0 GHz, in `make signoff` with the release bars in a
+clean clone: SIGNOFF PASS with 30 checks each (`runs/r25_release30.rst`).
+Each figure equals that of the recorded runs 86 and 87 (29 checks, with
+`record`), on run 85's layout, which the release rebuilt byte for byte. The
+project's own measurements are of the same layout, in the same run. The derivative's limits are the L's, with the rectangle's die
 goal.
 
-| Target | Limit | 1.25 GHz grade (run 86) | 1.0 GHz grade (run 87) | Source |
+| Target | Limit | 1.25 GHz grade (run 90; 86) | 1.0 GHz grade (run 91; 87) | Source |
 |---|---|---|---|---|
 | Clock | `clk` 0.8 ns or 1.0 ns, `fclk` 2.5 ns, 10 ns in `shift` | 0.8 ns | 1.0 ns | sign-off `sdc` PASS |
 | Setup slack, SS, 5% OCV, 30/75 ps uncertainty | no negative slack | +29.5 ps (`func`, `eg_ready` into the egress register; the L: +18.7), +382.8 ps (`shift`) | +229.5 ps, +382.8 ps | sign-off `slack` PASS |
@@ -239,7 +248,7 @@ pass `lock`, `rebuilt`, `design` and `bench` on the rebuilt base.
 `NUM_CELLS` is 112.
 
 Closed for Gadulka-CSE-R at both grades, on run 85's layout (runs 86 and
-87): every check of the sign-off command, with the same function and
+87, and release runs 90 and 91): every check of the sign-off command, with the same function and
 testbench as release 2.1, the rectangle's die goal, and its own feed table;
 its floorplan check (60 of 60) and three cases that must fail it; the
 four-state reset check, the equivalence of the placed and the final netlist
@@ -315,6 +324,7 @@ Open, in `signoff/pending` with its figure and cause:
   and loads, but some port slacks lie more than 1 ps and 1% below flat
   timing. The pessimism is carried on purpose (`views/README.rst`,
   section 3.3). The tile loses that much slack at those ports unless it
-  times the block flat. Because of this miss, `make signoff` exits with 2 after
-  running every step (run 75), while the sign-off command passes at both
-  grades.
+  times the block flat. Because of this miss, and the derivative's two
+  listed misses, `make signoff` exits with 2 after running every step (release
+  3.0's run), while the sign-off command passes at both grades for both
+  products.
