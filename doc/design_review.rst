@@ -524,9 +524,10 @@ are those of the runs of section 2.
        (``make -f gadulka_cse_r/flow.mk r-power-table``), which only its two
        configurations include. Its copy of ``route.mk`` leaves the L's
        table target out.
-     - Sign-off ``ir`` of the derivative at both grades (runs 86 and 87);
-       the L's table is among the inputs that ``make release21-inputs``
-       holds.
+     - Sign-off ``ir`` of the derivative at both grades (runs 86 and 87,
+       and release runs 90 and 91); the L's table is among the inputs that
+       ``make release21-inputs`` holds, and the L's ``ir`` passed in release
+       runs 88 and 89.
    * - R-3
      - high
      - With the L's bump offsets, the rectangle's nearest VSS column lies
@@ -587,7 +588,8 @@ are those of the runs of section 2.
 ========================
 
 The rows rest on the runs below. The rows EC-1 to EC-4 rest on the ECO's
-runs, and the others on release 2.0's. The testbench ran on the RTL of release
+runs, R-1 to R-6 and RF-4 and RF-5 on those of Gadulka-CSE-R and release
+3.0, and the others on release 2.0's. The testbench ran on the RTL of release
 2.0, through the sign-off bench check, with the testbench and the model
 locked at their release 1.1 content. The floorplan check, the scan shift and
 the sign-off command at both grades ran in ``make signoff`` on run 67's
@@ -614,6 +616,12 @@ layout, in a clean clone with an empty build folder (runs 68 and 69).
    and 74)                                          RTL, bench and model              ``SIGNOFF PASS``
    Patched testbench, eleven runs                   Patched RTL, both grades          11 of 11 ``BENCH PASS``
    (``make eco-bench``)
+   Sign-off of Gadulka-CSE-R, both grades (runs 86  Layout of run 85, patched RTL,    29 checks passed each,
+   and 87)                                          bench and model                   ``SIGNOFF PASS``
+   Release 3.0, ``make signoff`` with the           Commit a6a61f2 in a clean clone   ``SIGNOFF PASS`` in all four; the
+   release bars (runs 88 to 91)                                                       L's three hashes matched
+   Gadulka-CSE-R's own checks (``r-own-checks``     Layout of run 85 and its views    every check but the layer RC and
+   in release 3.0)                                                                    the abstract's accuracy
    ================================================ ================================= ===================================
 
 In runs 68 and 69 the sign-off ``gatesim`` check also ran the ten testbench
