@@ -113,6 +113,8 @@ the kit's layer table on the rectangle. All three stand in
 
 ``.ci/run`` passed (exit 0) in another clean clone, of commit 0c79499, with
 an empty ``HOME`` and an empty build folder, from 03:01:37 to 03:26:31 UTC
-(24.9 min), beside the release run. It now checks release 2.1's 163 layout
+(24.9 min), beside the release run, and again on commit 5e003f6, whose
+changes after the release are documents only, alone on the machine from
+04:58:27 to 05:19:17 UTC (20.8 min). It now checks release 2.1's 163 layout
 inputs and runs the derivative's placement, its floorplan check and the
 early sign-off check of both derivative configurations.
