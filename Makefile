@@ -23,7 +23,8 @@ include flow/flow.mk
 -include scripts/handoff/handoff.mk
 -include scripts/integration.mk
 -include scripts/power/power.mk
--include checks/release21.mk
+-include tests/cases/gating.mk
+-include scripts/power/sram_duty.mk
 -include gadulka_cse_r/gadulka_cse_r.mk
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -45,9 +46,6 @@ endef
 
 .PHONY: stamp-force
 stamp-force:
-
-# Functional ECOs on the released layout
--include eco/eco.mk
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -103,40 +101,29 @@ floorplan-check: place
 # LEF and Liberty equal to them. The project's own checks run after the
 # sign-off command, whatever its verdict, and the target fails if any of
 # them failed.
-OWN_CHECKS := reset-x floorplan-check equiv measure scan-shift handoff-check
+OWN_CHECKS := reset-x floorplan-check equiv measure scan-shift handoff-check handoff-check-grades \
+              spare-report floorplan-cases handoff-cases gating-phase-mutant-case
 
-.PHONY: layout signoff signoff-base signoff-record
+.PHONY: layout signoff signoff-l signoff-record spare-report floorplan-cases
 layout: synth
 	$(MAKE) flow-final
 
-# Release 3.0 holds two products. The L is release 2.1, release 2.0's
-# layout with ECO 1, signed off by the ECO's configurations (eco/eco.mk) and
-# held to the hashes of its base DEF, ECO DEF and ECO GDS. Gadulka-CSE-R is
-# signed off by its own configurations (gadulka_cse_r/gadulka_cse_r.mk).
-# Both start from ECO 1's patched synthesis, made once here, and then build
-# side by side, each with its log in build/signoff. Every step runs,
-# whatever the others found. signoff-base signs off release 2.0 itself.
-.PHONY: signoff-l
-signoff: eco-synth
+# Release 4.0 holds two products, the L and Gadulka-CSE-R, laid out from one
+# synthesis, made once here. They then build side by side, each with its
+# log in build/signoff, and every step runs, whatever the others found.
+signoff: synth
 	@mkdir -p build/signoff
 	@echo "signoff: the L in build/signoff/l.log, Gadulka-CSE-R in build/signoff/r.log"
 	@status=0; \
-	$(MAKE) -o eco-synth -o eco-sources signoff-l > build/signoff/l.log 2>&1 & l=$$!; \
-	$(MAKE) -o eco-synth -o eco-sources r-signoff > build/signoff/r.log 2>&1 & r=$$!; \
+	$(MAKE) -o synth signoff-l > build/signoff/l.log 2>&1 & l=$$!; \
+	$(MAKE) -o synth r-signoff > build/signoff/r.log 2>&1 & r=$$!; \
 	wait $$l || { echo "signoff: the L failed"; status=1; }; \
 	wait $$r || { echo "signoff: Gadulka-CSE-R failed"; status=1; }; \
-	grep -h '^SIGNOFF \|^signoff: \|^r-own-checks: \|^release21-\|SCAN_SHIFT \|RESET_X \|^equiv: ' \
+	grep -h '^SIGNOFF \|^signoff: \|^r-own-checks: \|SCAN_SHIFT \|RESET_X \|^equiv: ' \
 	    build/signoff/l.log build/signoff/r.log; \
 	exit $$status
 
-signoff-l:
-	@status=0; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) release21-layout || status=1; \
-	$(MAKE) release21-layout-case || status=1; \
-	exit $$status
-
-signoff-base: layout
+signoff-l: layout
 	$(MAKE) handoff-views
 	@status=0; \
 	for config in $(GRADE_CONFIGS); do \
@@ -146,6 +133,13 @@ signoff-base: layout
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+spare-report:
+	$(MAKE) flow-spare-report
+
+floorplan-cases:
+	$(MAKE) flow-check-case
+	$(MAKE) flow-spare-case
 
 # Shift through every chain of the routed netlist
 .PHONY: scan-shift
@@ -163,11 +157,10 @@ signoff-record: layout
 
 .PHONY: ci
 ci:
-	$(MAKE) release21-inputs
-	$(MAKE) release21-inputs-case
 	$(MAKE) function
-	$(MAKE) eco-bench
 	$(MAKE) reset-x
+	$(MAKE) gating-phase-mutant-case
+	$(MAKE) sram-duty-case
 	$(MAKE) place
 	$(MAKE) floorplan-check
 	$(MAKE) equiv-placed
@@ -190,9 +183,8 @@ help:
 	@echo "make early            sign-off constraint check on the placed design"
 	@echo "make reset-x          four-state check that no control output is unknown after reset"
 	@echo "make layout           clock tree, routing, fill and GDS"
-	@echo "make signoff          release 3.0: the L as release 2.1 and Gadulka-CSE-R, both at both speed grades"
-	@echo "make signoff-base     release 2.0: sign-off of the base layout at both speed grades"
-	@echo "make eco-layout       ECO 1 on the base layout (patch, spare cells, routing, final database)"
+	@echo "make signoff          release 4.0: the L and Gadulka-CSE-R, both at both speed grades"
+	@echo "make signoff-l        the L alone: layout, views, sign-off at both grades and own checks"
 	@echo "make handoff          hand-off views of the routed block in build/handoff, and their checks"
 	@echo "make integration-tables  pin, strap and scan chain tables of the integration notes"
 	@echo "make power-breakdown  power and cell area by unit, kind, clock gate and stage"

@@ -64,7 +64,8 @@
       "+test=backpressure +seed=7",
       "+test=ahb +seed=8",
       "+test=core_reset +seed=9",
-      "+test=fabric_reset +seed=10"
+      "+test=fabric_reset +seed=10",
+      "+test=access_error +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

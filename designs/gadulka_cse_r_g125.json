@@ -1,22 +1,22 @@
 {
   "top": "gadulka_cse",
   "files": [
-    "build/eco1/src/rtl/cse_sync.v",
-    "build/eco1/src/rtl/cse_clock_gate.v",
-    "build/eco1/src/rtl/cse_sram_256x128.v",
-    "build/eco1/src/rtl/cse_sram_64x256.v",
-    "build/eco1/src/rtl/cse_counter_file.v",
-    "build/eco1/src/rtl/cse_prefix_sum.v",
-    "build/eco1/src/rtl/cse_quantizer.v",
-    "build/eco1/src/rtl/cse_stage_store.v",
-    "build/eco1/src/rtl/cse_sorted_store.v",
-    "build/eco1/src/rtl/cse_scatter.v",
-    "build/eco1/src/rtl/cse_drain.v",
-    "build/eco1/src/rtl/cse_migrate.v",
-    "build/eco1/src/rtl/cse_sequencer.v",
-    "build/eco1/src/rtl/cse_ahb_regs.v",
-    "build/eco1/src/rtl/cse_cdc.v",
-    "build/eco1/src/rtl/gadulka_cse.v"
+    "rtl/cse_sync.v",
+    "rtl/cse_clock_gate.v",
+    "rtl/cse_sram_256x128.v",
+    "rtl/cse_sram_64x256.v",
+    "rtl/cse_counter_file.v",
+    "rtl/cse_prefix_sum.v",
+    "rtl/cse_quantizer.v",
+    "rtl/cse_stage_store.v",
+    "rtl/cse_sorted_store.v",
+    "rtl/cse_scatter.v",
+    "rtl/cse_drain.v",
+    "rtl/cse_migrate.v",
+    "rtl/cse_sequencer.v",
+    "rtl/cse_ahb_regs.v",
+    "rtl/cse_cdc.v",
+    "rtl/gadulka_cse.v"
   ],
   "inc": [],
   "clocks": [
@@ -46,11 +46,11 @@
   "bench": {
     "top": "gadulka_cse_tb",
     "files": [
-      "build/eco1/src/model/cse_model.sv",
-      "build/eco1/src/tb/gadulka_cse_tb.sv"
+      "model/cse_model.sv",
+      "tb/gadulka_cse_tb.sv"
     ],
     "inc": [
-      "build/eco1/src/tb"
+      "tb"
     ],
     "timescale": "1ns/1ps",
     "seconds": 40,
@@ -69,7 +69,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco1/src/model/cse_model.sv",
+  "model": "model/cse_model.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram7_64x256"

@@ -14,9 +14,9 @@ export DESIGN_NAME     = gadulka_cse
 export DESIGN_NICKNAME = gadulka_cse
 export PLATFORM        = asap7
 
-# The derivative is laid out from ECO 1's patched synthesis. Its flow.mk
+# The derivative is laid out from the L's synthesis. Its flow.mk
 # passes the netlist and the constraints on the command line.
-export SYNTH_NETLIST_FILES ?= $(REPO_DIR)/build/eco1/synth/gadulka_cse.synth.v
+export SYNTH_NETLIST_FILES ?= $(REPO_DIR)/build/synth/gadulka_cse.synth.v
 export SDC_FILE            ?= $(REPO_DIR)/constraints/gadulka_cse.func.sdc
 
 # RVT and LVT come from synthesis, SLVT only from repair. The first one named

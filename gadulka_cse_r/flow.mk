@@ -18,8 +18,8 @@ FLOW_STAMPS   = $(FLOW_BUILD)/stamps
 SHELL        := /bin/bash
 PYTHON       ?= python3
 
-# ECO 1's patched synthesis, made by the top make file (make eco-synth)
-FLOW_NETLIST ?= $(FLOW_REPO)/build/eco1/synth/gadulka_cse.synth.v
+# The L's synthesis, made by the top make file (make synth)
+FLOW_NETLIST ?= $(FLOW_REPO)/build/synth/gadulka_cse.synth.v
 FLOW_SDC     ?= $(FLOW_REPO)/constraints/gadulka_cse.func.sdc
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_VIEWER  ?= openroad

@@ -11,8 +11,8 @@ R_BUILD   := build/gadulka_cse_r
 
 .PHONY: r-place r-floorplan-check r-early r-trial r-layout r-views r-signoff r-signoff-record r-own-checks
 
-# ECO 1's patched sources and synthesis come first
-r-place: eco-synth
+# The L's synthesis comes first
+r-place: synth
 	$(R_MAKE) r-place
 
 r-floorplan-check: r-place
@@ -61,17 +61,17 @@ r-own-checks:
 	done; \
 	exit $$status
 
-# The patched RTL, which the derivative shares with ECO 1
-r-reset-x: eco-sources
-	$(MAKE) reset-x RESET_X_RTL="$(ECO_RTL_FILES)" RESET_X_DIR=$(R_BUILD)/verif/reset_x
+# The RTL, which the derivative shares with the L
+r-reset-x:
+	$(MAKE) reset-x RESET_X_DIR=$(R_BUILD)/verif/reset_x
 
-# The placed and the final netlist against the patched RTL. The L's
-# placement is not a prerequisite here.
-r-equiv: eco-synth
+# The placed and the final netlist against the RTL. The L's placement is
+# not a prerequisite here.
+r-equiv: synth
 	@mkdir -p $(R_BUILD)/equiv/placed $(R_BUILD)/equiv/final
-	$(MAKE) -o place equiv-placed EQUIV_DESIGN=designs/gadulka_cse_r.json EQUIV_SYNTH=$(ECO_NETLIST) \
+	$(MAKE) -o place equiv-placed EQUIV_DESIGN=designs/gadulka_cse_r.json EQUIV_SYNTH=build/synth/$(TOP).synth.v \
 	    EQUIV_BUILD=$(R_BUILD)/equiv/placed EQUIV_PLACED=$(R_RESULTS)/3_place.odb
-	$(MAKE) -o place equiv-placed EQUIV_DESIGN=designs/gadulka_cse_r.json EQUIV_SYNTH=$(ECO_NETLIST) \
+	$(MAKE) -o place equiv-placed EQUIV_DESIGN=designs/gadulka_cse_r.json EQUIV_SYNTH=build/synth/$(TOP).synth.v \
 	    EQUIV_BUILD=$(R_BUILD)/equiv/final EQUIV_PLACED=$(R_RESULTS)/6_final.odb
 
 r-scan-shift:

@@ -5,11 +5,11 @@
 include = ["signoff/gadulka_cse_r.limits.toml", "signoff/gadulka_cse_r.power.toml"]
 design  = "designs/gadulka_cse_r.json"
 
-# Gadulka-CSE-R is laid out from ECO 1's patched synthesis in a build
+# Gadulka-CSE-R is laid out from the L's synthesis in a build
 # folder of its own. A run may judge a saved copy: -D layout=DIR
 [vars]
 layout    = "build/gadulka_cse_r/flow"
-synthesis = "build/eco1/synth"
+synthesis = "build/synth"
 
 [files]
 synth = "$synthesis/gadulka_cse.synth.v"
