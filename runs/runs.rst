@@ -115,6 +115,7 @@ not give. Each run has a record in this folder.
    89  Release 3.0 clone, L 1.0       signoff  +218.7    0          +6.1    -        0     8,164     r25_release30.rst
    90  Release 3.0 clone, R 1.25      signoff  +29.5     0          +6.4    -        0     8,200     r25_release30.rst
    91  Release 3.0 clone, R 1.0       signoff  +229.5    0          +6.4    -        0     8,200     r25_release30.rst
+   92  SRAM duty, ungated RTL         sim      -         -          -       -        -     -         r26_sram_duty.rst
    === ============================== ======== ========= ========== ======= ======== ===== ========= ===================
 
 Runs 78 to 87 are those of Gadulka-CSE-R (R), the rectangular derivative,
@@ -129,6 +130,9 @@ which stopped at the power recovery, is that of global route. The layouts
 of the clock-tree record (A to D, "Clock Tree Skew at the 1.25 GHz Grade")
 and of the correlation record (C1 and C2) were made on branches of their
 own and are named in those records only.
+
+Run 92 is a simulation of the workload bench run on the RTL before the
+SRAM clock gates, at both grades' periods, and has no layout figures.
 
 The record "Runs 32 and 33: Power and Cell-Area Breakdown" breaks down the
 power and cell area of run 32's layout as signed off in run 33, and adds no
