@@ -92,8 +92,9 @@ The block is built from the modules below, one module per file.
    ``cse_sequencer``         Phase control, overflow detection and the step's status.
    ``cse_ahb_regs``          AHB-Lite slave, working, link and status registers.
    ``cse_cdc``               Configuration and status transfers and the set request level.
-   ``cse_sram_256x128``      Wrapper of the 256x128 macro.
-   ``cse_sram_64x256``       Wrapper of the 64x256 macro.
+   ``cse_sram_256x128``      Wrapper of the 256x128 macro, with its clock gate and read
+                             capture.
+   ``cse_sram_64x256``       Wrapper of the 64x256 macro, with its clock gate.
    ``cse_clock_gate``        Wrapper of the integrated clock gate cell.
    ``cse_sync``              Wrapper of the two-flop synchronizer.
    ========================= ==================================================================
@@ -276,6 +277,66 @@ banks. The conflict counts of random orders are given in section 9.1.
 Face f (``eg_face``) uses the ten words 10f to 10f+9 of the 64x256 macro as a
 circular buffer. Words 60 to 63 are not used.
 
+4.3 SRAM clock gates
+--------------------
+
+Each wrapper clocks its macro through a clock gate of its own, the instance
+``macro_gate`` of ``cse_clock_gate``, whose gated clock drives the macro's
+``clk`` pin. The gate opens on the wrapper's ``clock_enable`` input, which the
+unit that drives the macro forms from its own registers through a few gates.
+The enable is therefore settled early in the cycle, and it is high in every
+cycle in which the macro's ``ce`` is high. ``ce``, ``we``, the address and the
+write data are the same as without the gate. The read capture of the 256x128
+wrapper keeps its own gate (``capture_gate``) on ``clk``. The 64x256 macro's
+read data is registered in the egress buffer slots of ``cse_migrate`` (section
+3.6).
+
+The enable of each macro is the OR of the terms below. In the table,
+``reads_left`` of the scatter is ``started & (issue_index != pair_total)`` and
+``reads_left`` of the drain is ``counts_final & ~issue_done``.
+
+.. table:: SRAM clock enables
+
+   ============================ ====== ======================================= ==================================
+   Macros                       Access Term                                    Registers
+   ============================ ====== ======================================= ==================================
+   ``u_stage.bank0``, ``bank2`` Write  ``intake_mode & slot_valid[0]``, with   ``intake_mode`` (sequencer),
+                                       ``even_upper`` 0 for bank 0 and 1 for   ``slot_valid``, ``even_upper``
+                                       bank 2                                  (``cse_stage_store``)
+   ``u_stage.bank1``, ``bank3`` Write  ``intake_mode & slot_valid[1]``, with   ``intake_mode`` (sequencer),
+                                       ``odd_upper`` 0 for bank 1 and 1 for    ``slot_valid``, ``odd_upper``
+                                       bank 3                                  (``cse_stage_store``)
+   ``u_stage.bank0``, ``bank1`` Read   Scatter ``reads_left``, with            ``started``, ``issue_index``,
+                                       ``issue_index[0]`` 0                    ``pair_total`` (``cse_scatter``)
+   ``u_stage.bank2``, ``bank3`` Read   Scatter ``reads_left``, with            ``started``, ``issue_index``,
+                                       ``issue_index[0]`` 1                    ``pair_total`` (``cse_scatter``)
+   ``u_sorted.bank0`` to        Write  ``write_enable[b]`` of bank b           Crossbar register
+   ``bank3``                                                                   ``write_enable`` (``cse_scatter``)
+   ``u_sorted.bank0`` to        Read   Drain ``reads_left``                    ``counts_final`` (``cse_scatter``),
+   ``bank3``                                                                   ``issue_done`` (``cse_drain``)
+   ``u_migrate.fifo_ram``       Write  ``write_go``, a word in the queue       ``queue_count`` (``cse_migrate``)
+   ``u_migrate.fifo_ram``       Read   A face with ``has_words`` set, and      ``has_words`` of each face,
+                                       ``buffer_room``                         ``read_pending``,
+                                                                               ``buffer_count`` (``cse_migrate``)
+   ============================ ====== ======================================= ==================================
+
+The staging read terms come from the scatter's issue registers and not from
+the sequencer's phase, because the first staging reads are issued during the
+last cycles of PREFIX (section 3.4). The sorted read term is taken from
+registers ahead of the drain's issue decision, which arrives too late in the
+cycle for a clock gate. The write terms and the FIFO macro's read term follow
+the accesses cycle by cycle. The staging and sorted read terms stay high
+through a step's reads of the store, so those banks are also clocked in the
+cycles between reads. Each ``ce`` implies its enable for any values of the
+registers, so the relation holds before reset as well.
+
+The test enable of every SRAM clock gate is ``scan_en`` (section 5.2).
+
+Each wrapper holds an assertion, checked at every rising edge of ``clk`` in
+every testbench run, that fails a cycle with ``test_enable`` at 0, ``ce`` at 1
+and ``clock_enable`` not at 1. Its message names the wrapper module, and the
+simulator adds the instance.
+
 5. Clocks, resets and modes
 ===========================
 
@@ -308,6 +369,12 @@ Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``fclk`` registers,
 so no chain crosses a clock domain and no lockup latch is needed. The two stages
 of every synchronizer are adjacent in their chain, and no chain ends on a first
 stage. The flow writes the chain order.
+
+The SRAM clock gates take ``scan_en`` as their test enable, as every other gate
+does, so the macros are clocked in shift and are read or written wherever the
+shifting registers drive ``ce`` and ``we``. No logic blocks these accesses,
+because no macro is observed by scan, the block is reset after a scan test and
+every step writes a macro's words before it reads them.
 
 5.3 Resets
 ----------
@@ -472,10 +539,11 @@ gated clock, so the gate takes the place of its load multiplexer.
 Registers that hold their value in most cycles are gated. In the release 1.1
 power report (TT, activity of the sustained workload run, run 33) an ungated
 flop that rarely loads drew 1.15 to 1.2 uW, almost all of it at its clock pin,
-against 0.23 to 0.4 uW behind a gate. The block has 169 gates. The input
-register, the quantizer stages and configuration copies, the staging and
-scatter registers, the SRAM read captures, the drain output buffer and the
-active set use 30 of them, and the register groups below use the other 139.
+against 0.23 to 0.4 uW behind a gate. The block has 178 gates. Nine of them
+clock the SRAM macros (section 4.3). The input register, the quantizer stages
+and configuration copies, the staging and scatter registers, the SRAM read
+captures, the drain output buffer and the active set use 30, and the register
+groups below use the other 139.
 
 .. table:: Gated register groups
 

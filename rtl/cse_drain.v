@@ -23,6 +23,7 @@ module cse_drain #(
 
     // sorted store
     output wire [3:0]           read_enable,
+    output wire                 reads_left,
     output wire [7:0]           read_address,
     input  wire [511:0]         read_data,
 
@@ -231,6 +232,10 @@ module cse_drain #(
     endgenerate
 
     assign read_address = record[9:2];
+
+    // Sorted bank clock enable. It is taken from registers, because the
+    // issue decision above arrives too late for a clock gate.
+    assign reads_left = counts_final & ~issue_done;
 
     // -----------------------------------------------------------------------
     // Cell queue

@@ -217,13 +217,20 @@ module cse_migrate #(
     wire [5:0]   ram_addr = write_go ? write_addr : read_addr;
     wire [255:0] ram_rdata;
 
+    // The macro clock opens for a queued word or for a face with words and
+    // room in the egress buffer. Both come from registers, without the
+    // round robin, so that the enable settles early in the cycle.
+    wire         ram_clock_enable = write_go | ((|nonempty) & buffer_room);
+
     cse_sram_64x256 fifo_ram (
-        .clk   (clk),
-        .ce    (ram_ce),
-        .we    (ram_we),
-        .addr  (ram_addr),
-        .wdata (queue_data[queue_read * 256 +: 256]),
-        .rdata (ram_rdata)
+        .clk          (clk),
+        .test_enable  (test_enable),
+        .clock_enable (ram_clock_enable),
+        .ce           (ram_ce),
+        .we           (ram_we),
+        .addr         (ram_addr),
+        .wdata        (queue_data[queue_read * 256 +: 256]),
+        .rdata        (ram_rdata)
     );
 
     // One gate for the whole table, since a write sets a single bit.

@@ -14,6 +14,7 @@ module cse_scatter (
     output wire         read_issue,
     output wire [8:0]   read_pair,
     output wire         read_second,
+    output wire         reads_left,
     output wire         consume,
     output wire         consume_second,
     output reg  [1:0]   select_lower,
@@ -64,6 +65,9 @@ module cse_scatter (
     assign read_pair = issue_index[8:0];
     assign read_second = {issue_index, 1'b1} < resident_count;
     assign consume_second = {consume_index, 1'b1} < resident_count;
+
+    // Staging clock enable, from registers, open while reads remain
+    assign reads_left = started & (issue_index != pair_total);
 
     // The quantizer lanes take the pair from banks 0/1 or 2/3, chosen by
     // registers of their own that track the consumed pair.

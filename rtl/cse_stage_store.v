@@ -24,6 +24,7 @@ module cse_stage_store (
     input  wire         read_issue,
     input  wire [8:0]   read_pair,
     input  wire         read_second,
+    input  wire         reads_left,
     output wire [511:0] read_data
 );
 
@@ -86,44 +87,58 @@ module cse_stage_store (
     wire [7:0] even_address = intake_mode ? even_word : read_pair[8:1];
     wire [7:0] odd_address = intake_mode ? odd_word : read_pair[8:1];
 
+    // Clock enables, from registers only. The read terms follow the
+    // scatter's own issue registers, which start before the sequencer
+    // leaves the prefix sum, and read_pair[0] is its issue_index[0].
+    wire       write_lower_even = write_even & ~even_upper;
+    wire       write_upper_even = write_even & even_upper;
+    wire       write_lower_odd = write_odd & ~odd_upper;
+    wire       write_upper_odd = write_odd & odd_upper;
+    wire       reads_lower = reads_left & ~read_pair[0];
+    wire       reads_upper = reads_left & read_pair[0];
+
     cse_sram_256x128 bank0 (
-        .clk         (clk),
-        .test_enable (test_enable),
-        .ce          ((write_even & ~even_upper) | read_lower),
-        .we          (intake_mode),
-        .addr        (even_address),
-        .wdata       (even_record),
-        .rdata       (read_data[127:0])
+        .clk          (clk),
+        .test_enable  (test_enable),
+        .clock_enable (write_lower_even | reads_lower),
+        .ce           ((write_even & ~even_upper) | read_lower),
+        .we           (intake_mode),
+        .addr         (even_address),
+        .wdata        (even_record),
+        .rdata        (read_data[127:0])
     );
 
     cse_sram_256x128 bank1 (
-        .clk         (clk),
-        .test_enable (test_enable),
-        .ce          ((write_odd & ~odd_upper) | (read_lower & read_second)),
-        .we          (intake_mode),
-        .addr        (odd_address),
-        .wdata       (odd_record),
-        .rdata       (read_data[255:128])
+        .clk          (clk),
+        .test_enable  (test_enable),
+        .clock_enable (write_lower_odd | reads_lower),
+        .ce           ((write_odd & ~odd_upper) | (read_lower & read_second)),
+        .we           (intake_mode),
+        .addr         (odd_address),
+        .wdata        (odd_record),
+        .rdata        (read_data[255:128])
     );
 
     cse_sram_256x128 bank2 (
-        .clk         (clk),
-        .test_enable (test_enable),
-        .ce          ((write_even & even_upper) | read_upper),
-        .we          (intake_mode),
-        .addr        (even_address),
-        .wdata       (even_record),
-        .rdata       (read_data[383:256])
+        .clk          (clk),
+        .test_enable  (test_enable),
+        .clock_enable (write_upper_even | reads_upper),
+        .ce           ((write_even & even_upper) | read_upper),
+        .we           (intake_mode),
+        .addr         (even_address),
+        .wdata        (even_record),
+        .rdata        (read_data[383:256])
     );
 
     cse_sram_256x128 bank3 (
-        .clk         (clk),
-        .test_enable (test_enable),
-        .ce          ((write_odd & odd_upper) | (read_upper & read_second)),
-        .we          (intake_mode),
-        .addr        (odd_address),
-        .wdata       (odd_record),
-        .rdata       (read_data[511:384])
+        .clk          (clk),
+        .test_enable  (test_enable),
+        .clock_enable (write_upper_odd | reads_upper),
+        .ce           ((write_odd & odd_upper) | (read_upper & read_second)),
+        .we           (intake_mode),
+        .addr         (odd_address),
+        .wdata        (odd_record),
+        .rdata        (read_data[511:384])
     );
 
 endmodule

@@ -306,6 +306,7 @@ module gadulka_cse #(
     wire         read_issue;
     wire [8:0]   read_pair;
     wire         read_second;
+    wire         staging_reads_left;
     wire [3:0]   write_enable;
     wire [31:0]  write_address;
     wire [511:0] write_data;
@@ -326,6 +327,7 @@ module gadulka_cse #(
         .read_issue   (read_issue),
         .read_pair    (read_pair),
         .read_second  (read_second),
+        .reads_left   (staging_reads_left),
         .read_data    (staged_data)
     );
 
@@ -339,6 +341,7 @@ module gadulka_cse #(
         .read_issue     (read_issue),
         .read_pair      (read_pair),
         .read_second    (read_second),
+        .reads_left     (staging_reads_left),
         .consume        (consume),
         .consume_second (consume_second),
         .select_lower   (select_lower),
@@ -362,6 +365,7 @@ module gadulka_cse #(
     // -----------------------------------------------------------------------
 
     wire [3:0]   read_enable;
+    wire         sorted_reads_left;
     wire [7:0]   read_address;
     wire [511:0] read_data;
 
@@ -372,6 +376,7 @@ module gadulka_cse #(
         .write_address (write_address),
         .write_data    (write_data),
         .read_enable   (read_enable),
+        .reads_left    (sorted_reads_left),
         .read_address  (read_address),
         .read_data     (read_data)
     );
@@ -392,6 +397,7 @@ module gadulka_cse #(
         .cell_select   (cell_select),
         .cell_end      (read0),
         .read_enable   (read_enable),
+        .reads_left    (sorted_reads_left),
         .read_address  (read_address),
         .read_data     (read_data),
         .fp_valid      (fp_valid),
