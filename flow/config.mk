@@ -102,6 +102,10 @@ export SCAN_CHAINS = 16
 export SYNC_FIRST_STAGE  = stage1
 export SYNC_SECOND_STAGE = stage2
 
+# Each SRAM's clock gate is fixed beside the macro's clock pin before the
+# timing-driven placement, which then places the enable logic around it.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sram_gates.tcl
+
 # Port buffers are put next to their pins before legalization
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 

@@ -109,46 +109,75 @@ proc capture_registers {inst} {
 # SRAM clock joins
 # ---------------------------------------------------------------------------
 
-# Each SRAM gets a buffer of the tree's cell next to its clock pin, fed
-# through a second one at a tap on the ungated tree net that brings the pin
-# closest to the mean arrival at the registers that capture the SRAM's read
-# data. Hanging the pin on a leaf directly gave wires of up to 140 um and
-# arrivals 36 to 118 ps late, since the capturing registers sit behind
-# clock gates and the nearest ungated leaves can be far off. Of the 48 tree
-# nets nearest to the pin's buffer, the 10 whose source arrival, buffers and
-# wire predict the best match at SS are tried with the timer, and the one
-# whose worse miss of late arrival at SS and early arrival at FF is least
-# is kept. The long wire delays the pin relatively more at FF.
+# Each SRAM is clocked through its own clock gate, fixed beside the macro's
+# clock pin (sram_gates.tcl). The gate's clock comes from a tap buffer on
+# the ungated tree net that brings the macro pin closest to the mean
+# arrival at the registers that capture the SRAM's read data, over the long
+# wire, and the gate drives the pin through a buffer of the tree's cell.
+# So neither does the small gate drive the long wire, nor does it drive the
+# macro pin, whose slew index ends at 227 ps. Hanging the pin on a leaf
+# directly gave wires of up to 140 um and arrivals 36 to 118 ps late, since
+# the capturing registers sit behind clock gates and the nearest ungated
+# leaves can be far off.
 #
-# The tap buffer stands beside the net's pin nearest to the SRAM and drives
-# the long wire, so the balanced tree net takes one more input and nothing
-# else. Without it, the pin's buffer hung wires of up to 162 um on nets that
-# the tree builder had already balanced, and the clock gates and registers
-# behind them came 8 to 18 ps late.
+# Of the 48 tree nets nearest to the gate, and the 16 nearest that drive
+# tree buffers, the 10 whose source arrival, buffers, gate and wire predict
+# the best match at SS are tried with the timer, and the one whose worse
+# miss of late arrival at SS and early arrival at FF is least is kept. The
+# gate adds about 40 ps at SS, which a leaf near the macro may not absorb,
+# so the tap can be one tree level up. The long wire delays the pin
+# relatively more at FF.
+#
+# The tap buffer stands beside the net's pin nearest to the gate, so the
+# balanced tree net takes one more input and nothing else. Without it, the
+# pin's buffer hung wires of up to 162 um on nets that the tree builder had
+# already balanced, and the clock gates and registers behind them came 8 to
+# 18 ps late.
 proc place_at_tap {buffer tap} {
     set master [$buffer getMaster]
     lassign $tap x y
     $buffer setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
 }
 
+proc drives_tree_buffer {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set buffer_delay  25.0
+set gate_delay    40.0
 set wire_delay    0.3
 set trials        10
 set nearest       48
+set nearest_trunk 16
 
 estimate_parasitics -placement
 
 set tree_of {}
 set joined  0
-foreach inst [$block getInsts] {
-    set property [odb::dbStringProperty_find $inst sram_clock_net]
+foreach gate [$block getInsts] {
+    set property [odb::dbStringProperty_find $gate sram_clock_net]
     if {$property eq "NULL"} {
         continue
     }
     set port [$property getValue]
     if {![dict exists $tree_of $port]} {
         dict set tree_of $port [ungated_nets $block $port]
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    set inst ""
+    foreach iterm [$gated getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set inst [$iterm getInst]
+        }
+    }
+    if {$inst eq ""} {
+        utl::error FLW 57 "gate [$gate getName] clocks no macro"
     }
 
     set capture [capture_registers $inst]
@@ -164,7 +193,7 @@ foreach inst [$block getInsts] {
     set target [expr {$sum / [llength $capture]}]
     set early_target [expr {$early_sum / [llength $capture]}]
 
-    # Buffer beside the pin, on the side where the pins face
+    # Buffer between the gate and the pin, on the side where the pins face
     set clock_pin [$inst findITerm clk]
     lassign [iterm_location $clock_pin] pin_x pin_y
     set side [expr {[$inst getOrient] in {MY R180} ? 1 : -1}]
@@ -176,18 +205,22 @@ foreach inst [$block getInsts] {
     $buffer setPlacementStatus PLACED
     set pin_net [odb::dbNet_create $block "sram_clock_$joined"]
     $pin_net setSigType CLOCK
+    $clock_pin disconnect
     [$buffer findITerm Y] connect $pin_net
     $clock_pin connect $pin_net
+    [$buffer findITerm A] connect $gated
+    $gated setSigType CLOCK
 
-    # Tap buffer, which drives the wire to the pin's buffer
+    # Tap buffer, which drives the wire to the gate
     set tap_name   "sram_clock_buffer_${joined}_tap"
     set tap_buffer [odb::dbInst_create $block $buffer_master $tap_name]
     $tap_buffer setPlacementStatus PLACED
     set wire_net [odb::dbNet_create $block "sram_clock_wire_$joined"]
     $wire_net setSigType CLOCK
     [$tap_buffer findITerm Y] connect $wire_net
-    [$buffer findITerm A] connect $wire_net
+    [$gate findITerm CLK] connect $wire_net
     set input [$tap_buffer findITerm A]
+    lassign [iterm_location [$gate findITerm CLK]] gate_x gate_y
 
     # Candidates by distance to the net's nearest pin, then by prediction
     set candidates {}
@@ -199,18 +232,20 @@ foreach inst [$block getInsts] {
         set distance ""
         foreach iterm [$net getITerms] {
             lassign [iterm_location $iterm] x y
-            set span [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+            set span [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
             if {$distance eq "" || $span < $distance} {
                 set distance $span
                 set tap [list $x $y]
             }
         }
-        lappend candidates [list $distance $net [late_arrival $driver] $tap]
+        lappend candidates [list $distance $net [late_arrival $driver] $tap [drives_tree_buffer $net]]
     }
-    set candidates [lrange [lsort -real -index 0 $candidates] 0 [expr {$nearest - 1}]]
+    set candidates [lsort -real -index 0 $candidates]
+    set trunk [lrange [lsearch -all -inline -exact -index 4 $candidates 1] 0 [expr {$nearest_trunk - 1}]]
+    set candidates [lsort -unique [concat [lrange $candidates 0 [expr {$nearest - 1}]] $trunk]]
     set candidates [lrange [lsort -real -index 0 [lmap candidate $candidates {
         lassign $candidate distance - source
-        set predicted [expr {$source + 2 * $buffer_delay + $wire_delay * $distance / $dbu}]
+        set predicted [expr {$source + 2 * $buffer_delay + $gate_delay + $wire_delay * $distance / $dbu}]
         list [expr {abs($predicted - $target)}] {*}$candidate
     }]] 0 [expr {$trials - 1}]]
 
@@ -233,6 +268,7 @@ foreach inst [$block getInsts] {
     $input connect $net
     set_dont_touch [get_cells $tap_name]
     set_dont_touch [get_cells $name]
+    $gate setDoNotTouch 1
     odb::dbProperty_destroy $property
     incr joined
     puts [format "cts: %-28s from %-24s %6.1f um, pin %6.1f ps (%+.1f), early %6.1f ps (%+.1f), %d capture registers" \
@@ -240,7 +276,7 @@ foreach inst [$block getInsts] {
               $early [expr {$early - $early_target}] [llength $capture]]
 }
 if {$joined == 0} {
-    utl::error FLW 54 "no SRAM clock pin was taken off before the tree"
+    utl::error FLW 54 "no SRAM clock gate was taken off before the tree"
 }
 global_connect
 

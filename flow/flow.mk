@@ -51,7 +51,7 @@ endef
 FLOW_FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_REPO)/constraints/grade.mk $(FLOW_SOURCE)/power_sources.tcl \
                         $(addprefix $(FLOW_SOURCE)/,config.mk flow.mk floorplan.tcl scan_swap.tcl macros.tcl pdn.tcl pins.tcl)
 FLOW_PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.sha $(FLOW_SOURCE)/scan_stitch.tcl $(FLOW_SOURCE)/port_buffers.tcl \
-                        $(FLOW_SOURCE)/spare_cells.tcl
+                        $(FLOW_SOURCE)/spare_cells.tcl $(FLOW_SOURCE)/sram_gates.tcl
 FLOW_REPORT_INPUTS    = $(FLOW_STAMPS)/place.sha $(FLOW_SOURCE)/place_report.tcl $(FLOW_REPO)/scripts/layout_image.tcl
 
 $(eval $(call flow_stamp,floorplan,$(FLOW_FLOORPLAN_INPUTS) $(abspath $(KIT_FILES))))
@@ -137,9 +137,10 @@ FLOW_TRIAL = $(FLOW_BUILD)/trial
 flow-place-repair: flow-place
 	@mkdir -p $(FLOW_TRIAL)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SOURCE)/place_repair.tcl RUN_LOG_NAME_STEM=3_8_place_repair \
-	    PLACE_REPAIR_MARGIN=$(KIT_SETUP_MARGIN_PLACE) PLACE_REPAIR_OUT=$(FLOW_TRIAL)/place_repair.endpoints.txt
+	    PLACE_REPAIR_MARGIN=$(KIT_SETUP_MARGIN_PLACE) PLACE_REPAIR_OUT=$(FLOW_TRIAL)/place_repair.endpoints.txt \
+	    PLACE_REPAIR_GATES=$(FLOW_TRIAL)/place_repair.gates.txt
 	$(PYTHON) $(FLOW_REPO)/scripts/path_classes.py $(FLOW_TRIAL)/place_repair.endpoints.txt \
 	    --target $(KIT_SETUP_MARGIN_PLACE) --band 40 > $(FLOW_TRIAL)/place_repair.classes.txt
-	cat $(FLOW_TRIAL)/place_repair.classes.txt
+	cat $(FLOW_TRIAL)/place_repair.classes.txt $(FLOW_TRIAL)/place_repair.gates.txt
 
 include $(FLOW_SOURCE)/route.mk

@@ -41,3 +41,30 @@ with_output_to_variable paths {
 set channel [open $out.paths w]
 puts $channel $paths
 close $channel
+
+# Clock-gating setup of each SRAM's own gate at SS
+if {[info exists ::env(PLACE_REPAIR_GATES)]} {
+    set channel [open $::env(PLACE_REPAIR_GATES) w]
+    puts $channel [format "%-28s %-40s %9s  %s" sram "clock gate" "slack ps" startpoint]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set gate ""
+        foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate eq ""} {
+            utl::error FLW 66 "SRAM [$inst getName] has no clock gate of its own"
+        }
+        set path [lindex [find_timing_paths -to [sta::db_to_sta_pin [$gate findITerm ENA]] -path_delay max -corner slow] 0]
+        if {$path eq ""} {
+            utl::error FLW 67 "enable of clock gate [$gate getName] is not timed"
+        }
+        puts $channel [format "%-28s %-40s %9.1f  %s" [$inst getName] [$gate getName] \
+                           [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+    }
+    close $channel
+}

@@ -146,4 +146,70 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# ---------------------------------------------------------------------------
+# SRAM clock gates
+# ---------------------------------------------------------------------------
+
+# Each SRAM's own gate, found back from the macro pin through the pin
+# buffer, with its clock arrival and the enable's setup (slow corner) or
+# hold (fast corner) slack and startpoint.
+proc net_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+            return [$candidate getInst]
+        }
+    }
+    return ""
+}
+
+set check [expr {$corner eq "fast" ? "min" : "max"}]
+set header [format "%-6s %-6s %-28s %-40s %9s %9s  %s" gate corner sram "clock gate" "clock ps" "$check ps" startpoint]
+puts $table $header
+puts $header
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set iterm [$inst findITerm clk]
+    set gate ""
+    for {set depth 0} {$depth < 3} {incr depth} {
+        set driver [net_driver $iterm]
+        if {$driver eq ""} {
+            break
+        }
+        set cell [[$driver getMaster] getName]
+        if {[string match ICG* $cell]} {
+            set gate $driver
+            break
+        }
+        if {![string match BUF* $cell]} {
+            break
+        }
+        set iterm [$driver findITerm A]
+    }
+    if {$gate eq ""} {
+        fail "SRAM [$inst getName] has no clock gate of its own"
+    }
+    set clock_pin [sta::db_to_sta_pin [$gate findITerm CLK]]
+    set clock_arrival [arrival $clock_pin]
+    if {$clock_arrival eq ""} {
+        fail "clock gate [$gate getName] of SRAM [$inst getName] is not on a tree"
+    }
+    set path [find_timing_paths -to [sta::db_to_sta_pin [$gate findITerm ENA]] -path_delay $check]
+    if {[llength $path] == 0} {
+        fail "enable of clock gate [$gate getName] is not timed"
+    }
+    set path [lindex $path 0]
+    set slack [get_property $path slack]
+    set start [get_full_name [get_property $path startpoint]]
+    set line [format "%-6s %-6s %-28s %-40s %9.1f %9.1f  %s" gate $corner [$inst getName] [$gate getName] \
+                  $clock_arrival $slack $start]
+    puts $table $line
+    puts $line
+}
+
 close $table

@@ -13,6 +13,7 @@ import sys
 
 # First match wins. Patterns are on the endpoint's instance or port name.
 CLASSES = [
+    ("SRAM clock gate enables",       r"\.macro_gate\."),
     ("quantizer multiply-accumulate", r"^u_quant\d\."),
     ("counter-file loop",             r"^u_counters\."),
     ("prefix sum",                    r"^u_prefix\."),
