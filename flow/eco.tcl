@@ -61,6 +61,16 @@ foreach marker $real {
     puts "eco:   [marker_text $marker]"
 }
 
+# Extraction keeps no parasitics of a layout with a short, so the markers
+# are rerouted before timing is first measured. A short between eg_data[21]
+# and its neighbour at the die edge stopped the stage there (run 99).
+set rounds_used 0
+set changed 0
+marker_rounds
+if {$rounds_used > 0} {
+    set changed 1
+}
+
 # Budgets follow the mean clock arrival with the tree built, so the
 # constraints are read once the extracted wires are in.
 extract
@@ -69,15 +79,6 @@ read_sdc $::env(BLOCK_SDC)
 set scan_reference [at_mean_arrival clk]
 set timing_before [measure]
 set timing $timing_before
-
-set rounds_used 0
-set changed 0
-marker_rounds
-if {$rounds_used > 0} {
-    set changed 1
-    extract
-    set timing [measure]
-}
 
 set repaired [violations $timing]
 set cells_added 0

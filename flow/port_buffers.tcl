@@ -14,7 +14,11 @@ set die   [$block getDieArea]
 
 # An input that reaches its logic without a lone buffer or inverter gets a
 # buffer, so that every input port keeps one. Clock ports feed their trees
-# instead.
+# instead. The buffer is held from here on, so it is sized for the cone it
+# drives: a BUFx2 added to fp_ready, whose buffer the placement repair had
+# taken out, kept 35.6 ps and its weak edge through every later repair, and
+# the drain's output buffer missed setup by 44 ps after the tree (run 96).
+# Repair had sized the same port's buffer to BUFx6f on release 3.0's layout.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -36,7 +40,7 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set name [string map {[ _ ] _} [$bterm getName]]
-    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${name}_port_buffer \
+    insert_buffer -net [$net getName] -buffer_cell BUFx6f_ASAP7_75t_L -buffer_name ${name}_port_buffer \
         -net_name ${name}_buffered
     incr added
 }
