@@ -78,9 +78,9 @@ below. Positions are the lower left corners in um.
    Sorted bank 1  ``u_sorted.bank1``     (28.944, 128.208)  MY          East
    Sorted bank 3  ``u_sorted.bank3``     (28.944, 43.200)   MY          East
    Face FIFO      ``u_migrate.fifo_ram`` (57.888, 0.000)    MY          East
-   Staging bank 0 ``u_stage.bank0``      (102.384, 128.208) MY          East
-   Staging bank 1 ``u_stage.bank1``      (102.384, 43.200)  MY          East
-   Staging bank 2 ``u_stage.bank2``      (143.424, 128.208) R0          West
+   Staging bank 0 ``u_stage.bank0``      (102.384, 128.208) R0          West
+   Staging bank 2 ``u_stage.bank2``      (102.384, 43.200)  R0          West
+   Staging bank 1 ``u_stage.bank1``      (143.424, 128.208) R0          West
    Staging bank 3 ``u_stage.bank3``      (143.424, 43.200)  R0          West
    ============== ====================== ================== =========== ========
 
@@ -130,6 +130,61 @@ Where two macros share more than half of a macro's height across a channel
 of under 13 um, a soft blockage over the shared height keeps other logic out
 of it, as on the L. The FIFO shares only 3.6 um with its neighbours, so its
 channels stay open.
+
+3.1 Staging registers
+---------------------
+
+Each staging bank captures its read data in a register of its wrapper
+(``u_stage.bankN.read_data``), which feeds the quantizer lane of its column:
+banks 0 and 2 feed ``u_quant0``, banks 1 and 3 ``u_quant1``. Left alone, the
+placer drew these registers towards the quantizers and the scatter unit, up
+to 85 um from the banks' read pins. Before global placement,
+``gadulka_cse_r/stage_regions.tcl`` therefore puts the capture registers of
+each bank in a region along its column's pin edge, over the height of the
+bank's read pins and wide enough for the registers at 50% density
+(``STAGE_REGIONS``, ``STAGE_REGION_DENSITY``). Regions are exclusive in
+global placement, so ``stage_regions_release.tcl`` removes them right
+after it, before the spare cells are added, and legalization, repair and
+the clock tree see no region. Instances are found by their RTL names and by
+their connection to the banks, so the hook does not depend on the netlist.
+
+The write registers (``u_stage.even_record``, ``odd_record`` and their word
+and upper flags) are not steered. Each of them drives a pin of both banks
+of its column, 85 um apart, and the D input of the scatter unit's select
+stage, which stands west of the western column. Its wire is therefore fixed
+by the floorplan and by the select stage, and steering only moves it
+between the bank-pin nets and the select-stage nets. Regions for the write
+registers by their columns did exactly that (trial 2 below), pulled part of
+the select stage across the western column and added 6.8% of placed wire.
+
+The placed trials at 0.8 ns are listed below. Lengths are half-perimeters of
+the placed pins (``scripts/measure/net_groups.py --placed``), and slack is
+taken after the trial repair in RVT and LVT.
+
+.. table:: Staging register steering, placed trials at 0.8 ns
+
+   ======================================= =========== =========== =========== ===========
+   Figure                                  No regions  Trial 1     Trial 2     Trial 3
+   ======================================= =========== =========== =========== ===========
+   Regions                                 none        write and   write and   read
+                                                       read, whole read, by
+                                                       column      pins
+   Bank read pins to capture registers     16,861 um   7,919 um    2,559 um    2,732 um
+   Capture register outputs                9,861 um    15,751 um   14,464 um   14,560 um
+   Bank write pins                         30,622 um   27,073 um   27,724 um   30,195 um
+   Write register outputs                  4,866 um    9,028 um    9,169 um    5,064 um
+   Other nets                              335,858 um  391,867 um  375,208 um  341,370 um
+   All nets                                448,157 um  502,006 um  478,653 um  446,654 um
+   Worst placed slack                      +24.0 ps    -53.6 ps    +10.6 ps    -4.9 ps
+   Endpoints below 0 / below 105 ps        0 / 1,120   274 / 1,138 0 / 1,061   3 / 1,260
+   Gcell edges over capacity               3           68          74          14
+   Floorplan check                         60 of 60    60 of 60    60 of 60    60 of 60
+   ======================================= =========== =========== =========== ===========
+
+Trial 3 cuts the read pins' wire by 14,129 um and the placed wire by 0.3%,
+but its trial repair ends 4.9 ps short on ``fp_data[215]`` and the drain's
+output buffer, which the regions do not touch. Whether the later repairs
+recover it is open until a layout of trial 3 is built.
 
 4. Pins
 =======
@@ -224,22 +279,26 @@ The derivative's flow stands in ``gadulka_cse_r/`` and builds in
 
 .. table:: Derivative flow
 
-   ============================ ==================================================
-   File                         Use
-   ============================ ==================================================
-   ``config.mk``                Flow settings, with the hooks below
-   ``flow.mk``                  Stages to placement, the placed trial, the drop
-                                estimate and the feed table; the L's ``route.mk``
-                                for the stages from the clock tree to the GDS
-   ``floorplan.tcl``            Rectangle sized from the netlist's area
-   ``macros.tcl``               Macro columns and channel check
-   ``pins.tcl``                 Pins by interface on three edges
-   ``pdn.tcl``                  Grid, with the M9 straps under the bump sites
-   ``power_sources.tcl``        Feed points at the bump sites
-   ``spare_cells.tcl``          Spare groups by cell area, both halves held
-   ``floorplan_check.tcl``      Placed layout against this plan and the scan
-                                targets
-   ============================ ==================================================
+   ============================== ==================================================
+   File                           Use
+   ============================== ==================================================
+   ``config.mk``                  Flow settings, with the hooks below
+   ``flow.mk``                    Stages to placement, the placed trial, the drop
+                                  estimate and the feed table; the L's ``route.mk``
+                                  for the stages from the clock tree to the GDS
+   ``floorplan.tcl``              Rectangle sized from the netlist's area
+   ``macros.tcl``                 Macro columns and channel check
+   ``pins.tcl``                   Pins by interface on three edges
+   ``pdn.tcl``                    Grid, with the M9 straps under the bump sites
+   ``power_sources.tcl``          Feed points at the bump sites
+   ``spare_cells.tcl``            Spare groups by cell area, both halves held
+   ``stage_regions.tcl``          Regions for the staging capture registers
+                                  before global placement (section 3.1)
+   ``stage_regions_release.tcl``  Regions removed after global placement,
+                                  then the spare cells
+   ``floorplan_check.tcl``        Placed layout against this plan and the scan
+                                  targets
+   ============================== ==================================================
 
 The scan swap and stitch, port buffers, clock tree, repairs, global and
 detailed routing, router ECO, power recovery, fill and reports are the L's

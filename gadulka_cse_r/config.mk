@@ -110,6 +110,16 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# The staging banks' capture registers feed the quantizer lanes, which
+# draw them away from the banks' read pins. Before global placement each
+# bank's capture registers get a region beside its read pins, removed again
+# after global placement. The hook can also hold the write registers by
+# their columns (write_even, write_odd), which only moved their wire onto
+# the scatter unit's select stage (doc/derivative.rst, section 3.1).
+export PRE_GLOBAL_PLACE_TCL = $(R_DIR)/stage_regions.tcl
+export STAGE_REGIONS        = read_0 read_1 read_2 read_3
+export STAGE_REGION_DENSITY = 0.50
+
 # Cells fill about a third of the free core. A density of 0.60 keeps the
 # logic of each unit together without crowding the macro channels.
 export PLACE_DENSITY = 0.60
@@ -120,8 +130,9 @@ export PLACE_DENSITY = 0.60
 
 # Groups of spare gates, a flop and its ties are added after global
 # placement, where the cell density is known. The floorplan counts their
-# area with the netlist's. The flops join the tree of SPARE_CLOCK.
-export POST_GLOBAL_PLACE_TCL = $(R_DIR)/spare_cells.tcl
+# area with the netlist's. The flops join the tree of SPARE_CLOCK. The hook
+# first removes the staging strips, then runs spare_cells.tcl.
+export POST_GLOBAL_PLACE_TCL = $(R_DIR)/stage_regions_release.tcl
 export SPARE_GROUPS          = 64
 export SPARE_CLOCK           = clk
 export SPARE_GROUP           = NAND2xp5_ASAP7_75t_R:2 NOR2xp67_ASAP7_75t_R:2 AOI22xp5_ASAP7_75t_R:1 \

@@ -58,7 +58,8 @@ endef
 FLOW_FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_REPO)/constraints/grade.mk $(FLOW_SOURCE)/scan_swap.tcl \
                         $(addprefix $(R_SOURCE)/,config.mk floorplan.tcl macros.tcl pdn.tcl pins.tcl power_sources.tcl)
 FLOW_PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.sha $(FLOW_SOURCE)/scan_stitch.tcl $(FLOW_SOURCE)/port_buffers.tcl \
-                        $(R_SOURCE)/spare_cells.tcl
+                        $(addprefix $(R_SOURCE)/,spare_cells.tcl stage_regions.tcl stage_regions_release.tcl) \
+                        $(FLOW_SOURCE)/sram_gates.tcl
 FLOW_REPORT_INPUTS    = $(FLOW_STAMPS)/place.sha $(FLOW_SOURCE)/place_report.tcl $(FLOW_REPO)/scripts/layout_image.tcl
 
 $(eval $(call flow_stamp,floorplan,$(FLOW_FLOORPLAN_INPUTS) $(abspath $(KIT_FILES))))
@@ -134,10 +135,11 @@ FLOW_TRIAL = $(FLOW_BUILD)/trial
 r-place-repair: r-place
 	@mkdir -p $(FLOW_TRIAL)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SOURCE)/place_repair.tcl RUN_LOG_NAME_STEM=3_8_place_repair \
-	    PLACE_REPAIR_MARGIN=$(KIT_SETUP_MARGIN_PLACE) PLACE_REPAIR_OUT=$(FLOW_TRIAL)/place_repair.endpoints.txt
+	    PLACE_REPAIR_MARGIN=$(KIT_SETUP_MARGIN_PLACE) PLACE_REPAIR_OUT=$(FLOW_TRIAL)/place_repair.endpoints.txt \
+	    PLACE_REPAIR_GATES=$(FLOW_TRIAL)/place_repair.gates.txt
 	$(PYTHON) $(FLOW_REPO)/scripts/path_classes.py $(FLOW_TRIAL)/place_repair.endpoints.txt \
 	    --target $(KIT_SETUP_MARGIN_PLACE) --band 40 > $(FLOW_TRIAL)/place_repair.classes.txt
-	cat $(FLOW_TRIAL)/place_repair.classes.txt
+	cat $(FLOW_TRIAL)/place_repair.classes.txt $(FLOW_TRIAL)/place_repair.gates.txt
 
 # ---------------------------------------------------------------------------
 # Clock tree to GDS
