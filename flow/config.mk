@@ -64,10 +64,15 @@ export EXTRACT_RC_FILE = $(KIT_OUT)/extract_rc.tcl
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# The L outline is derived from the netlist's area by the hook, which sets
+# The hook sets the L outline from the given sides or the netlist's area, and
 # DIE_AREA and CORE_AREA before the floorplan is initialized.
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 export OUTLINE_UTILIZATION = 52
+
+# Release 2.0's outline (45,083 um2 bounding box), which the tile plan holds
+# from then on. The notch follows from the sides and the shares.
+export OUTLINE_WIDTH       = 212.436
+export OUTLINE_HEIGHT      = 212.220
 export NOTCH_WIDTH_SHARE   = 0.3333
 export NOTCH_HEIGHT_SHARE  = 0.4
 

@@ -70,6 +70,15 @@ set side     [expr {sqrt($l_target / (1.0 - $notch_width * $notch_height))}]
 
 set width   [expr {round($side / $site_step) * $site_step}]
 set height  [expr {round($side / $row_step) * $row_step}]
+
+# A released outline is held once the tile plan places the block, so given
+# sides replace the derived ones and the netlist's area then only sets the
+# utilization. Release 4.0 keeps release 2.0's sides.
+if {[info exists ::env(OUTLINE_WIDTH)] && [info exists ::env(OUTLINE_HEIGHT)]} {
+    puts "outline: derived W [format %.3f $width] um, H [format %.3f $height] um, held at the given sides"
+    set width  $::env(OUTLINE_WIDTH)
+    set height $::env(OUTLINE_HEIGHT)
+}
 set notch_x [expr {$width  - round($width  * $notch_width  / $site_step) * $site_step}]
 set notch_y [expr {$height - round($height * $notch_height / $row_step)  * $row_step}]
 set l_area  [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
