@@ -129,7 +129,10 @@ proc capture_registers {inst} {
 # relatively more at FF.
 #
 # The tap buffer stands beside the net's pin nearest to the gate, so the
-# balanced tree net takes one more input and nothing else. Without it, the
+# balanced tree net takes one more input and nothing else. A net takes one
+# tap at most: six taps on one leaf net delayed the registers behind its
+# gates by up to 45 ps and raised the skew at SS from 25.9 to 45.6 ps
+# (run 100). Without it, the
 # pin's buffer hung wires of up to 162 um on nets that the tree builder had
 # already balanced, and the clock gates and registers behind them came 8 to
 # 18 ps late.
@@ -160,6 +163,7 @@ estimate_parasitics -placement
 
 set tree_of {}
 set joined  0
+set tapped  {}
 foreach gate [$block getInsts] {
     set property [odb::dbStringProperty_find $gate sram_clock_net]
     if {$property eq "NULL"} {
@@ -226,7 +230,7 @@ foreach gate [$block getInsts] {
     set candidates {}
     foreach net [dict get $tree_of $port] {
         set driver [driver_of $net]
-        if {$driver eq ""} {
+        if {$driver eq "" || [$net getName] in $tapped} {
             continue
         }
         set distance ""
@@ -266,6 +270,7 @@ foreach gate [$block getInsts] {
     lassign $best - net distance arrival early tap
     place_at_tap $tap_buffer $tap
     $input connect $net
+    lappend tapped [$net getName]
     set_dont_touch [get_cells $tap_name]
     set_dont_touch [get_cells $name]
     $gate setDoNotTouch 1

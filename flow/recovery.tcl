@@ -329,6 +329,41 @@ for {set pass 1} {$pass <= 20} {incr pass} {
 if {[llength [losses]]} {
     fail "endpoints still lose more than $allowed_loss ps after 20 passes"
 }
+
+# Downsized cells on a net that breaks a slew or capacitance limit go back
+# to their size. Stopping instead ended Gadulka-CSE-R's first layout (20
+# limits broke, run 80) and the L's run 102 (2 limits).
+proc electrical_cells {} {
+    global kept block
+    shift_mode 1
+    with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
+    shift_mode 0
+    set cells {}
+    foreach line [split $report \n] {
+        if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} {
+            continue
+        }
+        set iterm [$block findITerm [string map {\\ {}} $name]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach other [[$iterm getNet] getITerms] {
+            set cell [[$other getInst] getName]
+            if {$cell in $kept} {
+                lappend cells $cell
+            }
+        }
+    }
+    lsort -unique $cells
+}
+
+set back [electrical_cells]
+if {[llength $back]} {
+    set_masters $back 0
+    set kept [lmap name $kept {expr {$name in $back ? [continue] : $name}}]
+    incr restored [llength $back]
+    puts "recovery: [llength $back] cells restored on nets over a slew or capacitance limit"
+}
 puts "recovery: [llength $kept] cells downsized, $restored restored"
 
 # The swapped cells' pins moved, so their nets are routed again.
@@ -373,7 +408,43 @@ if {[llength $real]} {
 if {[llength [violations $timing]]} {
     fail "violations after recovery and repair: [join [violations $timing] {, }]"
 }
+# Limits that broke on the new wires: those nets' downsized cells go back
+# and are routed again, for up to three rounds.
 set electrical_after [electrical_violations]
+for {set round 1} {$round <= 3 && $electrical_after > $electrical_before} {incr round} {
+    set back [electrical_cells]
+    if {![llength $back]} {
+        break
+    }
+    puts "recovery: round $round, $electrical_after slew and capacitance violations, [llength $back] cells restored"
+    global_route -start_incremental
+    set_masters $back 0
+    set kept [lmap name $kept {expr {$name in $back ? [continue] : $name}}]
+    incr restored [llength $back]
+    set touched {}
+    foreach name $back {
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {[routable [$iterm getNet]]} {
+                dict set touched [[$iterm getNet] getName] [$iterm getNet]
+            }
+        }
+    }
+    destroy_wires [dict values $touched]
+    global_route -end_incremental
+    route_detail
+    lassign [classify [check_markers [incr check]]] artefacts real
+    marker_rounds
+    extract
+    set timing [measure]
+    set electrical_after [electrical_violations]
+}
+if {[llength $real]} {
+    set lines [lmap marker $real {string cat "  " [marker_text $marker]}]
+    fail "[llength $real] real router markers left after the restoring rounds:\n[join $lines \n]"
+}
+if {[llength [violations $timing]]} {
+    fail "violations after the restoring rounds: [join [violations $timing] {, }]"
+}
 if {$electrical_after > $electrical_before} {
     fail "slew and capacitance violations rose from $electrical_before to $electrical_after"
 }

@@ -12,7 +12,7 @@ FLOW_GRT_INPUTS       = $(FLOW_STAMPS)/cts.sha $(FLOW_SOURCE)/global_route.tcl $
 FLOW_ROUTE_INPUTS     = $(FLOW_STAMPS)/grt.sha
 FLOW_ECO_INPUTS       = $(FLOW_STAMPS)/route.sha $(FLOW_SOURCE)/eco.tcl $(FLOW_SOURCE)/routed.tcl \
                         $(abspath $(KIT_EXTRACT_RC))
-FLOW_RECOVERY_INPUTS  = $(FLOW_STAMPS)/eco.sha $(FLOW_SOURCE)/recovery.tcl
+FLOW_RECOVERY_INPUTS  = $(FLOW_STAMPS)/eco.sha $(FLOW_SOURCE)/recovery.tcl $(FLOW_SOURCE)/routed.tcl
 FLOW_FINAL_INPUTS     = $(FLOW_STAMPS)/recovery.sha $(FLOW_SOURCE)/gds_pins.py
 FLOW_STAGE_REPORT     = $(FLOW_SOURCE)/stage_report.tcl $(FLOW_REPO)/scripts/clock_report.tcl \
                         $(abspath $(KIT_EXTRACT_RC))

@@ -3,9 +3,8 @@
 # ---------------------------------------------------------------------------
 
 # A copy of the L's flow/route.mk, included by gadulka_cse_r/flow.mk. Every
-# stage script is the L's, called by path, except the power recovery, which
-# is the derivative's own copy (flow README, section 13). The L's power
-# table target, which writes the L's table, is left out.
+# stage script is the L's, called by path. The L's power table target,
+# which writes the L's table, is left out.
 
 FLOW_CTS_INPUTS       = $(FLOW_STAMPS)/place.sha $(FLOW_SOURCE)/cts_prepare.tcl $(FLOW_SOURCE)/cts.tcl \
                         $(FLOW_REPO)/tools/tools.mk
@@ -13,7 +12,7 @@ FLOW_GRT_INPUTS       = $(FLOW_STAMPS)/cts.sha $(FLOW_SOURCE)/global_route.tcl $
 FLOW_ROUTE_INPUTS     = $(FLOW_STAMPS)/grt.sha
 FLOW_ECO_INPUTS       = $(FLOW_STAMPS)/route.sha $(FLOW_SOURCE)/eco.tcl $(FLOW_SOURCE)/routed.tcl \
                         $(abspath $(KIT_EXTRACT_RC))
-FLOW_RECOVERY_INPUTS  = $(FLOW_STAMPS)/eco.sha $(R_SOURCE)/recovery.tcl $(FLOW_SOURCE)/routed.tcl
+FLOW_RECOVERY_INPUTS  = $(FLOW_STAMPS)/eco.sha $(FLOW_SOURCE)/recovery.tcl $(FLOW_SOURCE)/routed.tcl
 FLOW_FINAL_INPUTS     = $(FLOW_STAMPS)/recovery.sha $(FLOW_SOURCE)/gds_pins.py
 FLOW_STAGE_REPORT     = $(FLOW_SOURCE)/stage_report.tcl $(FLOW_REPO)/scripts/clock_report.tcl \
                         $(abspath $(KIT_EXTRACT_RC))
@@ -61,7 +60,7 @@ $(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_STAMPS)/eco.sha | $(FLOW_RESULTS)/5_2_detail
 
 # Downsizing where the slack allows, after the ECO
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/recovery.sha | $(FLOW_RESULTS)/5_2_eco.odb
-	$(FLOW_MAKE) run RUN_SCRIPT=$(R_SOURCE)/recovery.tcl RUN_LOG_NAME_STEM=5_2_recovery RECOVERY_INPUT=5_2_eco.odb \
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SOURCE)/recovery.tcl RUN_LOG_NAME_STEM=5_2_recovery RECOVERY_INPUT=5_2_eco.odb \
 	    RECOVERY_OUTPUT=$(FLOW_RESULTS)/5_2_route.new.odb RECOVERY_REPORT=$(FLOW_BUILD)/reports/recovery.txt > /dev/null \
 	    || { grep -A50 '^recovery: FAIL' $(FLOW_LOGS)/5_2_recovery.log || tail -20 $(FLOW_LOGS)/5_2_recovery.log; exit 1; }
 	mv $(FLOW_RESULTS)/5_2_route.new.odb $@
@@ -146,7 +145,7 @@ flow-clock-case: flow-cts
 # same database, which it would otherwise route around the marker.
 ECO_CASE = $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SOURCE)/eco.tcl ECO_ROUNDS=2 \
            ECO_OUTPUT=$(FLOW_BUILD)/eco_case.odb ECO_REPORT=$(FLOW_BUILD)/eco_case.txt
-RECOVERY_CASE = $(FLOW_MAKE) run RUN_SCRIPT=$(R_SOURCE)/recovery.tcl \
+RECOVERY_CASE = $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SOURCE)/recovery.tcl \
                 RECOVERY_OUTPUT=$(FLOW_BUILD)/recovery_case.odb RECOVERY_REPORT=$(FLOW_BUILD)/recovery_case.txt
 
 .PHONY: flow-eco-case
