@@ -43,19 +43,14 @@ $(R_TEXT_VIEWS): $(R_HANDOFF)/$(R_TOP)%: $(HANDOFF_OUT)/$(HANDOFF_TOP)% $(R_SOUR
 	@mkdir -p $(R_HANDOFF)
 	@$(PYTHON) $(R_SOURCE)/rename_views.py rename --old $(HANDOFF_TOP) --new $(R_TOP) $< $@
 
-# The timing abstracts carry a guard on every kind of arc. handoff.mk
-# guards the late tables alone by 1 ps, and on the rectangle the abstract
-# then read up to 0.30 ps better than flat timing on early and hold arcs
-# of AHB-Lite ports (hrdata hold at FF) and 0.09 ps on setup (hwdata at
-# SS), where the layout engine and the sign-off timer part. The guarded
-# tables are made again from the model and the timed arcs that the
-# abstract step leaves in its log folder.
+# The guarded tables are made again from the model and the timed arcs that
+# the abstract step leaves in its log folder, with the L's guards.
 R_GUARDED := $(HANDOFF_OUT)/guarded
-R_GUARDS  := late=$(HANDOFF_LATE_GUARD) setup=0.5 hold=0.5 early=0.5
+R_GUARDS  := $(HANDOFF_GUARDS)
 
-$(R_GUARDED)/$(HANDOFF_TOP)_%.lib: $(HANDOFF_OUT)/$(HANDOFF_TOP)_%.lib $(R_SOURCE)/liberty_margin.py
+$(R_GUARDED)/$(HANDOFF_TOP)_%.lib: $(HANDOFF_OUT)/$(HANDOFF_TOP)_%.lib $(HANDOFF_SOURCE)/liberty_margin.py
 	@mkdir -p $(R_GUARDED)
-	@$(PYTHON) $(R_SOURCE)/liberty_margin.py --model $(HANDOFF_LOGS)/lib_$*.model --timed $(HANDOFF_LOGS)/lib_$*.timed \
+	@$(PYTHON) $(HANDOFF_SOURCE)/liberty_margin.py --model $(HANDOFF_LOGS)/lib_$*.model --timed $(HANDOFF_LOGS)/lib_$*.timed \
 	    $(addprefix --guard ,$(R_GUARDS)) --out $@.new | sed 's/^liberty_margin:/liberty_margin: $*/'; \
 	    test $${PIPESTATUS[0]} -eq 0
 	@mv $@.new $@

@@ -138,8 +138,13 @@ $(HANDOFF_OUT)/$(HANDOFF_TOP)_g125.func.sdc: $(HANDOFF_STAMPS)/sdc_g125.sha | $(
 # wherever they lay on the optimistic side of it. The layout engine, which
 # does that timing, reads an output buffer up to 0.9 ps faster than the
 # sign-off timer into loads beyond the block's own (HB1xp67 into 25 fF), so
-# the late clock-to-output tables carry 1 ps more.
+# the late clock-to-output tables carry 1 ps more. Every other kind of arc
+# carries 0.5 ps, since the two timers also part by up to 0.30 ps on early
+# and hold arcs (Gadulka-CSE-R, release 3.0) and read one port of release
+# 4.0's L optimistic at TT by more than 0.05 ps with the late guard alone
+# (run 102).
 HANDOFF_LATE_GUARD = 1.0
+HANDOFF_GUARDS     = late=$(HANDOFF_LATE_GUARD) setup=0.5 hold=0.5 early=0.5
 
 define handoff_lib
 $(HANDOFF_OUT)/$(HANDOFF_TOP)_$(1).lib: $(HANDOFF_STAMPS)/lib_$(1).sha | $(HANDOFF_SPEFS) $(HANDOFF_OUT)/$(HANDOFF_TOP).func.sdc
@@ -151,7 +156,7 @@ $(HANDOFF_OUT)/$(HANDOFF_TOP)_$(1).lib: $(HANDOFF_STAMPS)/lib_$(1).sha | $(HANDO
 	    $(PNR) $(HANDOFF_SOURCE)/timing_model.tcl > $(HANDOFF_LOGS)/lib_$(1).log 2>&1 \
 	    || { tail -5 $(HANDOFF_LOGS)/lib_$(1).log; exit 1; }
 	@$(HANDOFF_PYTHON) $(HANDOFF_SOURCE)/liberty_margin.py --model $(HANDOFF_LOGS)/lib_$(1).model \
-	    --timed $(HANDOFF_LOGS)/lib_$(1).timed --late-guard $(HANDOFF_LATE_GUARD) --out $$@.new | tee $(HANDOFF_LOGS)/margin_$(1).log \
+	    --timed $(HANDOFF_LOGS)/lib_$(1).timed $(addprefix --guard ,$(HANDOFF_GUARDS)) --out $$@.new | tee $(HANDOFF_LOGS)/margin_$(1).log \
 	    | sed 's/^liberty_margin:/liberty_margin: $(1)/'; test $$$${PIPESTATUS[0]} -eq 0
 	@mv $$@.new $$@
 endef
@@ -319,7 +324,7 @@ handoff-cases: $(HANDOFF_VIEWS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CH
 	$(HANDOFF_TESTS)/handoff_netlist_unknown_cell.sh $(HANDOFF_OUT)/$(HANDOFF_TOP).v $(HANDOFF_CASES)/unknown_cell.v \
 	    "$$(grep -m1 -o 'BUFx2_ASAP7_75t_R input[0-9]*' $(HANDOFF_OUT)/$(HANDOFF_TOP).v | cut -d' ' -f2)" NOSUCHBUF_ASAP7_75t_R
 	$(HANDOFF_TESTS)/handoff_spef_dropped_net.sh $(HANDOFF_OUT)/$(HANDOFF_TOP)_SS.spef $(HANDOFF_CASES)/dropped_net_SS.spef \
-	    net4690
+	    "$$(grep -m1 -o ' net[0-9]*$$' $(HANDOFF_OUT)/$(HANDOFF_TOP)_SS.spef | tr -d ' ')"
 	$(call handoff_case,lef_moved_pin,handoff-check-lef HANDOFF_CHECK_LEF=$(HANDOFF_CASES)/moved_pin.lef,^check_lef: pin clk: )
 	$(call handoff_case,lef_missing,handoff-check-lef HANDOFF_CHECK_LEF=$(HANDOFF_CASES)/no_such.lef,^check_lef: FAIL cannot read)
 	$(call handoff_case,lib_setup_reduced,handoff-check-liberty HANDOFF_CHECK_LIB_SS=$(HANDOFF_CASES)/scaled_SS.lib \
@@ -329,6 +334,6 @@ handoff-cases: $(HANDOFF_VIEWS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CH
 	$(call handoff_case,lib_setup_raised,handoff-check-liberty-target HANDOFF_CHECK_LIB_SS=$(HANDOFF_CASES)/raised_SS.lib \
 	    HANDOFF_ABSTRACT_SLACKS=$(HANDOFF_CASES)/setup_raised,^check_liberty: SS in_valid setup: .* pessimistic by )
 	$(call handoff_case,link_unknown_cell,handoff-check-link HANDOFF_CHECK_NETLIST=$(HANDOFF_CASES)/unknown_cell.v,^check_link: FAIL .*unknown_cell.v does not link)
-	$(call handoff_case,spef_dropped_net,handoff-check-spef HANDOFF_CHECK_SPEFS=$(HANDOFF_CASES)/dropped_net_SS.spef,^check_spef: .*no D_NET for net4690 )
+	$(call handoff_case,spef_dropped_net,handoff-check-spef HANDOFF_CHECK_SPEFS=$(HANDOFF_CASES)/dropped_net_SS.spef,^check_spef: .*no D_NET for net[0-9]* )
 	$(call handoff_case,spef_missing,handoff-check-spef HANDOFF_CHECK_SPEFS=$(HANDOFF_CASES)/no_such.spef,^check_spef: FAIL cannot read)
 	@echo "handoff-cases: every check failed on its bad inputs"

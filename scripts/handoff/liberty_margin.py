@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# liberty_margin.py : abstract tables raised to the timed port arcs
+# liberty_margin.py : abstract tables raised to the timed arcs, guarded
 # ---------------------------------------------------------------------------
 
 import argparse
@@ -186,7 +186,7 @@ def apply(args):
     edits = []
     summary = {}
     for (port, kind, transition), (shortfall, table) in needs.items():
-        guard = args.late_guard if kind == "late" else 0.0
+        guard = args.guards.get(kind, 0.0)
         if shortfall <= 0 and guard <= 0:
             continue
         step = (math.ceil(max(shortfall, 0.0) * 100 - 1e-9) / 100 + guard) * ARC[kind][2]
@@ -207,15 +207,27 @@ def apply(args):
         timed = sum(1 for key in needs if key[1] == kind)
         detail = f", worst {worst:.2f} ps at {port}" if count else ""
         print(f"liberty_margin: {kind}: {count} of {timed} tables moved{detail}")
-    if args.late_guard > 0:
-        late = sum(1 for key in needs if key[1] == "late")
-        print(f"liberty_margin: late: all {late} tables carry {args.late_guard:.2f} ps more")
+    for kind, guard in sorted(args.guards.items()):
+        tables = sum(1 for key in needs if key[1] == kind)
+        print(f"liberty_margin: {kind}: all {tables} tables carry {guard:.2f} ps more")
+
+
+# KIND=PS, one for each kind of arc that carries a guard
+def guard(text):
+    kind, _, value = text.partition("=")
+    if kind not in ARC:
+        raise argparse.ArgumentTypeError(f"no arc kind {kind}")
+    try:
+        return kind, float(value)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"no guard in {text}")
 
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--model", required=True)
 parser.add_argument("--timed", required=True)
 parser.add_argument("--out", required=True)
-parser.add_argument("--late-guard", type=float, default=0.0)
+parser.add_argument("--guard", type=guard, action="append", default=[])
 arguments = parser.parse_args()
+arguments.guards = dict(arguments.guard)
 apply(arguments)
