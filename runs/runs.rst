@@ -116,6 +116,23 @@ not give. Each run has a record in this folder.
    90  Release 3.0 clone, R 1.25      signoff  +29.5     0          +6.4    -        0     8,200     r25_release30.rst
    91  Release 3.0 clone, R 1.0       signoff  +229.5    0          +6.4    -        0     8,200     r25_release30.rst
    92  SRAM duty, ungated RTL         sim      -         -          -       -        -     -         r26_sram_duty.rst
+   93  L trial, derived outline       place    -55.3     -          -       -        -     -         r27_clock_gating.rst
+   94  R trial, staging read regions  place    +1.9      -          -       -        -     -         r27_clock_gating.rst
+   95  R trial, no regions            place    -2.5      -          -       -        -     -         r27_clock_gating.rst
+   96  L layout, derived, BUFx2 port  eco      -9.1      -1.2       +6.7    -        0     -         r27_clock_gating.rst
+   97  R layout, BUFx2 port           eco      +5.0      0          +6.1    -        0     -         r27_clock_gating.rst
+   98  L layout, derived outline      final    +10.2     0          +6.0    -        0     8,162     r27_clock_gating.rst
+   99  R layout, short at the ECO     route    -         -          -       -        1     -         r27_clock_gating.rst
+   100 R layout, markers first        final    +0.5      0          +2.1    -        0     8,220     r27_clock_gating.rst
+   101 L layout, released outline     final    +5.5      0          +6.9    -        0     8,148     r27_clock_gating.rst
+   102 L layout, one tap a net        final    +6.3      0          +6.3    -        0     8,149     r27_clock_gating.rst
+   103 R layout, one tap a net        final    -4.3      -0.004     +6.1    -        0     8,211     r27_clock_gating.rst
+   104 L sign-off, 1.25 GHz           signoff  +14.8     0          +6.0    -        0     8,162     r27_clock_gating.rst
+   105 L sign-off, 1.0 GHz            signoff  +214.8    0          +6.0    -        0     8,162     r27_clock_gating.rst
+   106 R sign-off, 1.25 GHz           signoff  +4.9      0          +6.7    -        0     8,224     r27_clock_gating.rst
+   107 R sign-off, 1.0 GHz            signoff  +204.9    0          +6.7    -        0     8,224     r27_clock_gating.rst
+   108 Release 2.0 L rebuilt, a6a61f2 final    -         -          -       -        0     -         r27_clock_gating.rst
+   109 Release 3.0 R rebuilt, a6a61f2 final    -         -          -       -        0     -         r27_clock_gating.rst
    === ============================== ======== ========= ========== ======= ======== ===== ========= ===================
 
 Runs 78 to 87 are those of Gadulka-CSE-R (R), the rectangular derivative,
@@ -133,6 +150,11 @@ own and are named in those records only.
 
 Run 92 is a simulation of the workload bench run on the RTL before the
 SRAM clock gates, at both grades' periods, and has no layout figures.
+Runs 93 to 107 are release 4.0's placed trials, layouts and sign-off runs
+of both products with the SRAM clock gates, at 0.8 ns. Runs 108 and 109
+rebuilt release 2.0's L and release 3.0's derivative from commit a6a61f2
+for the comparison of the clock joins; their final DEFs came out with the
+released hashes.
 
 The record "Runs 32 and 33: Power and Cell-Area Breakdown" breaks down the
 power and cell area of run 32's layout as signed off in run 33, and adds no
