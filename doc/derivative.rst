@@ -183,8 +183,12 @@ taken after the trial repair in RVT and LVT.
 
 Trial 3 cuts the read pins' wire by 14,129 um and the placed wire by 0.3%,
 but its trial repair ends 4.9 ps short on ``fp_data[215]`` and the drain's
-output buffer, which the regions do not touch. Whether the later repairs
-recover it is open until a layout of trial 3 is built.
+output buffer, which the regions do not touch. These trials ran on the
+netlist before the SRAM clock gates. Release 4.0 keeps trial 3's regions.
+On the gated netlist the placed trial read +1.9 ps with them and -2.5 ps
+without (runs 94 and 95), and the routed layout built on them (run 103)
+signed off at both grades, with the read nets at 3,311 um against 17,254
+um on release 3.0's layout (run record 27, section 4).
 
 4. Pins
 =======

@@ -17,7 +17,9 @@ from the classes of failing paths of the grade's placed trial. EC-1 to EC-4
 came from the plan review of ECO 1, the access-error change of release 2.1,
 RF-1 to RF-3 from the review of release 2.0's records, R-1 to R-6 from the
 plan review of Gadulka-CSE-R, the rectangular derivative of release 3.0, and
-RF-4 and RF-5 from the review of release 2.1's records. Every finding
+RF-4 and RF-5 from the review of release 2.1's records. CG-1 to CG-6 came
+from the review of the SRAM clock gating of release 4.0, and RF-6 from the
+derivative's run record of release 3.0. Every finding
 has been fixed in the design described in the Gadulka-CSE Specification,
 except where its row says what stays open.
 
@@ -583,13 +585,96 @@ are those of the runs of section 2.
        release 2.0's synthesis and 47,146 for ECO 1's patched synthesis,
        which release 2.1 and Gadulka-CSE-R sign off.
      - README, targets table.
+   * - CG-1
+     - high
+     - A staging bank gated by the sequencer's scatter phase misses the
+       scatter's first pair reads, which it issues while the sequencer is
+       still in the prefix sum: 84 staging reads a workload run (run 92),
+       each returning the bank's last intake word as read data.
+     - Every gate's enable comes from registers of the unit that drives the
+       macro, never from a phase flag: staging reads from the scatter's
+       ``started`` and ``issue_index`` short of ``pair_total``, writes from
+       the intake registers. An assertion in each wrapper fails a
+       functional cycle with ``ce`` high and the gate closed.
+     - The locked testbench, 15 of 15 at both grades with the assertions
+       in every run (sign-off ``bench``, runs 104 to 107); ``make
+       gating-phase-mutant-case``, in which staging bank 0's gate keyed to
+       the scatter phase fails the workload run on its assertion and the
+       scoreboard, and the unchanged copy passes.
+   * - CG-2
+     - high
+     - The plan turned the SRAM clocks off in shift, but every gate's test
+       enable must be ``scan_en``, so the clocks run in shift while the
+       shifting registers drive ``ce`` and ``we``.
+     - All nine gates take ``scan_en`` as test enable and run in shift. No
+       logic is added on the ``ce`` paths. The macro clocks cost 2.42 mW in
+       shift (nine macros at the 10 ns shift clock, run 92).
+     - Floorplan check, ``scan_enable`` item (0 SE pins off ``scan_en``,
+       runs 102 and 103); sign-off ``slack`` in ``shift`` at both grades
+       (runs 104 to 107); ``make scan-shift`` through all 16 chains.
+   * - CG-3
+     - high
+     - An ICG in place of the tap buffer drives the long wire, one at the
+       pin drives the macro's pin past its slew index, and one ahead of the
+       tap adds about 40 ps that no balanced leaf absorbs.
+     - The join runs tap buffer, long wire, the gate fixed beside the
+       macro's clock pin, the pin buffer, the pin. The tap is chosen at SS
+       and FF with the gate's delay, among the nearest leaf and trunk
+       nets, one tap to a tree net.
+     - Run record 27: macro clock arrival against the register mean, gate
+       enable slack and SRAM input hold buffers against run record 16 and
+       the rebuilt release layouts; sign-off ``clocks`` and ``slack`` at
+       both grades (runs 104 to 107).
+   * - CG-4
+     - high
+     - The sorted banks' read ``ce`` comes through the drain's late issue
+       logic, which at the gate is timed earlier than at the macro pin.
+     - The sorted banks' enable is the crossbar register's
+       ``write_enable`` or the drain's ``counts_final`` and not
+       ``issue_done``, all registers. ``ce`` is unchanged.
+     - Enable setup at each gate at SS in the placed trials (runs 93 to 95)
+       and in the final clock reports of runs 102 and 103 (run record 27);
+       sign-off ``slack``.
+   * - CG-5
+     - medium
+     - Phase enables would save about 7.7 mW at 1.0 GHz, close to the 7.21
+       mW that the L's target needs.
+     - Staging writes and the face FIFO are gated per cycle, the reads
+       while the reading unit has reads left.
+     - Run 92 (register enables 14.35 and 18.06 mW of macro clock energy
+       at 1.0 and 1.25 GHz against 7.79 and 9.89 mW for phase enables);
+       sign-off ``power`` of all four configurations (runs 104 to 107).
+   * - CG-6
+     - low
+     - The 64x256 wrapper had no test-enable port, and no read capture of
+       its own.
+     - The wrapper gains the test-enable port for its gate. The face FIFO's
+       read data stays captured in the migration unit's egress slots.
+     - Equivalence of the synthesized, placed and final netlists to the RTL
+       (``make equiv``, ``r-equiv``); sign-off ``equiv`` (runs 104 to 107).
+   * - RF-6
+     - medium
+     - The derivative's staging-store nets were three to four times the L's
+       (write nets 22,956 against 5,290 um, read nets 17,254 against 8,316
+       um), which run record 24 put down to write registers placed west of
+       the western staging column.
+     - The read side was steered: each bank's capture registers are held
+       in a region beside its read pins through global placement. The
+       write registers were left, since their length is set by the
+       floorplan: each drives both banks of one column, 85 um apart, and
+       the scatter's select stage west of the columns (Gadulka-CSE-R Plan,
+       section 3.1).
+     - Net groups of run record 27: read nets 17,254 to 3,311 um, write
+       nets 22,956 to 16,051 um on the routed layouts (run 85 rebuilt,
+       run 103); placed trials 1 to 3 of the plan.
 
 2. Runs behind the table
 ========================
 
-The rows rest on the runs below. The rows EC-1 to EC-4 rest on the ECO's
-runs, R-1 to R-6 and RF-4 and RF-5 on those of Gadulka-CSE-R and release
-3.0, and the others on release 2.0's. The testbench ran on the RTL of release
+The rows rest on the runs below. The rows CG-1 to CG-6 and RF-6 rest on
+release 4.0's runs 92 to 109, EC-1 to EC-4 on the ECO's runs, R-1 to R-6
+and RF-4 and RF-5 on those of Gadulka-CSE-R and release 3.0, and the others
+on release 2.0's. The testbench ran on the RTL of release
 2.0, through the sign-off bench check, with the testbench and the model
 locked at their release 1.1 content. The floorplan check, the scan shift and
 the sign-off command at both grades ran in ``make signoff`` on run 67's
@@ -622,6 +707,20 @@ layout, in a clean clone with an empty build folder (runs 68 and 69).
    release bars (runs 88 to 91)                                                       L's three hashes matched
    Gadulka-CSE-R's own checks (``r-own-checks``     Layout of run 85 and its views    every check but the layer RC and
    in release 3.0)                                                                    the abstract's accuracy
+   SRAM access duty (``make sram-duty``, run 92)    RTL before the SRAM gates, both   Duty and savings by enable kind
+                                                    periods                           (run record 26)
+   Locked testbench with the gate assertions        Gated RTL, release 2.1's bench,   15 of 15 at each grade, worst box
+   (sign-off ``bench``)                             both grades                       1,244, drain latency 0
+   Mutants and coverage (sign-off, on the gated     Gated RTL                         30 of 30 and 20 of 20; 100% of
+   RTL)                                                                               lines, 99.75% of branches
+   ``make gating-phase-mutant-case``                Gated RTL with staging bank 0's   mutant run fails, unchanged copy
+                                                    gate keyed to the scatter phase   passes
+   Sign-off of the L, both grades (runs 104, 105)   Layout of run 102                 29 checks passed each,
+                                                                                      ``SIGNOFF PASS``
+   Sign-off of Gadulka-CSE-R, both grades (runs     Layout of run 103                 29 checks passed each,
+   106, 107)                                                                          ``SIGNOFF PASS``
+   Own checks of both products                      Layouts of runs 102 and 103 and   every check but those listed open
+                                                    their views                       (run record 27, section 6)
    ================================================ ================================= ===================================
 
 In runs 68 and 69 the sign-off ``gatesim`` check also ran the ten testbench

@@ -313,35 +313,45 @@ list (``gadulka_cse.scan_chains.txt``).
 ---------
 
 The block's power is given at TT by sign-off, with the pin activity of the
-testbench's ``workload`` run on the final netlist. At 1.0 GHz that run lasts
-10,909.5 ns (10,909 ``clk`` cycles), the block is busy (``u_seq.busy``) in
-67.2% of them, and each stage and sorted SRAM bank is enabled in 28.0% of
-the cycles, the FIFO SRAM in 0.26%. Every macro instance adds the
-specification's assumed macro power (4.0 mW for each 256x128 bank, 3.0 mW
-for the FIFO, 35.0 mW in all), and the memory libraries add their own
-energy, which is nearly all clock-pin energy on every edge, enabled or not.
-The split for both releases is given below.
+testbench's ``workload`` run on the final netlist, 10,917 ``clk`` cycles at
+1.0 GHz and 11,021 at 1.25 GHz. Every macro instance adds the
+specification's assumed macro power (4.0 mW for each 256x128 bank and 3.0
+mW for the FIFO at 1.0 GHz, 35.0 mW in all, scaled with the clock at
+1.25 GHz), and the memory libraries add their own energy, which is nearly
+all clock-pin energy (2.69 pJ a cycle for each macro).
+
+From release 4.0 each SRAM is clocked through a gate of its own, enabled
+in the cycles in which the macro may be accessed (Gadulka-CSE
+Specification, section 4.3). On the workload each staging and sorted bank
+is accessed in 28.0% of the cycles and the FIFO in 0.26%. The split of both
+products at both grades is given below beside the released one.
 
 .. table:: Power at TT, workload activity (mW)
 
-   ================================== ============== ============== ============== ==============
-   Part                               Release 1.1    Release 1.2    Release 2.0    Release 2.0
-                                      (run 33)       (run 49)       1.0 GHz        1.25 GHz
-                                                                    (run 69)       (run 68)
-   ================================== ============== ============== ============== ==============
-   Standard cells                     17.37          10.62          11.42          14.09
-   of which clock tree                4.44           2.75           2.94           3.63
-   Memory libraries                   25.73          25.72          25.64          31.76
-   Assumed macro power                35.00          35.00          35.00          43.75
-   Block                              78.10          71.34          72.07          89.60
-   ================================== ============== ============== ============== ==============
+   ====================== ======== ======== ======== ======== ======== ======== ======== ========
+   Part                   L 1.25   L 1.25   L 1.0    L 1.0    R 1.25   R 1.25   R 1.0    R 1.0
+                          rel. 2.1 rel. 4.0 rel. 2.1 rel. 4.0 rel. 3.0 rel. 4.0 rel. 3.0 rel. 4.0
+   ====================== ======== ======== ======== ======== ======== ======== ======== ========
+   Standard cells         14.09    13.88    11.42    11.26    14.74    14.51    11.95    11.77
+   Memory libraries       31.76    11.30    25.64    9.35     31.98    11.33    25.82    9.37
+   Assumed macro power    43.75    43.75    35.00    35.00    43.75    43.75    35.00    35.00
+   Block                  89.60    68.93    72.07    55.61    90.47    69.59    72.77    56.14
+   ====================== ======== ======== ======== ======== ======== ======== ======== ========
 
-At 1.25 GHz the workload runs at 0.8 ns a cycle, and the assumed macro
-power is scaled with the clock (5.0 mW for each 256x128 bank, 3.75 mW for the
-FIFO). The memory figures rest on the SRAM views (section 9). Gating the memories'
-clocks while they are idle would remove most of their libraries' share on
-this workload, about 18 mW, as an estimate from those views. Release 1.2
-does not gate them.
+The release 4.0 figures are those of runs 104 to 107. The saving, 20.7 mW
+at 1.25 GHz and 16.5 mW at 1.0 GHz on the L, is in the memory libraries. It
+rests on the kit's SRAM models, which charge the clock energy on every edge
+whether or not the macro is enabled, so that a stopped clock saves it. A
+compiled SRAM whose model conditions that energy on its enable would show a
+smaller saving, while the power of the gated clock nets between each gate
+and its macro is saved in either case.
+
+In scan shift every gate is open (its test enable is ``scan_en``), so the
+nine macro clocks run at the shift clock, 10 ns a cycle: about 2.42 mW of
+memory-library clock energy, which the shift mode adds to the block's own.
+The macros may be read and written in shift, which is harmless, since no
+macro is observed by scan, the block is reset after a scan test, and every
+step writes a macro's words before it reads them.
 
 8.2 Feed and static drop
 ------------------------
@@ -361,8 +371,9 @@ section 7.
    :end-before: .. end supply
 
 The drop limit of the block is 2% of the supply on each rail, measured from
-those feed points. Release 2.0 read 1.42% at 1.0 GHz and 1.77% at 1.25 GHz
-on the worst rail (runs 69 and 68). The drop of the tile's
+those feed points. Release 4.0's L reads 1.04% at 1.0 GHz and 1.29% at
+1.25 GHz on the worst rail (runs 105 and 104; release 2.0: 1.42% and
+1.77%). The drop of the tile's
 grid and bumps, between the bump and the block's M9 straps, adds to the
 block's own. The block's 2% is therefore its share of the chip's limit, and
 the tile must keep its own levels within the rest. A tile whose bump sites
@@ -602,3 +613,30 @@ at both grades (run record "Runs 88 to 91: Release 3.0"). The tile takes
 its views as a set from ``build/gadulka_cse_r/handoff``, with the LEF and
 Liberty files also in ``gadulka_cse_r/views``, and runs its own timing and
 checks of section 10 with them.
+
+15. Changes for the tile in release 4.0
+=======================================
+
+Release 4.0 holds both products with the SRAM clock gating. The ports, the
+function at the ports, the constraints, the outlines, pins, straps, bump
+sites and scan chains of both products are those of release 2.1 and 3.0,
+and the access-error response of ECO 1 is part of the RTL. The changes the
+tile sees are listed below.
+
+.. table:: Changes for the tile
+
+   ============================ ==================================================================
+   Item                         Change
+   ============================ ==================================================================
+   Block power                  68.93 and 55.61 mW for the L, 69.59 and 56.14 mW for
+                                Gadulka-CSE-R, at 1.25 and 1.0 GHz (section 8.1)
+   Shift power                  The nine macro clocks run in shift, about 2.42 mW at 10 ns
+   Hand-off views               Rebuilt for both cells from the new layouts; the L's timing
+                                abstracts now carry 0.5 ps of guard on setup, hold and early
+                                arcs as well as 1.0 ps on the late clock-to-output tables, as
+                                the derivative's have since release 3.0
+   Static drop                  The L 1.29% at 1.25 GHz, Gadulka-CSE-R 0.90%, on the worst rail
+   ============================ ==================================================================
+
+The tile's own timing runs again on the new views (section 10), since every
+layout of release 4.0 is new.
