@@ -107,6 +107,10 @@ capacitance violations after downsizing. The recovery of release 3.0's
 derivative copy, which gives those cells their size back, is now the L's
 own, and both products run it.
 
+The final DEFs of runs 102 and 103 have sha256 9467d947... and a792aa16....
+The committed flow rebuilt run 103's power recovery and later stages after
+the recovery script moved into the L's flow, and the DEF came out the same.
+
 Run 103's final flow slack is -4.3 ps on the egress outputs, against +4.9 ps
 in sign-off (run 106), whose worst endpoint is the egress register
 ``u_migrate.eg_data_reg[61]``. The flow's extraction and sign-off's part by
