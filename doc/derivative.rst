@@ -12,26 +12,25 @@ Gadulka-CSE-R Plan
 
 Gadulka-CSE-R is the rectangular derivative of Gadulka-CSE, for a tile plan in
 which the integrator abuts the block's whole east edge instead of filling a
-notch. Its function is that of release 2.1: the RTL of release 2.0 with the
-patch of ECO 1 (``eco/eco1``), ``NUM_CELLS`` = 112, the same ports, clocks,
-modes, port budgets and constraints of both speed grades. Everything seen at
-the ports and registers is as the Gadulka-CSE Interface Datasheet gives it for
-release 2.1. The RTL, testbench, model and constraints are the L's own files,
-patched by ``make`` into ``build/eco1/src`` as for ECO 1.
+notch. Its function is that of the L: in release 3.0 that of release 2.1,
+the RTL of release 2.0 with the patch of ECO 1, and from release 4.0 the
+main line's RTL, which holds ECO 1's change and the SRAM clock gates. It has
+the same ports, clocks, modes, port budgets and constraints of both speed
+grades, and everything seen at the ports and registers is as the
+Gadulka-CSE Interface Datasheet gives it. The RTL, testbench, model and
+constraints are the L's own files.
 
 The derivative has two levels, ``gadulka_cse_r`` (1.0 GHz) and
 ``gadulka_cse_r_g125`` (1.25 GHz), configured in ``signoff/gadulka_cse_r.toml``
 and ``signoff/gadulka_cse_r_g125.toml``. Their limits are the L's with the die
 goal of the rectangle, at most 39,400 um2. One layout, built at 0.8 ns, is
-signed off at both grades. The netlist is ECO 1's patched synthesis, so the
-derivative carries ECO 1's logic as synthesized gates, where the L carries it
-on spare cells.
+signed off at both grades. The netlist is the L's synthesis.
 
-The L stays as released. Every input of release 2.1's layouts and views keeps
-its content, which ``make release21-inputs`` checks in continuous integration
-against the hashes in ``checks/release21_inputs.sha256``. The derivative's
-outline-specific scripts are its own, in ``gadulka_cse_r/``, and the stages
-that do not depend on the outline are the L's, called by path.
+The derivative's outline-specific scripts are its own, in
+``gadulka_cse_r/``, and the stages that do not depend on the outline are the
+L's, called by path. In release 3.0 the L stayed as released, held to the
+hashes of release 2.1's inputs. Release 4.0 lays out both products again
+from one synthesis.
 
 2. Outline
 ==========

@@ -674,7 +674,9 @@ are those of the runs of section 2.
 The rows rest on the runs below. The rows CG-1 to CG-6 and RF-6 rest on
 release 4.0's runs 92 to 109, EC-1 to EC-4 on the ECO's runs, R-1 to R-6
 and RF-4 and RF-5 on those of Gadulka-CSE-R and release 3.0, and the others
-on release 2.0's. The testbench ran on the RTL of release
+on release 2.0's. The make targets that rows EC-1 to EC-4, R-1 to R-6 and RF-4 and
+RF-5 name for ECO 1 and release 2.1's hashes (``eco-bench``,
+``release21-inputs`` and the like) stay in commit a6a61f2. The testbench ran on the RTL of release
 2.0, through the sign-off bench check, with the testbench and the model
 locked at their release 1.1 content. The floorplan check, the scan shift and
 the sign-off command at both grades ran in ``make signoff`` on run 67's

@@ -526,6 +526,9 @@ folder. Its views came out byte-equal to those in ``eco/eco1/views``, and
 it passed sign-off with the release bars at both grades (run record "Runs
 75 to 77: Release 2.1").
 
+From release 4.0 the access-error response is part of the RTL of both
+products, and ECO 1's views and stage stay in commit a6a61f2.
+
 14. Gadulka-CSE-R
 =================
 
