@@ -167,7 +167,9 @@ where everything is written.
 | `make ci` | What continuous integration runs (`.ci/run`) |
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs.
+needs. It passed in a clean clone of commit 2bdb19b with an empty HOME in
+8.8 minutes, alone on the machine, and of 1212145 in 21.6 minutes beside
+two sign-off runs.
 
 ## Tools
 
