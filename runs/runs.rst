@@ -133,6 +133,7 @@ not give. Each run has a record in this folder.
    107 R sign-off, 1.0 GHz            signoff  +204.9    0          +6.7    -        0     8,224     r27_clock_gating.rst
    108 Release 2.0 L rebuilt, a6a61f2 final    -         -          -       -        0     -         r27_clock_gating.rst
    109 Release 3.0 R rebuilt, a6a61f2 final    -         -          -       -        0     -         r27_clock_gating.rst
+   110 Size check, four configurations synth    -         -          -       -        -     -         runs.rst
    === ============================== ======== ========= ========== ======= ======== ===== ========= ===================
 
 Runs 78 to 87 are those of Gadulka-CSE-R (R), the rectangular derivative,
@@ -155,6 +156,12 @@ of both products with the SRAM clock gates, at 0.8 ns. Runs 108 and 109
 rebuilt release 2.0's L and release 3.0's derivative from commit a6a61f2
 for the comparison of the clock joins; their final DEFs came out with the
 released hashes.
+
+Run 110 is the sign-off ``size`` check (with ``lock``) of the four
+configurations on the release 4.0 synthesis, with the planned size of
+48,000 cells, the specification's estimate: 46,982 cells with buffers and
+ties aside, at most 72,000, and PASS in each
+(``signoff run signoff/NAME.toml --only lock,size``).
 
 The record "Runs 32 and 33: Power and Cell-Area Breakdown" breaks down the
 power and cell area of run 32's layout as signed off in run 33, and adds no

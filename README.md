@@ -42,10 +42,9 @@ has not been made yet. Its figures will replace those below.
 
 **Earlier releases** are rebuilt from their commits, each with the one
 command below in a clean clone with an empty build folder. The sign-off
-command's `lock` check of each now fails on the testbench, since the lock
-holds release 2.1's testbench and model from release 4.0 on, while those
-commits carry release 1.1's in `tb/` and `model/` (release 2.1's as ECO 1's
-patches).
+command's `lock` check of each now fails on the model and the four limits
+files, which the lock holds at their release 4.0 content (release 2.1's
+model, a planned size of 48,000 cells).
 
 | Release | Commit | Command | Record |
 |---|---|---|---|
