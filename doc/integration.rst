@@ -232,10 +232,10 @@ the tile's own drivers and loads count when it times the ports.
 The block's crossings are inside it. The configuration set and the status
 bundle cross between ``fclk`` and ``clk`` under four-phase handshakes, and
 the core's set request crosses as a synchronized level. The constraints bound
-the crossing paths in both directions by a maximum delay of 1,000 ps, without
-clock latency and with no hold check. A top that times the block flat must
-keep those constraints and must not time ``clk`` to ``fclk`` paths as
-synchronous.
+the crossing paths in both directions by a maximum delay of one core period
+(1,000 ps at 1.0 GHz, 800 ps at 1.25 GHz), without clock latency and with no
+hold check. A top that times the block flat must keep those constraints and
+must not time ``clk`` to ``fclk`` paths as synchronous.
 
 6. Resets
 =========

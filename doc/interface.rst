@@ -143,9 +143,11 @@ A step begins with the first input transfer after the block has become ready and
 ends with the force pipeline's transfer of the beat that has ``fp_last`` = 1. A
 step runs through four phases. INTAKE takes beats until the beat with
 ``in_last`` = 1. PREFIX, SCATTER and DRAIN follow without further input.
-``in_ready`` is 0 from the transfer of the ``in_last`` beat until the transfer of
-the ``fp_last`` beat. Departing records leave on the egress at any time, also
-during later steps.
+``in_ready`` is 0 from the transfer of the ``in_last`` beat until the first
+``clk`` edge after the transfer of the ``fp_last`` beat, at which it returns to 1
+unless a condition below holds it at 0. The next step can therefore take its
+first beat at the second edge after the ``fp_last`` transfer. Departing records
+leave on the egress at any time, also during later steps.
 
 ``in_ready`` is also 0 while the core is in reset, while the core holds no
 configuration (section 6.2), and while records in flight could exceed the free
@@ -204,12 +206,21 @@ not defined.
 ----------
 
 Departing records are kept in six per-face FIFOs of 20 records each. Records of
-one face leave in arrival order. The order between faces is free, and the block
-serves non-empty faces in turn. A record may wait in the block until its pair on
-the same face arrives or until the last beat of its step has been taken, after
-which every waiting record is released. No accepted record is ever lost or sent
-twice, whatever ``eg_ready`` does. When the FIFO space for a face could run out,
-``in_ready`` falls and the step waits for the egress.
+one face leave in arrival order. The order between faces is free. The block
+serves the faces with a word in their FIFO in a round robin, one word per turn
+(two records, or one in a flushed word). A record may wait in the block until
+its pair on the same face arrives or until the last beat of its step has been
+taken, after which every waiting record is released. No accepted record is ever
+lost or sent twice, whatever ``eg_ready`` does.
+
+Space is counted per face in words of two records. A word counts from its first
+record until it leaves the FIFO for the egress, so a record that waits for its
+pair takes a word. A record is in flight in the 5 cycles after its transfer. Two
+cycles after any cycle in which every face's words plus half the records in
+flight, rounded up, come to at most 7 of its 10 words, ``in_ready`` is 1 unless
+another condition of section 4.1 holds it at 0. Otherwise it may be 0, and the
+step waits for the egress. The other 3 words take the beats that arrive
+meanwhile.
 
 4.5 Timing figures
 ------------------
@@ -223,10 +234,11 @@ follows. Cycles are counted in ``clk`` edges.
    Figure                   Definition                                                    Limit
    ======================== ============================================================= =========
    ``sort_cycles``          From the edge of a step's first input transfer to the first   under
-                            edge at which ``fp_valid`` is 1 in that step. Measured on a   1,300
-                            full box of 1,024 residents in uniform occupancy (9 or 10
-                            to a cell at ``NUM_CELLS`` = 112), in random order,
-                            with ``in_valid`` held 1 and ``eg_ready`` held 1.
+                            edge at which ``fp_valid`` is 1 in that step. Measured at     1,300
+                            every ``NUM_CELLS`` of section 1 on a full box of 1,024
+                            residents in uniform occupancy (1,024/``NUM_CELLS``
+                            rounded down or up to a cell, 9 or 10 at 112), in random
+                            order, with ``in_valid`` held 1 and ``eg_ready`` held 1.
    ``drain_latency_cycles`` From the first edge at which ``fp_ready`` is 1, at or after   at most 6
                             the edge at which ``fp_valid`` first became 1 in a step, to
                             the edge of the step's first output transfer.
@@ -288,9 +300,13 @@ a completed step arrives from the core. ``ERRORS`` and ``DROPPED`` accumulate:
 each status update ORs its flags into ``ERRORS`` and adds its count to
 ``DROPPED``, until software clears them. Writing 1 to an ``ERRORS`` bit clears it,
 and any write to ``DROPPED`` clears it (access WC). A status update that arrives on the same
-edge as the clearing write is kept, so that no error is lost. A step's status
-reaches the registers within 40 ``fclk`` cycles of the step's end, unless a core
-or fabric reset intervenes.
+edge as the clearing write is kept, so that no error is lost. A read returns the
+value that the register takes at the ``fclk`` edge that ends the read's address
+phase, including a write or a status update on that edge. ``BUSY`` is the
+exception: it reads 1 when it is 1 before that edge or when an accepted COMMIT
+ends its data phase on that edge. A step's status reaches the registers within
+40 ``fclk`` cycles of the step's ``fp_last`` transfer, unless a core or fabric
+reset intervenes.
 
 5.1 AHB-Lite transfers
 ----------------------
@@ -348,8 +364,9 @@ arrives while a step runs is used by the next step, so a COMMIT during a step
 never changes that step. ``LAST_COMMIT`` tells software which set a step used.
 
 After a core reset the core holds no set and ``in_ready`` stays 0. When the
-fabric side holds a committed set (``HELD`` = 1), it sends that set again without
-software action. Before the first COMMIT after both resets, ``in_ready`` stays 0.
+fabric side holds a committed set (``HELD`` = 1), it sends that set again in a
+configuration transfer, without software action. Before the first COMMIT after
+both resets, ``in_ready`` stays 0.
 
 6.3 Status
 ----------
@@ -411,8 +428,11 @@ Where two requests meet on one address or resource, the outcome is as follows.
    COMMIT during a step                                   Accepted. The step keeps its set, the next step uses
                                                           the new one.
    COMMIT while ``BUSY``                                  ERROR response, no effect.
-   COMMIT while the core is in reset                      Accepted if not ``BUSY``. The transfer completes after
-                                                          the core reset ends.
+   COMMIT while the core is in reset                      Accepted if not ``BUSY``, and the transfer completes
+                                                          after the core reset ends. With ``HELD`` = 1, ``BUSY``
+                                                          is 1 from at most 7 ``fclk`` cycles after ``rst_n``
+                                                          falls until the transfer of the held set (section 6.2)
+                                                          has closed after the core reset.
    Status update and software clear on one edge           The update is kept.
    AHB access during ``hresetn`` = 0                      Ignored, OKAY, zero wait, also where it would be
                                                           refused.
