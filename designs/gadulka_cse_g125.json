@@ -65,7 +65,10 @@
       "+test=ahb +seed=8",
       "+test=core_reset +seed=9",
       "+test=fabric_reset +seed=10",
-      "+test=access_error +seed=11"
+      "+test=access_error +seed=11",
+      "+test=drain_rate +seed=12",
+      "+test=hresetn_error +seed=13",
+      "+test=short_reset +seed=14"
     ]
   },
   "spec": "doc/specification.rst",
