@@ -140,6 +140,10 @@ set_input_delay  {*}$fabric -min    0 $ahb_inputs
 set_output_delay {*}$fabric -max 1100 $ahb_outputs
 set_output_delay {*}$fabric -min    0 $ahb_outputs
 
+# hresetn also forces hreadyout and hresp through a gate each. Those two
+# paths are timed port to port within the same budgets, which leave them
+# the 225 ps of the period that the bus does not use.
+
 # ---------------------------------------------------------------------------
 # fclk: scan chain 15, 30% of the period
 # ---------------------------------------------------------------------------

@@ -73,7 +73,8 @@ set_output_delay {*}$core -min    0 $core_outputs
 # ---------------------------------------------------------------------------
 
 # rst_n is asynchronous and enters a two-flop synchronizer next to its pin.
-# The bound is the functional mode's, so that one layout meets both.
+# The bound is the 1.0 GHz grade's functional one. The 1.25 GHz grade's
+# functional bound of 400 ps is tighter, so a layout of either grade meets it.
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
 
 # An asynchronous input has no hold relation to the clock it enters.

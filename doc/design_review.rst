@@ -19,7 +19,8 @@ RF-1 to RF-3 from the review of release 2.0's records, R-1 to R-6 from the
 plan review of Gadulka-CSE-R, the rectangular derivative of release 3.0, and
 RF-4 and RF-5 from the review of release 2.1's records. CG-1 to CG-6 came
 from the review of the SRAM clock gating of release 4.0, and RF-6 from the
-derivative's run record of release 3.0. Every finding
+derivative's run record of release 3.0. PD-1 to PD-3 are port defects of
+release 4.0 found by cases worked at the ports. Every finding
 has been fixed in the design described in the Gadulka-CSE Specification,
 except where its row says what stays open.
 
@@ -667,6 +668,38 @@ are those of the runs of section 2.
      - Net groups of run record 27: read nets 17,254 to 3,311 um, write
        nets 22,956 to 16,051 um on the routed layouts (run 85 rebuilt,
        run 103); placed trials 1 to 3 of the plan.
+   * - PD-1
+     - medium
+     - A box of one resident in each cell drains at one beat every two
+       cycles (56 beats in 111 cycles at 112 cells), because each beat
+       ends two cells and the cell walk gave one a cycle.
+     - The walk takes the two lowest non-empty cells a cycle, reads both
+       ends on the counter file's two read ports and keeps a five-entry
+       cell queue that a pair enters at three cells or fewer.
+     - ``drain_rate`` (one resident a cell and a random box, no cycle lost
+       at ``fp_ready`` = 1); the existing runs unchanged.
+   * - PD-2
+     - medium
+     - ``hresetn`` falling in an ERROR response left ``hreadyout`` 0 or
+       ``hresp`` 1 at the first ``fclk`` edge in reset, since the
+       response registers are reset synchronously.
+     - ``hreadyout`` and ``hresp`` are forced to 1 and OKAY while
+       ``hresetn`` is 0. The port-to-port path is timed within the AHB-Lite
+       budgets (225 ps).
+     - ``hresetn_error`` (fall in the first and in the second ERROR
+       cycle) and ``access_error``; sign-off ``slack`` on the path.
+   * - PD-3
+     - high
+     - A legal two-cycle ``rst_n`` pulse that resolves late at its first
+       edge gives a synchronizer output of one cycle. The migration unit
+       and ``fp_valid`` then left reset a cycle before the stages that feed
+       them, which sent records of the aborted step on the egress and a
+       stale beat on ``fp_``.
+     - The migration unit, ``fp_valid``, ``in_ready`` and the step clear
+       are reset by the synchronizer output or their unit's copy of the
+       reset, so they fall as before and leave reset with the core.
+     - ``short_reset`` (a pulse across one edge, at a departure and at
+       several points of a drain); ``core_reset``.
 
 2. Runs behind the table
 ========================

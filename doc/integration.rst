@@ -221,6 +221,10 @@ half a core period from its pin in ``func`` (500 ps at 1.0 GHz, 400 ps at
 1.25 GHz), without clock latency, and has no hold check. The same budgets
 hold at both grades in nanoseconds, except those that are given as a share
 of the period (scan chains 0 to 14: 300 ps at 1.0 GHz, 240 ps at 1.25 GHz).
+``hresetn`` also reaches ``hreadyout`` and ``hresp`` through one gate each.
+That path is timed port to port within the AHB-Lite budgets, which leave it
+225 ps of the ``fclk`` period, and the Liberty views carry it as a
+combinational arc.
 
 The block's constraints assume a ``BUFx2_ASAP7_75t_R`` driver on every input
 and a 10 fF load on every output. The Liberty views leave the driver out, so
@@ -259,9 +263,12 @@ independently, as listed below.
                  fabric registers                   (``cse_cdc``)
    ============= ================================== ====================================== ==============================
 
-The migration unit and the drain's valid take the synchronizer's output
-directly, so ``eg_valid`` and ``fp_valid`` fall in the cycle in which the
-rest of the core enters reset.
+The migration unit, the drain's valid, ``in_ready`` and the step clear are
+reset by the synchronizer's output and by their unit's copy of the reset
+together. ``eg_valid``, ``fp_valid`` and ``in_ready`` therefore fall in the
+cycle in which the rest of the core enters reset, and no unit leaves reset
+before the units that feed it, even where the synchronizer's output is low
+for one cycle only.
 
 **rst_n alone.** ``rst_n`` may be asserted and deasserted at any time and
 from any domain. It must stay low for at least two ``clk`` cycles, so that

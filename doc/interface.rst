@@ -106,8 +106,10 @@ transfer. The block never makes its own valid depend on the ready it receives.
    ``hsize``       in  3     Transfer size. Only 3'b010 (word) is accepted.
    ``hwdata``      in  32    Write data, in the data phase.
    ``hready``      in  1     The previous transfer on the bus has ended.
-   ``hreadyout``   out 1     This slave's data phase ends.
-   ``hresp``       out 1     0 for OKAY, 1 for ERROR.
+   ``hreadyout``   out 1     This slave's data phase ends. Follows ``hresetn`` at once:
+                             1 while ``hresetn`` is 0.
+   ``hresp``       out 1     0 for OKAY, 1 for ERROR. Follows ``hresetn`` at once:
+                             OKAY while ``hresetn`` is 0.
    ``hrdata``      out 32    Read data, in the data phase.
    =============== === ===== =========================================================
 

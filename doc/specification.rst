@@ -82,8 +82,8 @@ The block is built from the modules below, one module per file.
                              into the sorted banks. Stalls lane 1 for one cycle on a bank
                              conflict.
    ``cse_drain``             Reads two consecutive sorted records per cycle, finds the next
-                             non-empty cell, adds the cell markers and drives the ``fp_``
-                             port through a three-entry output buffer.
+                             two non-empty cells, adds the cell markers and drives the
+                             ``fp_`` port through a three-entry output buffer.
    ``cse_migrate``           Selects the face, rebases the crossed axis, pairs records per
                              face, queues completed words for the FIFO macro, keeps the
                              per-face credit and serves the egress.
@@ -161,9 +161,13 @@ lane 0 writes and lane 1 writes one cycle later.
 3.5 Drain
 ---------
 
-The drain finds the next non-empty cell with a find-first-set over the occupancy
-vector and reads two consecutive sorted records (2k and 2k+1) per cycle, which
-always lie in different banks (section 4.2). The output buffer registers
+The drain reads two consecutive sorted records (2k and 2k+1) per cycle, which
+always lie in different banks (section 4.2). A beat can end one cell and hold
+the whole of the next, so the cell walk takes the two lowest non-empty cells of
+the occupancy vector in each cycle, reads their ends on the counter file's two
+read ports and queues them in a five-entry cell queue. A pair enters the queue
+while it holds three cells or fewer, which keeps at least two cells ahead of
+the beat issue whatever the occupancy. The output buffer registers
 ``fp_ready``, so the force pipeline's ready never reaches an SRAM enable in
 the same cycle. With the ready registered, four beats can be in flight
 between a read and the port, and the buffer's third entry keeps the drain at
@@ -562,7 +566,7 @@ groups below use the other 139.
    ``cse_migrate``       Tail pointer of each face          6       Core reset or a write to the face
    ``cse_migrate``       Head pointers of all faces         1       Core reset or ``read_go``
    ``cse_drain``         Remaining-cell vector              1       Reset, clear, ``load`` or ``walk``
-   ``cse_drain``         Cell lookup and its valid bit      1       Reset, clear, ``walk`` or ``cell_read``
+   ``cse_drain``         Cell lookups and their valid bits  1       Reset, clear, ``walk`` or ``cell_read``
    ``cse_cdc``           Pending set                        1       ``config_take``
    ``cse_cdc``           Status hold register               1       ``status_send``
    ===================== ================================== ======= ==========================================
@@ -619,7 +623,8 @@ banks of 256 words of 128 bits, and each counter has 11 bits so that it can hold
 a count or an offset of 1,024. The six face FIFOs take 20 records each, which
 is 60 words of two records in the 64x256 macro. The write queue has four words
 (section 3.6), and the drain's output buffer three entries, so that
-``fp_ready`` can be registered without a lost beat or a lost cycle.
+``fp_ready`` can be registered without a lost beat or a lost cycle. The
+drain's cell queue has five entries (section 3.5).
 
 9.3 Counter file and cell count
 -------------------------------

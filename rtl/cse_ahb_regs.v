@@ -159,8 +159,10 @@ module cse_ahb_regs #(
         end
     end
 
-    assign hreadyout = ready_reg;
-    assign hresp = resp_reg;
+    // hresetn acts on the outputs at once, so that a response in progress
+    // ends OKAY at the first edge in reset. The registers follow at that edge.
+    assign hreadyout = ready_reg | ~hresetn;
+    assign hresp = resp_reg & hresetn;
 
     // -----------------------------------------------------------------------
     // Working registers

@@ -22,8 +22,9 @@ module cse_counter_file #(
     input  wire [10:0]            prefix_even_value,
     input  wire [10:0]            prefix_odd_value,
 
-    // drain cell lookup on read port 0, one-hot
+    // drain cell lookups on read ports 0 and 1, one-hot
     input  wire [NUM_CELLS-1:0]   drain_select,
+    input  wire [NUM_CELLS-1:0]   drain_select_next,
 
     output wire [10:0]            read0,
     output wire [10:0]            read1,
@@ -144,8 +145,17 @@ module cse_counter_file #(
     // Read ports
     // -----------------------------------------------------------------------
 
+    // The drain reads only after the last count and the prefix sum, so
+    // its selects never meet the others on a port.
     assign port0_select = select0 | prefix_even_select | drain_select;
-    assign port1_select = select1 | prefix_odd_select;
+    assign port1_select = select1 | prefix_odd_select | drain_select_next;
+
+    always @(posedge clk) begin
+        assert (drain_select_next == {NUM_CELLS{1'b0}} || (select1 | prefix_odd_select) == {NUM_CELLS{1'b0}})
+            else $error("cse_counter_file: drain lookup meets a count or prefix read on port 1");
+        assert (drain_select == {NUM_CELLS{1'b0}} || (select0 | prefix_even_select) == {NUM_CELLS{1'b0}})
+            else $error("cse_counter_file: drain lookup meets a count or prefix read on port 0");
+    end
 
     generate
         for (b = 0; b < WIDTH; b = b + 1) begin : bit_column

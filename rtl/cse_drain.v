@@ -17,9 +17,11 @@ module cse_drain #(
     input  wire                 go,
     input  wire [10:0]          record_count,
 
-    // cell end lookup in the counter file
+    // cell end lookups in the counter file, two cells a cycle
     output wire [NUM_CELLS-1:0] cell_select,
     input  wire [10:0]          cell_end,
+    output wire [NUM_CELLS-1:0] cell_select_next,
+    input  wire [10:0]          cell_end_next,
 
     // sorted store
     output wire [3:0]           read_enable,
@@ -42,66 +44,94 @@ module cse_drain #(
     // Cell walk
     // -----------------------------------------------------------------------
 
-    // The non-empty cells are taken in key order, one per cycle. The lowest
-    // one is held one-hot, which selects its end offset in the counter file
+    // The two lowest non-empty cells are taken in each cycle, since a beat
+    // can end one cell and hold the whole of the next. Each is held one-hot,
+    // which selects its end offset on a read port of the counter file
     // without a decoder, and is encoded while that offset is read.
     reg  [NUM_CELLS-1:0] remaining;
     reg                  lookup_valid;
     reg  [NUM_CELLS-1:0] lookup;
-    reg  [1:0]           queue_count;
-    reg  [7:0]           queue_cell [0:2];
-    reg  [10:0]          queue_end [0:2];
+    reg  [NUM_CELLS-1:0] lookup_next;
+    reg                  lookup_pair;
+    reg  [2:0]           queue_count;
+    reg  [7:0]           queue_cell [0:4];
+    reg  [10:0]          queue_end [0:4];
     reg  [7:0]           cell_index;
+    reg  [7:0]           next_index;
     wire [NUM_CELLS-1:0] lower_set;
+    wire [NUM_CELLS-1:0] lower_two;
     wire [NUM_CELLS-1:0] lowest = remaining & ~lower_set;
+    wire [NUM_CELLS-1:0] next_lowest = remaining & lower_set & ~lower_two;
     wire                 cell_read;
     wire                 walk;
     integer              n;
 
-    // Whether a lower cell is still set, from groups of eight, so that the
-    // walk needs no carry chain across all cells.
+    // Whether one or two lower cells are still set, from groups of eight,
+    // so that the walk needs no carry chain across all cells.
     localparam GROUPS = NUM_CELLS / 8;
 
     wire [GROUPS-2:0] group_set;
+    wire [GROUPS-2:0] group_two;
+    reg  [GROUPS-1:0] lower_group;
+    reg  [GROUPS-1:0] lower_group_two;
+    integer           m;
+
+    always @(*) begin
+        lower_group[0] = 1'b0;
+        lower_group_two[0] = 1'b0;
+        for (m = 1; m < GROUPS; m = m + 1) begin
+            lower_group[m] = lower_group[m-1] | group_set[m-1];
+            lower_group_two[m] = lower_group_two[m-1] | group_two[m-1] | (lower_group[m-1] & group_set[m-1]);
+        end
+    end
 
     genvar g;
     genvar k;
     generate
         for (g = 0; g < GROUPS; g = g + 1) begin : group
-            wire lower_group;
+            wire [7:0] bits = remaining[8*g +: 8];
+            wire [7:0] below_one;
+            wire [7:0] below_two;
+
+            assign below_one[0] = 1'b0;
+            assign below_two[0] = 1'b0;
+            for (k = 1; k < 8; k = k + 1) begin : member
+                assign below_one[k] = below_one[k-1] | bits[k-1];
+                assign below_two[k] = below_two[k-1] | (below_one[k-1] & bits[k-1]);
+            end
+
             if (g < GROUPS - 1) begin : summary
-                assign group_set[g] = |remaining[8*g +: 8];
+                assign group_set[g] = below_one[7] | bits[7];
+                assign group_two[g] = below_two[7] | (below_one[7] & bits[7]);
             end
-            if (g == 0) begin : first
-                assign lower_group = 1'b0;
-            end else begin : later
-                assign lower_group = |group_set[g-1:0];
-            end
-            for (k = 0; k < 8; k = k + 1) begin : member
-                if (k == 0) begin : first
-                    assign lower_set[8*g+k] = lower_group;
-                end else begin : later
-                    assign lower_set[8*g+k] = lower_group | (|remaining[8*g +: k]);
-                end
+
+            for (k = 0; k < 8; k = k + 1) begin : lower
+                assign lower_set[8*g+k] = lower_group[g] | below_one[k];
+                assign lower_two[8*g+k] = lower_group_two[g] | (lower_group[g] & below_one[k]) | below_two[k];
             end
         end
     endgenerate
 
     always @(*) begin
         cell_index = 8'd0;
+        next_index = 8'd0;
         for (n = 0; n < NUM_CELLS; n = n + 1) begin
             if (lookup[n]) begin
                 cell_index = cell_index | n[7:0];
+            end
+            if (lookup_next[n]) begin
+                next_index = next_index | n[7:0];
             end
         end
     end
 
     // The walk starts once the counters hold the cell ends, and the lookup
-    // register is zero whenever it holds no cell, so that it drives the
-    // counter read select directly. A cell that waits for room in the queue
-    // is read again in every cycle.
-    assign cell_read = lookup_valid & (queue_count != 2'd3);
+    // registers are zero whenever they hold no cell, so that they drive the
+    // counter read selects directly. A pair waits until the queue has room
+    // for two whatever the issue takes, which keeps two cells ahead of it.
+    assign cell_read = lookup_valid & (queue_count <= 3'd3);
     assign cell_select = lookup;
+    assign cell_select_next = lookup_next;
     assign walk = counts_final & (|remaining) & (~lookup_valid | cell_read);
 
     wire remaining_clk;
@@ -127,17 +157,21 @@ module cse_drain #(
         end else if (load) begin
             remaining <= occupied;
         end else begin
-            remaining <= remaining & lower_set;
+            remaining <= remaining & lower_two;
         end
     end
 
     always @(posedge lookup_clk) begin
         if (reset || clear || !walk) begin
             lookup_valid <= 1'b0;
+            lookup_pair <= 1'b0;
             lookup <= {NUM_CELLS{1'b0}};
+            lookup_next <= {NUM_CELLS{1'b0}};
         end else begin
             lookup_valid <= 1'b1;
+            lookup_pair <= |next_lowest;
             lookup <= lowest;
+            lookup_next <= next_lowest;
         end
     end
 
@@ -165,7 +199,7 @@ module cse_drain #(
     wire        a_ends_plus2 = (queue_end[0] == record_plus2);
     wire        b_ends_plus2 = (queue_end[1] == record_plus2);
     wire        need_b = second & a_ends_plus1;
-    wire        cells_ready = empty_box | ((queue_count != 2'd0) & (~need_b | (queue_count[1])));
+    wire        cells_ready = empty_box | ((queue_count != 3'd0) & (~need_b | (queue_count != 3'd1)));
     wire        room = (outstanding - {2'd0, departed}) != 3'd4;
     wire        issue = go & ~issue_done & room & cells_ready;
     wire [1:0]  bank = record[1:0] ^ record[3:2] ^ record[5:4] ^ record[7:6] ^ record[9:8];
@@ -241,47 +275,53 @@ module cse_drain #(
     // Cell queue
     // -----------------------------------------------------------------------
 
-    reg  [7:0]  next_cell [0:2];
-    reg  [10:0] next_end [0:2];
-    reg  [1:0]  next_count;
+    reg  [7:0]  next_cell [0:4];
+    reg  [10:0] next_end [0:4];
+    reg  [2:0]  next_count;
     integer     s;
 
     always @(*) begin
-        for (s = 0; s < 3; s = s + 1) begin
+        for (s = 0; s < 5; s = s + 1) begin
             next_cell[s] = queue_cell[s];
             next_end[s] = queue_end[s];
         end
         if (pops == 2'd1) begin
-            next_cell[0] = queue_cell[1];
-            next_end[0] = queue_end[1];
-            next_cell[1] = queue_cell[2];
-            next_end[1] = queue_end[2];
+            for (s = 0; s < 4; s = s + 1) begin
+                next_cell[s] = queue_cell[s+1];
+                next_end[s] = queue_end[s+1];
+            end
         end else if (pops == 2'd2) begin
-            next_cell[0] = queue_cell[2];
-            next_end[0] = queue_end[2];
-        end
-        next_count = queue_count - pops;
-        if (cell_read) begin
             for (s = 0; s < 3; s = s + 1) begin
-                if (next_count == s[1:0]) begin
+                next_cell[s] = queue_cell[s+2];
+                next_end[s] = queue_end[s+2];
+            end
+        end
+        next_count = queue_count - {1'b0, pops};
+        if (cell_read) begin
+            for (s = 0; s < 5; s = s + 1) begin
+                if (next_count == s[2:0]) begin
                     next_cell[s] = cell_index;
                     next_end[s] = cell_end;
                 end
+                if (lookup_pair && next_count + 3'd1 == s[2:0]) begin
+                    next_cell[s] = next_index;
+                    next_end[s] = cell_end_next;
+                end
             end
-            next_count = next_count + 2'd1;
+            next_count = next_count + {1'b0, lookup_pair, ~lookup_pair};
         end
     end
 
     always @(posedge clk) begin
         if (reset || clear) begin
-            queue_count <= 2'd0;
+            queue_count <= 3'd0;
         end else begin
             queue_count <= next_count;
         end
     end
 
     always @(posedge clk) begin
-        for (s = 0; s < 3; s = s + 1) begin
+        for (s = 0; s < 5; s = s + 1) begin
             queue_cell[s] <= next_cell[s];
             queue_end[s] <= next_end[s];
         end

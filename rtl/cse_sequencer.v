@@ -61,10 +61,10 @@ module cse_sequencer (
     // Input ready
     // -----------------------------------------------------------------------
 
-    // Computed from the synchronizer output, so that in_ready falls in the
-    // same cycle as the core enters reset.
+    // Cleared from the synchronizer output, so that in_ready falls in the
+    // same cycle as the core enters reset, and held with the core's reset.
     always @(posedge clk) begin
-        if (reset_early) begin
+        if (reset_early || reset) begin
             in_ready <= 1'b0;
         end else begin
             in_ready <= cfg_valid & space_ok & ~next_busy;
@@ -142,7 +142,7 @@ module cse_sequencer (
     // one for the rest, equal to the core reset or a cycle after the
     // step_done pulse.
     always @(posedge clk) begin
-        clear <= {2{reset_early | step_done}};
+        clear <= {2{reset_early | reset | step_done}};
     end
 
     // -----------------------------------------------------------------------

@@ -253,6 +253,7 @@ module gadulka_cse #(
     wire [10:0]            prefix_even_value;
     wire [10:0]            prefix_odd_value;
     wire [NUM_CELLS-1:0]   cell_select;
+    wire [NUM_CELLS-1:0]   cell_select_next;
     wire [10:0]            read0;
     wire [10:0]            read1;
     wire                   same_cell;
@@ -274,6 +275,7 @@ module gadulka_cse #(
         .prefix_even_value (prefix_even_value),
         .prefix_odd_value  (prefix_odd_value),
         .drain_select      (cell_select),
+        .drain_select_next (cell_select_next),
         .read0             (read0),
         .read1             (read1),
         .same_cell         (same_cell),
@@ -384,42 +386,45 @@ module gadulka_cse #(
     cse_drain #(
         .NUM_CELLS (NUM_CELLS)
     ) u_drain (
-        .clk           (clk),
-        .reset         (reset_back),
-        .valid_reset   (reset_early),
-        .clear         (clear[1]),
-        .test_enable   (scan_en),
-        .load          (prefix_done),
-        .occupied      (occupied),
-        .counts_final  (counts_final),
-        .go            (drain_go),
-        .record_count  (resident_count),
-        .cell_select   (cell_select),
-        .cell_end      (read0),
-        .read_enable   (read_enable),
-        .reads_left    (sorted_reads_left),
-        .read_address  (read_address),
-        .read_data     (read_data),
-        .fp_valid      (fp_valid),
-        .fp_ready      (fp_ready),
-        .fp_data       (fp_data),
-        .fp_keep       (fp_keep),
-        .fp_first      (fp_first),
-        .fp_cell       (fp_cell),
-        .fp_last       (fp_last),
-        .last_transfer (last_transfer)
+        .clk              (clk),
+        .reset            (reset_back),
+        .valid_reset      (reset_early | reset_back),
+        .clear            (clear[1]),
+        .test_enable      (scan_en),
+        .load             (prefix_done),
+        .occupied         (occupied),
+        .counts_final     (counts_final),
+        .go               (drain_go),
+        .record_count     (resident_count),
+        .cell_select      (cell_select),
+        .cell_end         (read0),
+        .cell_select_next (cell_select_next),
+        .cell_end_next    (read1),
+        .read_enable      (read_enable),
+        .reads_left       (sorted_reads_left),
+        .read_address     (read_address),
+        .read_data        (read_data),
+        .fp_valid         (fp_valid),
+        .fp_ready         (fp_ready),
+        .fp_data          (fp_data),
+        .fp_keep          (fp_keep),
+        .fp_first         (fp_first),
+        .fp_cell          (fp_cell),
+        .fp_last          (fp_last),
+        .last_transfer    (last_transfer)
     );
 
     // -----------------------------------------------------------------------
     // Migration
     // -----------------------------------------------------------------------
 
-    // The migration unit takes the reset from the synchronizer, so that
-    // eg_valid falls in the same cycle as the rest of the core enters reset
-    // without a gate on the output.
+    // The migration unit is reset from the synchronizer, so that eg_valid
+    // falls in the cycle in which the rest of the core enters reset, and
+    // held in reset with the units that feed it, since a synchronizer
+    // output of one cycle would otherwise release it a cycle before them.
     cse_migrate u_migrate (
         .clk         (clk),
-        .core_reset  (reset_early),
+        .core_reset  (reset_early | reset_egress),
         .test_enable (scan_en),
         .accept_keep (in_keep & {2{in_valid & in_ready}}),
         .class_valid (class_valid),
