@@ -1,0 +1,92 @@
+{
+  "top": "gadulka_cse",
+  "files": [
+    "build/eco1/src/rtl/cse_sync.v",
+    "build/eco1/src/rtl/cse_clock_gate.v",
+    "build/eco1/src/rtl/cse_sram_256x128.v",
+    "build/eco1/src/rtl/cse_sram_64x256.v",
+    "build/eco1/src/rtl/cse_counter_file.v",
+    "build/eco1/src/rtl/cse_prefix_sum.v",
+    "build/eco1/src/rtl/cse_quantizer.v",
+    "build/eco1/src/rtl/cse_stage_store.v",
+    "build/eco1/src/rtl/cse_sorted_store.v",
+    "build/eco1/src/rtl/cse_scatter.v",
+    "build/eco1/src/rtl/cse_drain.v",
+    "build/eco1/src/rtl/cse_migrate.v",
+    "build/eco1/src/rtl/cse_sequencer.v",
+    "build/eco1/src/rtl/cse_ahb_regs.v",
+    "build/eco1/src/rtl/cse_cdc.v",
+    "build/eco1/src/rtl/gadulka_cse.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "fclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "gadulka_cse_tb",
+    "files": [
+      "build/eco1/src/model/cse_model.sv",
+      "build/eco1/src/tb/gadulka_cse_tb.sv"
+    ],
+    "inc": [
+      "build/eco1/src/tb"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=orders +seed=2",
+      "+test=lanes +seed=3",
+      "+test=migrate +seed=4",
+      "+test=cells +seed=5",
+      "+test=overflow +seed=6",
+      "+test=backpressure +seed=7",
+      "+test=ahb +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=fabric_reset +seed=10",
+      "+test=access_error +seed=11"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco1/src/model/cse_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/gadulka_cse.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sort_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -52,8 +52,13 @@ model, a planned size of 48,000 cells).
 | 2.1: release 2.0's layout with ECO 1, metal-only | 940dc7c | `make signoff THREADS=4` | `runs/r23_release21.rst` |
 | 2.0: the 1.25 GHz grade, spare cells | f012f08 | `make signoff THREADS=4` | `runs/r21_release.rst` |
 
-ECO 1's stage (patches, spare mapping, patch routing) and its configurations
-stay in commits 940dc7c and a6a61f2 (flow README, section 12).
+ECO 1's stage and patches (`eco/`), its configurations
+(`signoff/gadulka_cse_eco1*.toml`, `designs/gadulka_cse_eco1*.json`),
+release 2.1's input and layout hashes (`checks/release21*`), their cases
+(`tests/cases/release21*`), the ECO views' make file and the GDS content
+hash, and the spare mapping in `tools/`, stay in the tree outside the build
+and CI. The current layout needs none of them. They run at commit a6a61f2,
+and the ECO stage also at 940dc7c (flow README, section 12).
 
 ## Targets and results of the L
 
