@@ -80,17 +80,31 @@ set scan_reference [at_mean_arrival clk]
 set timing_before [measure]
 set timing $timing_before
 
+# The rerouted nets time a little apart from the repair's estimate (an
+# output at -0.1 ps after the repair read -1.6 ps once extracted), so the
+# repair aims at a small setup margin and runs again on the new extraction
+# while a violation is left.
+set timing_rounds [expr {[info exists ::env(ECO_TIMING_ROUNDS)] ? $::env(ECO_TIMING_ROUNDS) : 2}]
+set setup_margin  [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 3}]
 set repaired [violations $timing]
+set kinds $repaired
 set cells_added 0
-if {[llength $repaired]} {
-    puts "eco: timing repair of [join $repaired {, }]"
-    lassign [repair $repaired] cells_added touched
-    puts "eco: timing repair added $cells_added cells and rerouted $touched nets"
+set timing_round 0
+while {[llength $kinds] && $timing_round < $timing_rounds} {
+    incr timing_round
+    puts "eco: timing repair $timing_round of [join $kinds {, }]"
+    set stage_margin $::env(SETUP_SLACK_MARGIN)
+    set ::env(SETUP_SLACK_MARGIN) $setup_margin
+    lassign [repair $kinds] added touched
+    set ::env(SETUP_SLACK_MARGIN) $stage_margin
+    incr cells_added $added
+    puts "eco: timing repair $timing_round added $added cells and rerouted $touched nets"
     set changed 1
     lassign [classify [check_markers [incr check]]] artefacts real
     marker_rounds
     extract
     set timing [measure]
+    set kinds [violations $timing]
 }
 
 if {[llength $real] == 0} {
@@ -121,7 +135,8 @@ lappend rows [list "Hold WNS at FF, shift (ps)" [slack_text [dict get $timing_be
 lappend rows [list "Nets rerouted" - [dict size $rerouted]]
 lappend rows [list "Cells added" - $cells_added]
 
-set notes [list "Routing rounds: $rounds_used of at most $rounds"]
+set notes [list "Routing rounds: $rounds_used of at most $rounds" \
+               "Timing rounds: $timing_round of at most $timing_rounds, setup margin $setup_margin ps"]
 if {[llength $repaired]} {
     set left [violations $timing]
     lappend notes "Timing: repaired for [join $repaired {, }], violated after repair: [expr {[llength $left] ? [join $left {, }] : "none"}]"
