@@ -66,9 +66,7 @@
       "+test=core_reset +seed=9",
       "+test=fabric_reset +seed=10",
       "+test=access_error +seed=11",
-      "+test=drain_rate +seed=12",
-      "+test=hresetn_error +seed=13",
-      "+test=short_reset +seed=14"
+      "+test=port_cases +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -676,8 +676,8 @@ are those of the runs of section 2.
      - The walk takes the two lowest non-empty cells a cycle, reads both
        ends on the counter file's two read ports and keeps a five-entry
        cell queue that a pair enters at three cells or fewer.
-     - ``drain_rate`` (one resident a cell and a random box, no cycle lost
-       at ``fp_ready`` = 1); the existing runs unchanged.
+     - ``port_cases``, its ``drain_rate`` part (one resident a cell and a
+       random box, no cycle lost at ``fp_ready`` = 1).
    * - PD-2
      - medium
      - ``hresetn`` falling in an ERROR response left ``hreadyout`` 0 or
@@ -686,8 +686,9 @@ are those of the runs of section 2.
      - ``hreadyout`` and ``hresp`` are forced to 1 and OKAY while
        ``hresetn`` is 0. The port-to-port path is timed within the AHB-Lite
        budgets (225 ps).
-     - ``hresetn_error`` (fall in the first and in the second ERROR
-       cycle) and ``access_error``; sign-off ``slack`` on the path.
+     - ``port_cases``, its ``hresetn_error`` part (fall in the first and
+       in the second ERROR cycle), and ``access_error``; sign-off ``slack``
+       on the path.
    * - PD-3
      - high
      - A legal two-cycle ``rst_n`` pulse that resolves late at its first
@@ -698,8 +699,8 @@ are those of the runs of section 2.
      - The migration unit, ``fp_valid``, ``in_ready`` and the step clear
        are reset by the synchronizer output or their unit's copy of the
        reset, so they fall as before and leave reset with the core.
-     - ``short_reset`` (a pulse across one edge, at a departure and at
-       several points of a drain); ``core_reset``.
+     - ``port_cases``, its ``short_reset`` part (a pulse across one edge,
+       after a departure and at several points of a drain); ``core_reset``.
 
 2. Runs behind the table
 ========================
