@@ -151,9 +151,9 @@ module cse_counter_file #(
     assign port1_select = select1 | prefix_odd_select | drain_select_next;
 
     always @(posedge clk) begin
-        assert (drain_select_next == {NUM_CELLS{1'b0}} || (select1 | prefix_odd_select) == {NUM_CELLS{1'b0}})
+        assert ((|drain_select_next) !== 1'b1 || (|(select1 | prefix_odd_select)) !== 1'b1)
             else $error("cse_counter_file: drain lookup meets a count or prefix read on port 1");
-        assert (drain_select == {NUM_CELLS{1'b0}} || (select0 | prefix_even_select) == {NUM_CELLS{1'b0}})
+        assert ((|drain_select) !== 1'b1 || (|(select0 | prefix_even_select)) !== 1'b1)
             else $error("cse_counter_file: drain lookup meets a count or prefix read on port 0");
     end
 
