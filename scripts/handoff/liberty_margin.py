@@ -197,6 +197,22 @@ def apply(args):
         count, worst, worst_port = summary.get(kind, (0, 0.0, None))
         summary[kind] = (count + 1, max(worst, shortfall), port if shortfall > worst else worst_port)
 
+    # Combinational arcs (hresetn to hreadyout and hresp) are not timed
+    # through a clock, so they carry the late and early guards alone.
+    combinational = 0
+    for pin in pins.values():
+        for group in pin["groups"]:
+            if group["kind"] != "combinational":
+                continue
+            step = -args.guards.get("early", 0.0) if group["early"] else args.guards.get("late", 0.0)
+            for name in ("cell_rise", "cell_fall"):
+                table = group["tables"].get(name)
+                if table is None or step == 0:
+                    continue
+                rows = [[value + step for value in row] for row in table.values]
+                edits.append((table.span, format_values(rows)))
+                combinational += 1
+
     for (start, end), replacement in sorted(edits, reverse=True):
         text = text[:start] + replacement + text[end:]
     with open(args.out, "w") as handle:
@@ -210,6 +226,7 @@ def apply(args):
     for kind, guard in sorted(args.guards.items()):
         tables = sum(1 for key in needs if key[1] == kind)
         print(f"liberty_margin: {kind}: all {tables} tables carry {guard:.2f} ps more")
+    print(f"liberty_margin: combinational: {combinational} delay tables carry the late or early guard")
 
 
 # KIND=PS, one for each kind of arc that carries a guard
