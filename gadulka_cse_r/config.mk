@@ -73,6 +73,10 @@ export PRE_FLOORPLAN_TCL   = $(R_DIR)/floorplan.tcl
 export OUTLINE_UTILIZATION = 52
 export OUTLINE_HEIGHT      = 212.22
 
+# Release 3.0's width (39,147 um2 with the height above), which the tile
+# plan holds from then on.
+export OUTLINE_WIDTH       = 184.464
+
 # Flops become scan flops before any placement, so that the placer and
 # repair see their final size.
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl

@@ -66,6 +66,13 @@ set row_step    0.54
 set target [expr {($scan_area + $spare_area + $macro_area) / $utilization}]
 set height [expr {round($::env(OUTLINE_HEIGHT) / $row_step) * $row_step}]
 set width  [expr {round($target / $height / $site_step) * $site_step}]
+
+# The tile plan holds the released width, so a given width replaces the
+# derived one and the netlist's area then sets only the utilization.
+if {[info exists ::env(OUTLINE_WIDTH)]} {
+    puts "outline: derived W [format %.3f $width] um, held at the given width"
+    set width $::env(OUTLINE_WIDTH)
+}
 set area   [expr {$width * $height}]
 
 puts "outline: cells $flops flops at scan size, [format %.1f $scan_area] um2 (netlist [format %.1f $cell_area] um2)"
