@@ -40,6 +40,9 @@ keeps the tile row's pitch. Its width gives a starting utilization of 52% over
 the rectangle, counting the cells at the size of their scan twins, the planned
 spare cells and the macros, as the L's outline does. The figures below come
 from the floorplan of the patched netlist (``gadulka_cse_r/floorplan.tcl``).
+The tile plan holds that width from release 3.0 on, so the settings give it
+(``OUTLINE_WIDTH``) and a later netlist's area sets only the utilization
+(52.31% on the mended netlist of 12,193 flops).
 
 .. table:: Outline
 
