@@ -705,7 +705,8 @@ are those of the runs of section 2.
 2. Runs behind the table
 ========================
 
-The rows rest on the runs below. The rows CG-1 to CG-6 and RF-6 rest on
+The rows rest on the runs below. The rows PD-1 to PD-3 rest on runs 115 to
+124 of the main line after release 4.0, the rows CG-1 to CG-6 and RF-6 on
 release 4.0's runs 92 to 109, EC-1 to EC-4 on the ECO's runs, R-1 to R-6
 and RF-4 and RF-5 on those of Gadulka-CSE-R and release 3.0, and the others
 on release 2.0's. The make targets that rows EC-1 to EC-4, R-1 to R-6 and RF-4 and
@@ -757,6 +758,13 @@ layout, in a clean clone with an empty build folder (runs 68 and 69).
    106, 107)                                                                          ``SIGNOFF PASS``
    Own checks of both products                      Layouts of runs 102 and 103 and   every check but those listed open
                                                     their views                       (run record 27, section 6)
+   Testbench, twelve runs with ``port_cases``       Mended RTL, both grades           12 of 12 ``BENCH PASS`` at each
+   (sign-off ``bench``)                                                               grade; 56 beats in 56 cycles
+   ``port_cases`` on release 4.0's RTL              RTL of commit ec4277e             fails on each of its three cases
+   Mutants and coverage (sign-off, on the mended    Mended RTL                        30 of 30 and 20 of 20; 100% of
+   RTL)                                                                               lines, 99.75% of branches
+   Sign-off of both products, both grades (runs     Layouts of runs 118 and 120       28 checks passed each and
+   121 to 124)                                                                        ``record`` written, ``SIGNOFF PASS``
    ================================================ ================================= ===================================
 
 In runs 68 and 69 the sign-off ``gatesim`` check also ran the ten testbench

@@ -320,8 +320,8 @@ list (``gadulka_cse.scan_chains.txt``).
 ---------
 
 The block's power is given at TT by sign-off, with the pin activity of the
-testbench's ``workload`` run on the final netlist, 10,917 ``clk`` cycles at
-1.0 GHz and 11,021 at 1.25 GHz. Every macro instance adds the
+testbench's ``workload`` run on the final netlist, about 11,000 ``clk``
+cycles at either grade. Every macro instance adds the
 specification's assumed macro power (4.0 mW for each 256x128 bank and 3.0
 mW for the FIFO at 1.0 GHz, 35.0 mW in all, scaled with the clock at
 1.25 GHz), and the memory libraries add their own energy, which is nearly
@@ -337,16 +337,18 @@ products at both grades is given below beside the released one.
 
    ====================== ======== ======== ======== ======== ======== ======== ======== ========
    Part                   L 1.25   L 1.25   L 1.0    L 1.0    R 1.25   R 1.25   R 1.0    R 1.0
-                          rel. 2.1 rel. 4.0 rel. 2.1 rel. 4.0 rel. 3.0 rel. 4.0 rel. 3.0 rel. 4.0
+                          rel. 2.1 main     rel. 2.1 main     rel. 3.0 main     rel. 3.0 main
    ====================== ======== ======== ======== ======== ======== ======== ======== ========
-   Standard cells         14.09    13.88    11.42    11.26    14.74    14.51    11.95    11.77
-   Memory libraries       31.76    11.30    25.64    9.35     31.98    11.33    25.82    9.37
+   Standard cells         14.09    13.98    11.42    11.34    14.74    14.60    11.95    11.84
+   Memory libraries       31.76    11.34    25.64    9.38     31.98    11.36    25.82    9.40
    Assumed macro power    43.75    43.75    35.00    35.00    43.75    43.75    35.00    35.00
-   Block                  89.60    68.93    72.07    55.61    90.47    69.59    72.77    56.14
+   Block                  89.60    69.07    72.07    55.72    90.47    69.71    72.77    56.24
    ====================== ======== ======== ======== ======== ======== ======== ======== ========
 
-The release 4.0 figures are those of runs 104 to 107. The saving, 20.7 mW
-at 1.25 GHz and 16.5 mW at 1.0 GHz on the L, is in the memory libraries. It
+The main line's figures are those of runs 121 to 124. Release 4.0 read
+68.93, 55.61, 69.59 and 56.14 mW in the same order (runs 111 to 114). The
+saving, 20.5 mW at 1.25 GHz and 16.4 mW at 1.0 GHz on the L, is in the
+memory libraries. It
 rests on the kit's SRAM models, which charge the clock energy on every edge
 whether or not the macro is enabled, so that a stopped clock saves it. A
 compiled SRAM whose model conditions that energy on its enable would show a
@@ -378,8 +380,8 @@ section 7.
    :end-before: .. end supply
 
 The drop limit of the block is 2% of the supply on each rail, measured from
-those feed points. Release 4.0's L reads 1.04% at 1.0 GHz and 1.29% at
-1.25 GHz on the worst rail (runs 105 and 104; release 2.0: 1.42% and
+those feed points. The main line's L reads 1.04% at 1.0 GHz and 1.30% at
+1.25 GHz on the worst rail (runs 122 and 121; release 2.0: 1.42% and
 1.77%). The drop of the tile's
 grid and bumps, between the bump and the block's M9 straps, adds to the
 block's own. The block's 2% is therefore its share of the chip's limit, and
@@ -650,3 +652,36 @@ tile sees are listed below.
 
 The tile's own timing runs again on the new views (section 10), since every
 layout of release 4.0 is new.
+
+16. Changes for the tile after release 4.0
+==========================================
+
+The main line mends three defects at the ports of release 4.0. The ports,
+the constraints' budgets, the outlines, pins, straps, bump sites and scan
+ports of both products are unchanged. The changes the tile sees are listed
+below.
+
+.. table:: Changes for the tile
+
+   ============================ ==================================================================
+   Item                         Change
+   ============================ ==================================================================
+   Drain rate                   One beat in every cycle from the first ``fp_valid`` to the
+                                ``fp_last`` transfer while ``fp_ready`` is 1, for any
+                                occupancy. Release 4.0 lost a cycle before every beat whose
+                                two records each start a cell.
+   ``hreadyout``, ``hresp``     1 and OKAY at once while ``hresetn`` is 0, so a response in
+                                progress ends OKAY at the first ``fclk`` edge in reset. The
+                                Liberty views carry the combinational arcs from ``hresetn``
+                                (section 5).
+   Core reset                   A synchronizer output of one cycle ends the step as a longer
+                                one does (section 6).
+   Scan chains                  12,193 scan flops in the same 16 chains and ports
+   Hand-off views               Rebuilt for both cells from the new layouts
+   Block power                  69.07 and 55.72 mW for the L, 69.71 and 56.24 mW for
+                                Gadulka-CSE-R, at 1.25 and 1.0 GHz, up to 0.14 mW above
+                                release 4.0 for the drain's cell walk
+   ============================ ==================================================================
+
+The tile's own timing runs again on the new views (section 10), since both
+layouts are new.

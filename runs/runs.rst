@@ -133,7 +133,21 @@ not give. Each run has a record in this folder.
    107 R sign-off, 1.0 GHz            signoff  +204.9    0          +6.7    -        0     8,224     r27_clock_gating.rst
    108 Release 2.0 L rebuilt, a6a61f2 final    -         -          -       -        0     -         r27_clock_gating.rst
    109 Release 3.0 R rebuilt, a6a61f2 final    -         -          -       -        0     -         r27_clock_gating.rst
-   110 Size check, four configurations synth    -         -          -       -        -     -         runs.rst
+   110 Size check, four configs       synth    -         -          -       -        -     -         runs.rst
+   111 Release 4.0 L, 1.25 GHz        signoff  +14.8     0          +6.0    -        0     8,162     r28_release40.rst
+   112 Release 4.0 L, 1.0 GHz         signoff  +214.8    0          +6.0    -        0     8,162     r28_release40.rst
+   113 Release 4.0 R, 1.25 GHz        signoff  +4.9      0          +6.7    -        0     8,224     r28_release40.rst
+   114 Release 4.0 R, 1.0 GHz         signoff  +204.9    0          +6.7    -        0     8,224     r28_release40.rst
+   115 L trial, mended RTL            place    -27.4     -          -       -        -     -         r29_port_mends.rst
+   116 R trial, derived width         place    +2.6      -          -       -        -     -         r29_port_mends.rst
+   117 L layout, one ECO round        eco      -1.6      -0.002     +7.0    -        0     -         r29_port_mends.rst
+   118 L layout, two ECO rounds       final    +4.4      0          +6.4    -        0     8,279     r29_port_mends.rst
+   119 R layout, derived width        final    +23.7     0          +6.1    -        0     -         r29_port_mends.rst
+   120 R layout, released width       final    +7.7      0          +5.0    -        0     8,302     r29_port_mends.rst
+   121 L sign-off, 1.25 GHz           signoff  +6.4      0          +6.3    -        0     8,279     r29_port_mends.rst
+   122 L sign-off, 1.0 GHz            signoff  +146.9    0          +6.3    -        0     8,279     r29_port_mends.rst
+   123 R sign-off, 1.25 GHz           signoff  +9.6      0          +4.8    -        0     8,302     r29_port_mends.rst
+   124 R sign-off, 1.0 GHz            signoff  +145.9    0          +4.8    -        0     8,302     r29_port_mends.rst
    === ============================== ======== ========= ========== ======= ======== ===== ========= ===================
 
 Runs 78 to 87 are those of Gadulka-CSE-R (R), the rectangular derivative,
@@ -162,6 +176,12 @@ configurations on the release 4.0 synthesis, with the planned size of
 48,000 cells, the specification's estimate: 46,982 cells with buffers and
 ties aside, at most 72,000, and PASS in each
 (``signoff run signoff/NAME.toml --only lock,size``).
+
+Runs 111 to 114 are the sign-off runs, with the release bars, of release
+4.0's ``make signoff`` in a clean clone of commit ec4277e. Runs 115 to 124
+are the trials, layouts and sign-off runs of both products with the port
+mends of design review rows PD-1 to PD-3. Run 120's trial row in its
+record is the placed trial on that layout's placement.
 
 The record "Runs 32 and 33: Power and Cell-Area Breakdown" breaks down the
 power and cell area of run 32's layout as signed off in run 33, and adds no
