@@ -4,7 +4,7 @@
    --------------------------------------------------------------------------
 
 ===========================================================
-Runs 115 to 124: Port Mends of the L and Gadulka-CSE-R
+Runs 115 to 125: Port Mends of the L and Gadulka-CSE-R
 ===========================================================
 
 Three defects were found at the ports of release 4.0 (design review rows
@@ -175,7 +175,32 @@ TT 0.07 ps better through the abstract than flat, on the new combinational
 arc from ``hresetn``. The margin step now guards every combinational
 table, and the check passes.
 
-5. Not met or not checked
+5. Other cell counts
+====================
+
+Run 125 built the mended RTL at each other ``NUM_CELLS`` of the
+datasheet's range in the two-state simulator, from a copy of ``rtl/`` with
+the top's default parameter changed (the bench reads the count from
+``PARAMS``), and ran four bench runs on each at 1.0 ns. Every run passed.
+None of these builds is laid out or signed off.
+
+.. table:: Run 125, RTL at other cell counts (1.0 ns)
+
+   ========= ============= =============== ================= ======================
+   NUM_CELLS Workload      Random order    Lattice order     Drain, one resident a
+             sort cycles   sort cycles     sort cycles       cell, beats in cycles
+   ========= ============= =============== ================= ======================
+   96        1,227         1,207           829               48 in 48
+   112       1,231         1,244           965               56 in 56
+   128       1,239         1,237           1,101             64 in 64
+   144       1,253         1,239           1,193 to 1,203    72 in 72
+   160       1,244         1,248           1,181             80 in 80
+   ========= ============= =============== ================= ======================
+
+The row of 112 is that of the built design (runs 121 to 124). The
+``cells`` run passed at every count as well.
+
+6. Not met or not checked
 =========================
 
 - The placed aim of 105 ps after the trial repair is missed on both
