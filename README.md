@@ -143,15 +143,15 @@ rectangle's die goal.
 | `doc/derivative.rst` | The plan of Gadulka-CSE-R: outline, macro columns, pins, grid, bump sites, spares, staging placement, flow |
 | `doc/interface.rst` | Ports, registers and port-level behaviour, enough to verify from |
 | `doc/design_review.rst` | Findings of the plan reviews, their fixes and the tests that cover them |
-| `doc/integration.rst` | Notes for tile integration and the hand-off views; power in section 8.1, Gadulka-CSE-R in section 14, release 4.0's changes in section 15 |
+| `doc/integration.rst` | Notes for tile integration and the hand-off views; power in section 8.1, Gadulka-CSE-R in section 14, release 4.0's changes in section 15, the main line's in section 16 |
 | `signoff/gadulka_cse.toml`, `signoff/gadulka_cse_g125.toml` | Sign-off configurations of the L at 1.0 and 1.25 GHz, with `design.json` and `designs/gadulka_cse_g125.json` |
 | `signoff/gadulka_cse_r.toml`, `signoff/gadulka_cse_r_g125.toml` | Sign-off configurations of Gadulka-CSE-R, with `designs/gadulka_cse_r*.json` and its own feed table |
 | `signoff/pending` | The project's open items, each with its figure and cause |
 | `views/README.rst`, `gadulka_cse_r/views/README.rst` | Committed LEF and Liberty abstracts of both cells, and how they are made |
-| `flow/README.rst` | Layout flow: outline, macros, pins, grid, scan, clock tree and SRAM clock joins (section 6), spare cells, and Gadulka-CSE-R's flow (section 13) |
+| `flow/README.rst` | Layout flow: outline, macros, pins, grid, scan, clock tree and SRAM clock joins (section 6), spare cells, the routed-database ECO (section 8), and Gadulka-CSE-R's flow (section 13) |
 | `kit/asap7/README.rst` | Kit set-up: cell lists, layer RC, stage margins, SLVT cap, and what the derivative found of the layer table |
 | `tb/README.rst` | Testbench runs and what each covers |
-| `runs/runs.rst` | Table of runs, with a record of each run that decided something; release 4.0's are `r26_sram_duty.rst` and `r27_clock_gating.rst` |
+| `runs/runs.rst` | Table of runs, with a record of each run that decided something; release 4.0's are `r26_sram_duty.rst`, `r27_clock_gating.rst` and its release run `r28_release40.rst`, the port mends' `r29_port_mends.rst` |
 | `tools/README.rst` | The synthesis, layout, simulation and equivalence tools, their versions and steps |
 
 ## Building
