@@ -4,7 +4,7 @@
    --------------------------------------------------------------------------
 
 ===========================================================
-Runs 115 to 125: Port Mends of the L and Gadulka-CSE-R
+Runs 115 to 129: Port Mends of the L and Gadulka-CSE-R
 ===========================================================
 
 Three defects were found at the ports of release 4.0 (design review rows
@@ -200,7 +200,39 @@ None of these builds is laid out or signed off.
 The row of 112 is that of the built design (runs 121 to 124). The
 ``cells`` run passed at every count as well.
 
-6. Not met or not checked
+6. Clean-clone run
+==================
+
+Commit 6cbee7d, whose later changes are documents only, was cloned into an
+empty folder with ``build/`` linked to a new, empty folder and built with
+``make signoff THREADS=4 SIGNOFF_ARGS=--release`` from 06:38:43 to 07:43:04
+UTC. Both final DEFs came out byte for byte as runs 118 and 120 (28327b0b...
+and 9d9ec4fc...), and the L's views as the committed ones. The four sign-off
+runs passed with the release bars, 29 checks each with ``record`` compared
+against ``runs/signoff.csv``, and ``lock`` not applicable in the clone.
+
+.. table:: Clean-clone sign-off runs
+
+   ==== ========================================= ========= ========= ===================================
+   Run  Configuration                             Start     End       Verdict
+   ==== ========================================= ========= ========= ===================================
+   126  ``signoff/gadulka_cse_g125.toml``         06:45:44  07:04:41  SIGNOFF PASS, 29 checks, release
+   127  ``signoff/gadulka_cse.toml``              07:04:48  07:21:32  SIGNOFF PASS, 29 checks, release
+   128  ``signoff/gadulka_cse_r_g125.toml``       06:46:06  07:04:57  SIGNOFF PASS, 29 checks, release
+   129  ``signoff/gadulka_cse_r.toml``            07:05:05  07:23:05  SIGNOFF PASS, 29 checks, release
+   ==== ========================================= ========= ========= ===================================
+
+Every figure equals that of runs 121 to 124. ``make signoff`` exited with 2
+on the listed misses alone:
+
+.. code-block:: text
+
+   signoff: handoff-check failed
+   signoff: handoff-check-grades failed
+   r-own-checks: r-measure failed
+   r-own-checks: r-handoff-check failed
+
+7. Not met or not checked
 =========================
 
 - The placed aim of 105 ps after the trial repair is missed on both

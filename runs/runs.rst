@@ -149,6 +149,10 @@ not give. Each run has a record in this folder.
    123 R sign-off, 1.25 GHz           signoff  +9.6      0          +4.8    -        0     8,302     r29_port_mends.rst
    124 R sign-off, 1.0 GHz            signoff  +145.9    0          +4.8    -        0     8,302     r29_port_mends.rst
    125 RTL at 96 to 160 cells         sim      -         -          -       -        -     -         r29_port_mends.rst
+   126 Clean clone, L 1.25 GHz        signoff  +6.4      0          +6.3    -        0     8,279     r29_port_mends.rst
+   127 Clean clone, L 1.0 GHz         signoff  +146.9    0          +6.3    -        0     8,279     r29_port_mends.rst
+   128 Clean clone, R 1.25 GHz        signoff  +9.6      0          +4.8    -        0     8,302     r29_port_mends.rst
+   129 Clean clone, R 1.0 GHz         signoff  +145.9    0          +4.8    -        0     8,302     r29_port_mends.rst
    === ============================== ======== ========= ========== ======= ======== ===== ========= ===================
 
 Runs 78 to 87 are those of Gadulka-CSE-R (R), the rectangular derivative,
@@ -181,8 +185,9 @@ ties aside, at most 72,000, and PASS in each
 Runs 111 to 114 are the sign-off runs, with the release bars, of release
 4.0's ``make signoff`` in a clean clone of commit ec4277e. Runs 115 to 124
 are the trials, layouts and sign-off runs of both products with the port
-mends of design review rows PD-1 to PD-3, and run 125 their RTL at the
-other cell counts. Run 120's trial row in its
+mends of design review rows PD-1 to PD-3, run 125 their RTL at the other
+cell counts, and runs 126 to 129 the sign-off runs, with the release bars,
+of ``make signoff`` in a clean clone of commit 6cbee7d. Run 120's trial row in its
 record is the placed trial on that layout's placement.
 
 The record "Runs 32 and 33: Power and Cell-Area Breakdown" breaks down the

@@ -43,7 +43,9 @@ edge at which `hresetn` is 0, and no unit leaves a core reset before the
 units that feed it. Both products were laid out again on their released
 outlines (runs 118 and 120) and `signoff run --record` passed for all four
 configurations (runs 121 to 124, `runs/r29_port_mends.rst`). The tables
-below are of those runs. The main line has had no release run of its own.
+below are of those runs. `make signoff THREADS=4 SIGNOFF_ARGS=--release` in
+a clean clone of commit 6cbee7d rebuilt both final DEFs byte for byte and
+passed all four configurations with the release bars (runs 126 to 129).
 
 **Earlier releases** are rebuilt from their commits, each with the one
 command below in a clean clone with an empty build folder. The sign-off
