@@ -183,10 +183,11 @@ where everything is written.
 | `make ci` | What continuous integration runs (`.ci/run`) |
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It passed in a clean clone with an empty HOME of commit 76a3607, the
-main line with the port mends, in 11.3 minutes (06:27:03 to 06:38:20 UTC on
-2026-12-23), and of release 4.0's commit ec4277e in 10.2 minutes
-(`runs/r28_release40.rst`). Later commits change documents only.
+needs. It passed in a clean clone with an empty HOME of commit 385f129, the
+main line with the port mends, in 9.7 minutes (07:45:02 to 07:54:41 UTC on
+2026-12-23), of 76a3607 in 11.3 minutes, and of release 4.0's commit
+ec4277e in 10.2 minutes (`runs/r28_release40.rst`). Later commits change
+documents only.
 
 ## Tools
 
