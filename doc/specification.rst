@@ -270,13 +270,14 @@ is addressed by face.
 The staging map places consecutive arrivals in consecutive banks, so each
 SCATTER read of indices 2j and 2j+1 finds them in different banks.
 
-The sorted map folds all five bit pairs of the index into the bank. A uniform
-box puts 8 residents in each cell, so every start offset is a multiple of 8, and
-a bank taken from n[1:0] alone would repeat with the rank inside the cell. The
-fold removes every conflict for arrival in lattice order with x, y or z
-innermost and for arrival in the previous step's sorted order. The pair 2k and
-2k+1 differs only in bit 0, so the drain's two reads always fall in different
-banks. The conflict counts of random orders are given in section 9.1.
+The sorted map folds all five bit pairs of the index into the bank. In a
+uniform box of 8 residents to a cell (a full box at ``NUM_CELLS`` = 128), every
+start offset is a multiple of 8, and a bank taken from n[1:0] alone would repeat
+with the rank inside the cell. The fold removes every conflict for arrival on
+a lattice of 2 x 2 x 2 sites to a cell in any loop order, and for arrival in the
+previous step's sorted order. The pair 2k and 2k+1 differs only in bit 0, so
+the drain's two reads always fall in different banks. The conflict counts of
+random orders are given in section 9.1.
 
 Face f (``eg_face``) uses the ten words 10f to 10f+9 of the 64x256 macro as a
 circular buffer. Words 60 to 63 are not used.
@@ -611,8 +612,9 @@ bank of n[1:0] ^ n[3:2] alone gives about the same in random order (127.0, 151,
    Total                                               1,224        1,248
    =================================================== ============ =================
 
-Arrival in lattice order or in the previous step's sorted order gives no
-conflict. The workload run of the testbench measures the whole step, and the
+Arrival on a lattice of 2 x 2 x 2 sites to a cell, or in the previous step's
+sorted order, gives no conflict. Other lattices can conflict, as random orders
+do. The workload run of the testbench measures the whole step, and the
 README gives that figure with its run.
 
 9.2 Storage sizes
